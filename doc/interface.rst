@@ -185,7 +185,7 @@ Registers
      - SOLVE_INFO
      - RO
      - 0
-     - [4:0] scaling exponent of the last solve (signed), [11:8] column of the last failed pivot
+     - [4:0] scaling exponent of the last solve, failed or not (signed), [11:8] column of the last failed pivot since reset
    * - 0x0100 + 4 t
      - TAPS
      - RO

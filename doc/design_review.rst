@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand, and no flow was run. A second review of the plan followed the same way. Each finding below keeps its failing case, severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The split last sweep needs both samples of a pair from each operand rail and the previous pair, but each rail's select gave one sample and each lane kept only its own parity. Six correlations would be wrong, or an eleventh full sweep would take the window to about 45,280 cycles.
+     - serious
+     - A 16-bit pair bus a rail, lanes keep the previous pairs, and the delay selects are given for the even and odd lane (plan, Sweep schedule).
+     - test=workload compares all 126 correlations through the bank window and prints window_cycles.
+   * - DR-02
+     - With a two-stage synchronizer on hresetn, the first transfer after reset is sampled while the slave is still in reset and completes with the reset values of hreadyout and hresp.
+     - serious
+     - The hclk flip-flops release on the edge at which hresetn rises (plan, Clocks, resets and modes).
+     - A write and a read in the first cycle after hresetn ends, checked by read-back.
+   * - DR-03
+     - A window read accepted just before rst_n never gets a reply and hreadyout stays low; hresetn alone clears the receiving copy of a toggle and makes a spurious event.
+     - serious
+     - Level request and acknowledge that both return to idle when either domain is in reset, and the two-cycle ERROR for a transfer waiting when the clk domain enters reset.
+     - rst_n asserted in each cycle of a window read and of a register write, and hresetn alone with an event pending, each with a watchdog.
+   * - DR-04
+     - A preamble write passes the ownership check one cycle before the last beat of a burst, and lands inside the first cycles of the sweep.
+     - serious
+     - The engine owns every SRAM while enabled or busy, windows are granted only while disabled and idle, and capture starts only while enabled.
+     - Window accesses while enabled and around a frame start, answered ERROR or completed, with the correlations still equal to the model's.
+   * - DR-05
+     - A short frame followed by a new frame splices two frames into one window.
+     - serious
+     - A frame start during capture restarts the window and counts a short frame.
+     - A short frame then a full one: correlations equal the full frame's alone and SHORT_FRAMES reads 1.
+   * - DR-06
+     - A register group gated by its write select gets no clock edge during a synchronous reset and keeps its power-up value.
+     - serious
+     - Every clock gate in front of flip-flops that reset opens while the reset is asserted.
+     - The four-state reset simulation in Icarus and a bench check of every register's reset value.
+   * - DR-07
+     - Separately rooted trees of about 300 ps (clk) and 125 ps (hclk) give about -160 ps of hold at SS on every crossing endpoint.
+     - serious
+     - The hclk domain holds only the AHB protocol, the SDC carries the pin phase budget as source latency on hclk, and the flow matches the insertion delays.
+     - Sign-off timing in func at SS and FF, and the report of both trees' insertion delays.
+   * - DR-08
+     - The multiply-subtract lane had no zero minuend for the scalings by a reciprocal.
+     - minor
+     - A plain product mode, with the rounding of negative products fixed (plan, Multiply-subtract lanes).
+     - Bench taps equal to the model's, with negative products and rounding ties in the data; model unit tests.
+   * - DR-09
+     - A one-hclk strobe lasts two clk cycles, so a clear or command could act twice or cancel a new event.
+     - minor
+     - The clk side detects the rising edge of the request, and set wins over clear.
+     - Clearing an event bit in the cycle its event sets it.
+   * - DR-10
+     - window_cycles counted over capture had about 10 cycles of margin.
+     - minor
+     - It counts from the last sample beat to the last bank write.
+     - The workload figure against the bound of 43,500.
+   * - DR-11
+     - A burst count rewritten below the running count during a bank skipped the swap.
+     - minor
+     - Working copies at bank start and a greater-or-equal compare.
+     - BURSTS rewritten during a bank.
+   * - DR-12
+     - The swap could race the drain of the split sweep's bank writes.
+     - minor
+     - The swap waits for the last bank write to retire.
+     - One burst a bank with back-to-back frames.
+   * - DR-13
+     - The kit's fakeregfile_128x64 Verilog has single-port pins, unlike its LEF and Liberty.
+     - minor
+     - The project's own model of each macro with the LEF's pins.
+     - Sign-off's macros check and gate-level simulation.
+   * - DR-14
+     - ICGx1 drives only about 6 fF within the 60 ps clock slew limit.
+     - minor
+     - Gates sized to their load or buffered below.
+     - Sign-off's clocks check and the project's clock slew measurement at every corner.
+   * - DR-15
+     - A shift SDC that holds scan_en at 1 stops every clock gate in OpenSTA.
+     - minor
+     - The flow SDC leaves scan_en free and the sign-off modes hold it.
+     - Sign-off timing in shift at SS and FF.
+   * - DR-16
+     - The register file and the east half did not fit the densities assumed.
+     - minor
+     - The solver region is sized from its cells, the control moves over the capture SRAMs, and the first floorplan reports each half's density.
+     - The floorplan check in CI and the first placed run.
+   * - DR-17
+     - Sixteen equal chains each on one clock contradicted an hclk chain.
+     - minor
+     - Fifteen equal chains on clk and one on hclk.
+     - The scan shift simulation through every chain.
+   * - DR-18
+     - A zero largest diagonal or a non-positive pivot left the shift and the reciprocal square root undefined.
+     - minor
+     - The solve stops, the taps are not loaded, and SOLVE_FAIL and irq report it.
+     - All-zero samples with and without a diagonal load.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Both banks shared one working diagonal load, so a load written for the next bank reached the solve of the full bank once the next bank started.
+     - serious
+     - The swap copies the full bank's working diagonal load into a register of the solver, held until the solve ends (plan, Accumulator banks).
+     - DIAG_LOAD rewritten during a bank and during the solve, with the taps equal to the model's for the old load.
+   * - DR-20
+     - Disabling the engine after a truncated burst left capture waiting for beats that never come, so the engine stayed busy and every window access got ERROR.
+     - serious
+     - Clearing ENABLE discards a window being captured, and frame starts are ignored while disabled (interface, Sample bus).
+     - A truncated burst, then disable: BUSY falls and window accesses complete.
+   * - DR-21
+     - A partly filled bank survived disable and enable, so windows with a new preamble were added to sums of the old one.
+     - serious
+     - Enabling from idle starts a new bank with a zero window count, a first window that writes, and fresh working registers (interface, Registers).
+     - Re-enable after a partly filled bank: the next bank holds only the new windows.
+   * - DR-22
+     - hresetn and the output of the rst_n synchronizer fall at any time into flip-flops that take them synchronously, so some flip-flops of one transfer or of the tap bus leave reset a cycle apart.
+     - serious
+     - Two plain flip-flops after the rst_n synchronizer, and the hclk reset taken as the AND of hresetn and its two-flop copy, so assertion is synchronous in both domains and release stays immediate for AHB.
+     - Both resets from a random start state at their minimum lengths, and rst_n in each cycle of a transfer.
+   * - DR-23
+     - The plan budgeted the 60 ps clock slew at the typical corner, while the tree must meet it at the slow corner.
+     - minor
+     - The limit is applied at SS (plan, Timing budgets), and a measurement at every clock-tree pin in each corner and mode joins make signoff.
+     - The clock slew measurement of the final layout.
