@@ -114,7 +114,7 @@ Tap ``t = (4 o + q) 3 + d`` is the coefficient of input rail ``q`` at delay ``d`
 AHB-Lite slave
 --------------
 
-Every transfer is a single word transfer. The block has no HBURST, HPROT or HMASTLOCK ports. A transfer is taken when hsel, htrans[1] and hready are high at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. A taken transfer inserts wait states while the access is made in the clk domain, normally 2 to 4 hclk cycles, and ends with OKAY or with the two-cycle ERROR response (hresp high with hreadyout low, then hresp high with hreadyout high).
+Every transfer is a single word transfer. The block has no HBURST, HPROT or HMASTLOCK ports. A transfer is taken when hsel, htrans[1] and hready are high at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. A taken transfer inserts wait states while the access is made in the clk domain, 2 or 3 hclk cycles for a register and 3 to 5 for a memory window, and ends with OKAY or with the two-cycle ERROR response (hresp high with hreadyout low, then hresp high with hreadyout high).
 
 The block answers ERROR to:
 

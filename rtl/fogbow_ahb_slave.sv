@@ -1,0 +1,160 @@
+// AHB-Lite slave that passes each word transfer to the clk domain.
+module fogbow_ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+
+  input  logic        hsel,
+  input  logic [15:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic        hready,
+  input  logic [31:0] hwdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        irq,
+
+  output logic        req,
+  output logic        req_write,
+  output logic [13:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack,
+  input  logic        ack_error,
+  input  logic [31:0] ack_rdata,
+  input  logic        clk_reset,
+  input  logic        irq_source
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_DATA,
+    WAIT_ACK_LOW,
+    REQUEST,
+    ERROR_FIRST
+  } phase_t;
+
+  phase_t phase;
+  logic   hresetn_stage;
+  logic   hresetn_synchronized;
+  logic   hreset;
+  logic   take;
+  logic   size_ok;
+
+  // RESET
+  always_ff @(posedge hclk) begin
+    hresetn_stage <= hresetn;
+    hresetn_synchronized <= hresetn_stage;
+  end
+
+  // hresetn may fall at any time, so assertion waits for the synchronized copy.
+  // The master releases it on an hclk edge, so release follows the pin directly.
+  assign hreset = !hresetn && !hresetn_synchronized;
+
+  // ADDRESS PHASE
+  assign take = hsel && htrans[1] && hready;
+  assign size_ok = hsize == 3'd2;
+
+  always_ff @(posedge hclk) begin
+    if (phase == IDLE && take) begin
+      req_addr <= haddr[15:2];
+      req_write <= hwrite;
+    end
+  end
+
+  // WRITE DATA
+  always_ff @(posedge hclk) begin
+    if (phase == WRITE_DATA) begin
+      req_wdata <= hwdata;
+    end
+  end
+
+  // TRANSFER CONTROL
+  always_ff @(posedge hclk) begin
+    if (hreset) begin
+      phase <= IDLE;
+      req <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      hrdata <= '0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (take && (!size_ok || clk_reset)) begin
+            phase <= ERROR_FIRST;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (take && hwrite) begin
+            phase <= WRITE_DATA;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else if (take && !ack) begin
+            phase <= REQUEST;
+            req <= 1'b1;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else if (take) begin
+            phase <= WAIT_ACK_LOW;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else begin
+            hreadyout <= 1'b1;
+            hresp <= 1'b0;
+          end
+        end
+
+        WRITE_DATA, WAIT_ACK_LOW: begin
+          if (clk_reset) begin
+            phase <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (!ack) begin
+            phase <= REQUEST;
+            req <= 1'b1;
+          end else begin
+            phase <= WAIT_ACK_LOW;
+          end
+        end
+
+        // A reset of the clk domain ends the wait even when ack arrives in the same cycle.
+        REQUEST: begin
+          if (clk_reset) begin
+            phase <= ERROR_FIRST;
+            req <= 1'b0;
+            hresp <= 1'b1;
+          end else if (ack && ack_error) begin
+            phase <= ERROR_FIRST;
+            req <= 1'b0;
+            hresp <= 1'b1;
+          end else if (ack) begin
+            phase <= IDLE;
+            req <= 1'b0;
+            hreadyout <= 1'b1;
+            hrdata <= ack_rdata;
+          end
+        end
+
+        ERROR_FIRST: begin
+          phase <= IDLE;
+          hreadyout <= 1'b1;
+        end
+
+        default: begin
+          phase <= IDLE;
+          req <= 1'b0;
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // INTERRUPT
+  always_ff @(posedge hclk) begin
+    if (hreset) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= irq_source;
+    end
+  end
+
+endmodule
