@@ -171,6 +171,20 @@ Tap conversion: tap ``12 o + i`` is ``w_i`` rounded to nearest with ties to even
 
 The four output rails are solved in the order XI, XQ, YI, YQ. The tap conversion takes each ``w_i`` from the write port as it is written, so the tap registers of a rail change during its back solve. The taps on the bus are valid only in the cycle in which ``tap_load`` is high, at the end of the solve.
 
+Sequencer
+~~~~~~~~~
+
+Each lane issues in order from its own loop counters. Lane 0 takes the pivots and the row chains ``j + 2``, ``j + 4`` and so on, and lane 1 takes the scalings by ``r_j`` and the rows ``j + 1``, ``j + 3`` and so on. In both solves step ``i`` runs on lane ``i mod 2``, and the chain value ``v`` of a step is written into its right-hand-side entry, from which the scaling product reads it. A chain whose only term is a product by 1.0 (the column-0 row chains, forward step 0 and back step 11) is left out, which changes no result.
+
+A pending bit protects only an entry whose producer has issued, so the lanes also keep an order between them:
+
+- lane 1 scales column ``j`` only after lane 0 has reached pivot ``j``;
+- lane 0's pivot terms wait for lane 1's scalings of the earlier columns, and its last pivot term for the first scaling of column ``j - 1``;
+- lane 0's row chains of a column wait until lane 1 has scaled the column before;
+- in the solves, a lane reads the other lane's ``y_k`` or ``w_k`` only after that lane has finished step ``k``.
+
+The schedule does not depend on the data. A loaded solve takes 1,551 cycles from the edge that samples ``solve_start`` to the edge that raises ``tap_load``: 56 to load, 525 to factor and 242 for each output rail.
+
 Failure
 ~~~~~~~
 

@@ -1,0 +1,53 @@
+// Solver register file: 90 flip-flop entries, four read ports and two write ports.
+module fogbow_regfile
+  import fogbow_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        scan_en,
+
+  input  logic [3:0][6:0]             read_addr,
+  output logic [3:0][SOLVER_BITS-1:0] read_data,
+
+  input  logic [1:0]                  write_enable,
+  input  logic [1:0][6:0]             write_addr,
+  input  logic [1:0][SOLVER_BITS-1:0] write_data
+);
+
+  logic [SOLVER_BITS-1:0] entry [REGFILE_ENTRIES];
+
+  // ENTRIES
+  for (genvar e = 0; e < REGFILE_ENTRIES; e++) begin : gen_entry
+    logic                   select_0;
+    logic                   select_1;
+    logic                   entry_clk;
+    logic [SOLVER_BITS-1:0] value;
+
+    assign select_0 = write_enable[0] && write_addr[0] == 7'(e);
+    assign select_1 = write_enable[1] && write_addr[1] == 7'(e);
+
+    fogbow_clock_gate #(.DRIVE(3)) u_gate (
+      .clk         (clk),
+      .enable      (select_0 | select_1),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= select_0 ? write_data[0] : write_data[1];
+    end
+
+    assign entry[e] = value;
+  end
+
+  // READ PORTS
+  // An AND-OR tree on a decoded address maps smaller than a mux tree in this library.
+  for (genvar p = 0; p < 4; p++) begin : gen_read
+    always_comb begin
+      read_data[p] = '0;
+      for (int e = 0; e < REGFILE_ENTRIES; e++) begin
+        read_data[p] = read_data[p] | ({SOLVER_BITS{read_addr[p] == 7'(e)}} & entry[e]);
+      end
+    end
+  end
+
+endmodule

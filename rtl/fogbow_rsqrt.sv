@@ -1,0 +1,120 @@
+// Reciprocal square root of a pivot, one bit a cycle.
+module fogbow_rsqrt
+  import fogbow_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  input  logic                   start,
+  input  logic [SOLVER_BITS-1:0] pivot,
+  input  logic [6:0]             pivot_addr,
+
+  input  logic                   port_taken,
+  output logic                   grant,
+  output logic                   write,
+  output logic [6:0]             write_addr,
+  output logic [SOLVER_BITS-1:0] write_data,
+
+  output logic                   busy
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ROOT,
+    DIVIDE,
+    HOLD
+  } state_t;
+
+  state_t state;
+  logic   last_step;
+  logic   iterate;
+
+  // CONTROL
+  logic [4:0] count;
+
+  assign last_step = state == ROOT ? count == 5'd15 : count == 5'd16;
+  assign iterate = state == ROOT || state == DIVIDE;
+  assign grant = ((state == DIVIDE && last_step) || state == HOLD) && !port_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      write <= 1'b0;
+    end else begin
+      write <= grant;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= ROOT;
+          end
+        end
+        ROOT: begin
+          if (last_step) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (grant) begin
+            state <= IDLE;
+          end else if (last_step) begin
+            state <= HOLD;
+          end
+        end
+        default: begin
+          if (grant) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != IDLE || write;
+
+  // DATAPATH
+  logic                   work_clk;
+  logic [SOLVER_BITS-1:0] bits;      // radicand pairs, then quotient bits
+  logic [17:0]            remainder;
+  logic [15:0]            root;
+  logic [19:0]            minuend;
+  logic [19:0]            subtrahend;
+  logic [20:0]            trial;
+  logic                   small_root;
+
+  fogbow_clock_gate #(.DRIVE(8)) u_gate (
+    .clk         (clk),
+    .enable      (start | iterate),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  assign minuend = state == ROOT ? {remainder, bits[17:16]} : {1'b0, remainder, 1'b0};
+  assign subtrahend = state == ROOT ? {2'b00, root, 2'b01} : {4'b0000, root};
+  assign trial = {1'b0, minuend} - {1'b0, subtrahend};
+
+  // A root of 1024 or less gives a quotient of 2^17 or more, which saturates.
+  assign small_root = root < 16'd1025;
+
+  always_ff @(posedge work_clk) begin
+    if (!iterate) begin
+      bits <= {1'b0, pivot[16:0]};
+      remainder <= '0;
+      root <= '0;
+      count <= '0;
+      write_addr <= pivot_addr;
+    end else if (state == ROOT) begin
+      bits <= {bits[15:0], 2'b00};
+      root <= {root[14:0], !trial[20]};
+      remainder <= last_step ? 18'd1024 : trial[20] ? minuend[17:0] : trial[17:0];
+      count <= last_step ? 5'd0 : count + 5'd1;
+    end else begin
+      bits <= {bits[16:0], small_root | !trial[20]};
+      remainder <= trial[20] ? minuend[17:0] : trial[17:0];
+      count <= count + 5'd1;
+    end
+  end
+
+  assign write_data = bits;
+
+endmodule
