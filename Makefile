@@ -1,0 +1,103 @@
+FLOW_DIR ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+THREADS ?= 8
+SHELL := /bin/bash
+export FLOW_DIR FLOW_HOME
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+ORFS_WORK = $(abspath $(FLOW_DIR))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/fogbow_iqc/base
+
+# The RTL list of design.json, or every rtl/*.sv with the package first.
+RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command
+# line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE
+all: place
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# Content stamps. A stage runs again only when the checksum of its inputs changes.
+define stamp
+$(FLOW_DIR)/$(1).inputs: $(filter $(FLOW_DIR)/%,$(2)) FORCE | $(FLOW_DIR)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# One openroad stage: its script, the files it reads and the database it writes.
+define stage
+$(eval $(call stamp,$(1),flow/$(2).tcl flow/setup.tcl $(3)))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	@start=$$$$(date +%s); set -o pipefail; \
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(2).tcl 2>&1 | tee $(FLOW_DIR)/$(1).log && \
+	echo "STAGE $(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/$(1).log
+endef
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  PROJECT_ROOT=$(CURDIR) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)" synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/fogbow_iqc/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	cp $(ORFS_WORK)/logs/asap7/fogbow_iqc/base/1_2_yosys.log $(FLOW_DIR)/1_synth.log
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# FLOORPLAN
+$(eval $(call stage,2_1_floorplan,floorplan,$(FLOW_DIR)/1_synth.v))
+$(eval $(call stage,2_2_macros,macros,$(FLOW_DIR)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pins,pins,flow/pins.order $(FLOW_DIR)/2_2_macros.odb))
+$(eval $(call stage,2_4_taps,taps,$(FLOW_DIR)/2_3_pins.odb))
+$(eval $(call stage,2_5_pdn,pdn,$(FLOW_DIR)/2_4_taps.odb))
+$(eval $(call stage,2_6_region,region,$(FLOW_DIR)/2_5_pdn.odb))
+$(eval $(call stage,2_7_scan,scan_swap,$(FLOW_DIR)/2_6_region.odb))
+$(eval $(call stage,2_8_ports,port_registers,$(FLOW_DIR)/2_7_scan.odb))
+
+floorplan: $(FLOW_DIR)/2_8_ports.odb
+
+# PLACEMENT
+$(eval $(call stage,3_1_global,global_place,constraints/flow.sdc $(FLOW_DIR)/2_8_ports.odb))
+$(eval $(call stage,3_2_stitch,scan_stitch,$(FLOW_DIR)/3_1_global.odb))
+$(eval $(call stage,3_3_place,detail_place,constraints/flow.sdc $(FLOW_DIR)/3_2_stitch.odb))
+
+# The report stage also fails the build on an unconstrained endpoint, an illegal
+# macro, a supply pin off its net or an illegal placement.
+$(eval $(call stamp,3_place_report,flow/place_report.tcl flow/setup.tcl constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
+$(FLOW_DIR)/3_place_report.txt: $(FLOW_DIR)/3_place_report.inputs
+	set -o pipefail; $(OPENROAD) -exit -no_init -threads $(THREADS) flow/place_report.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+place: $(FLOW_DIR)/3_place_report.txt
+
+# CHECKS
+# The pin order file is committed with its generator, and must equal its output.
+PIN_ORDER ?= flow/pins.order
+
+check-floorplan: $(FLOW_DIR)/3_place_report.txt
+	$(PYTHON) flow/pin_order.py rtl/fogbow_iqc.sv $(FLOW_DIR)/pins.order
+	cmp $(FLOW_DIR)/pins.order flow/pins.order
+	set -o pipefail; PIN_ORDER=$(PIN_ORDER) $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/check_floorplan.txt
+
+# A picture of the placed block for the run records, quantized to stay small.
+# Needs xvfb-run and pngquant (Debian packages xvfb and pngquant).
+image: $(FLOW_DIR)/3_place_report.txt
+	IMAGE=$(FLOW_DIR)/3_place_full.png xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
+	pngquant --force --quality=40-80 --output $(FLOW_DIR)/3_place.png $(FLOW_DIR)/3_place_full.png
+
+early: $(FLOW_DIR)/3_place_report.txt
+	signoff run signoff/fogbow_iqc.toml --early $(FLOW_DIR)/3_3_place.odb
+
+ci: check-floorplan early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,2 @@
+set sdc_mode func
+source [file join [file dirname [info script]] flow.sdc]

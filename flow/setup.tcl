@@ -1,0 +1,259 @@
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+
+# LIBRARIES
+# Slow corner, LVT first. The RVT buffers are read for the SDC's port driver
+# only, and stay out of use with the platform's own exclusions.
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+
+# SDC
+# Object queries fail on an empty match while the SDC is read, so that a
+# constraint that names nothing stops the flow.
+proc read_strict_sdc {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error "reading $file: $message"
+  }
+}
+
+proc load_stage {odb} {
+  global flow_dir platform_dir
+  read_db $flow_dir/$odb
+  read_strict_sdc constraints/flow.sdc
+  set_dont_use $::dont_use
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {odb} {
+  global flow_dir
+  write_db $flow_dir/$odb.tmp
+  file rename -force $flow_dir/$odb.tmp $flow_dir/$odb
+}
+
+# PLACEMENT GRID
+# Macro origins go on whole sites in x and on multiples of 2.16 um in y, where
+# rows (0.27 um) and M4 tracks (0.048 um) meet.
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {[$core xMin] / 1000.0}] [expr {[$core yMin] / 1000.0}] \
+               [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]
+}
+
+proc snap_x {offset} {
+  return [expr {round($offset / 0.054) * 0.054}]
+}
+
+proc snap_y {offset} {
+  return [expr {round($offset / 2.16) * 2.16}]
+}
+
+# SOLVER CELLS
+# The solver and the conversion logic of the tap output, which is the fan-in of
+# the tap registers inside u_tap_output, short of other registers.
+proc solver_insts {} {
+  set found {}
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_solver/* $name]} {
+      lappend found $inst
+    } elseif {[string match u_tap_output/* $name] && [[$inst getMaster] isSequential]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+          lappend frontier [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  set taken {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![string match u_tap_output/* [$inst getName]] || [$master isSequential]
+          || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} continue
+      if {[dict exists $taken $inst]} continue
+      dict set taken $inst 1
+      lappend found $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend frontier [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Area in um2, with each plain flip-flop counted as its scan twin.
+proc scan_area {insts} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+      set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+# SOLVER FENCE
+# Between the band of tap registers along the south edge and a band along the
+# north edge, which keeps the east scan ports and their buffers outside it.
+set tap_band 8.64
+set north_band 4.32
+
+# CLOCK OF A REGISTER
+# The clock port behind a clock pin, through clock gates, buffers and inverters.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x\d_ASAP7} [[$inst getMaster] getName]]
+}
+
+# CHAIN ENDS
+# A chain must not end on a synchronizer's first stage. Its last register may
+# not see another clock or rst_n anywhere in its fan-in, nor a port through
+# nothing but buffers.
+proc receives_from_outside {inst clock} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+      lappend frontier [list [$iterm getNet] 0]
+    }
+  }
+  set seen {}
+  while {[llength $frontier]} {
+    lassign [lindex $frontier end] net through_logic
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net,$through_logic]} continue
+    dict set seen $net,$through_logic 1
+    if {[dict size $seen] > 2000} {
+      return 1
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "rst_n" || !$through_logic} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {[clock_port $driver] ne $clock} {
+          return 1
+        }
+        continue
+      }
+      set logic [expr {$through_logic || ![regexp {^(BUF|INV|HB)} [$master getName]]}]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend frontier [list [$input getNet] $logic]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# CAPTURE RAIL
+# The rail of a capture SRAM from its instance name, by rail name or by its
+# index in the order XI, XQ, YI, YQ.
+proc capture_rail {name} {
+  if {[regexp {(xi|xq|yi|yq)} $name -> rail]} {
+    return $rail
+  }
+  if {[regexp {rail\\?\[([0-3])\\?\]} $name -> index]} {
+    return [lindex {xi xq yi yq} $index]
+  }
+  error "cannot tell the rail of $name"
+}
+
+# PORT REGISTERS
+# The scan flops that a port reaches through buffers and inverters alone.
+proc port_flops {net forward {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 4} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$forward && [$iterm isInputSignal]} {
+      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend found {*}[port_flops [[$inst findITerm Y] getNet] 1 [expr {$depth + 1}]]
+      }
+    } elseif {!$forward && [$iterm isOutputSignal]} {
+      if {[is_scan_flop $inst]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend found {*}[port_flops [[$inst findITerm A] getNet] 0 [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}

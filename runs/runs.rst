@@ -1,0 +1,106 @@
+Runs
+====
+
+Slow corner (SS, 0.63 V, 100 C), ideal clocks, with the scan flops, clock gates, 5% derates (10% on the SRAMs) and 30 ps setup and 8 ps hold uncertainty. Overflow is the global placer's density overflow where it stopped, since nothing has been routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Stand-in netlist
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - Flow bring-up
+   * - Full RTL, first placement
+     - placement, checks failed
+     - +182.7
+     - 0
+     - -8,841
+     - 0.10
+     - not routed
+     - 6,931.6
+     - First placement of the full RTL
+   * - Supply pins, bank halos, hold multicycle
+     - placement, checks passed
+     - +190.8
+     - 0
+     - -93.6
+     - 0.10
+     - not routed
+     - 6,939.5
+     - First placement of the full RTL
+   * - Port registers at their pins
+     - placement, checks passed
+     - +189.7
+     - 0
+     - -93.6
+     - 0.10
+     - not routed
+     - 6,943.9
+     - Port registers
+
+.. image:: place.png
+   :alt: Placed fogbow_iqc, capture SRAMs west, lane array and preamble SRAM in the middle, banks and solver fence east
+
+Synthesis and run times
+-----------------------
+
+Synthesis maps adders as plain logic (no adder map file), skips the fast ABC pass of Yosys and lets one ABC run map for delay at 1,000 ps, with LVT first and SLVT beside it. The placed worst slack of +190 ps shows that these settings are enough for 1 GHz so far, and no other settings were tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After synthesis
+     - After placement
+   * - Cells (no taps or macros)
+     - 53,247
+     - 52,567
+   * - Flip-flops
+     - 6,047 (6,045 become scan flops)
+     - 6,045 scan flops
+   * - Cell area
+     - 6,542.9 um2
+     - 6,943.9 um2
+   * - SLVT share of cells
+     - 22.1%
+     - 15.7%
+
+The SLVT share falls at placement because the 3,200 SLVT buffers that ABC put in are gone after the placer's timing-driven repair, which buffers with LVT.
+
+Run times are on 8 threads. Global placement took between 317 and 428 s over the runs. From an empty build folder, ``make ci`` took 13 min 39 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stages
+     - Time
+   * - ``make synth``
+     - ORFS synthesis
+     - 148 s
+   * - ``make floorplan``
+     - floorplan, macros, pins, taps, grid, fence, scan swap, port registers
+     - 80 s
+   * - ``make place``
+     - global placement, stitching, detailed placement, report and checks
+     - 423 s, 6 s, 43 s and 60 s
+   * - ``make check-floorplan``
+     - floorplan and scan check
+     - 9 s
+   * - ``make early``
+     - ``signoff run --early``
+     - 61 s
