@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 # line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function
 all: place
 
 $(FLOW_DIR):
@@ -78,6 +78,53 @@ $(FLOW_DIR)/3_place_report.txt: $(FLOW_DIR)/3_place_report.inputs
 
 place: $(FLOW_DIR)/3_place_report.txt
 
+# CLOCK TREE AND ROUTING
+$(eval $(call stage,4_cts,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
+$(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call stage,5_3_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
+$(eval $(call stage,final,final,constraints/flow.sdc $(FLOW_DIR)/5_3_fill.odb))
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+
+# GDS
+# The cells stay instances of the kit's GDS. The fakeram and fakeregfile macros
+# have no layout, and the merge stops on an empty cell unless they are allowed.
+# The .lyt finds its LEFs from the DEF's folder, or the vias go missing.
+KLAYOUT ?= klayout
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=fogbow_iqc \
+	  -rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/final_gds.log
+	mv $@.tmp $@
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own with one corner loaded,
+# from the func constraints without the port driver.
+$(FLOW_DIR)/fogbow_iqc_%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl flow/setup.tcl constraints/views.sdc constraints/flow.sdc
+	set -o pipefail; CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/timing_view.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/view_$*.log
+
+views: $(FLOW_DIR)/final.gds $(FLOW_DIR)/fogbow_iqc_slow.lib $(FLOW_DIR)/fogbow_iqc_fast.lib
+	ls -l $(addprefix $(FLOW_DIR)/,final.gds final.lef fogbow_iqc_slow.lib fogbow_iqc_fast.lib final.v final.spef final.sdc)
+
+# A picture of the routed block for the run records.
+route-image: $(FLOW_DIR)/final.odb
+	IMAGE=$(FLOW_DIR)/final_full.png ODB=final.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
+	pngquant --force --quality=40-80 --output $(FLOW_DIR)/final.png $(FLOW_DIR)/final_full.png
+
 # CHECKS
 # The pin order file is committed with its generator, and must equal its output.
 PIN_ORDER ?= flow/pins.order
@@ -91,13 +138,40 @@ check-floorplan: $(FLOW_DIR)/3_place_report.txt
 # A picture of the placed block for the run records, quantized to stay small.
 # Needs xvfb-run and pngquant (Debian packages xvfb and pngquant).
 image: $(FLOW_DIR)/3_place_report.txt
-	IMAGE=$(FLOW_DIR)/3_place_full.png xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
+	IMAGE=$(FLOW_DIR)/3_place_full.png ODB=3_3_place.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
 	pngquant --force --quality=40-80 --output $(FLOW_DIR)/3_place.png $(FLOW_DIR)/3_place_full.png
 
 early: $(FLOW_DIR)/3_place_report.txt
 	signoff run signoff/fogbow_iqc.toml --early $(FLOW_DIR)/3_3_place.odb
 
-ci: check-floorplan early
+# MODEL AND VECTORS
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed vectors must be what the model writes.
+check-cases:
+	rm -rf $(FLOW_DIR)/../cases
+	$(PYTHON) model/gen_cases.py --output $(FLOW_DIR)/../cases
+	diff -r -x README.rst tests/cases $(FLOW_DIR)/../cases
+
+# FUNCTION
+bench:
+	signoff run signoff/fogbow_iqc.toml --only lock,design,bench
+
+function:
+	signoff run signoff/fogbow_iqc.toml --only $(FUNCTION_CHECKS)
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci: model-test check-cases function check-floorplan early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# The supply feed points for signoff's drop analysis, from the M7 straps of the
+# grid. The file is committed with this generator and must equal its output.
+signoff/fogbow_iqc.sources.toml: $(FLOW_DIR)/2_5_pdn.odb flow/power_sources.tcl
+	SOURCES=$@ $(OPENROAD) -exit -no_init flow/power_sources.tcl
