@@ -149,7 +149,7 @@ Registers
    * - 0x0008
      - STATUS
      - RO
-     - 0
+     - 0x20
      - [0] BUSY, [1] CAPTURING, [2] CORRELATING, [3] SOLVING, [4] ACTIVE_BANK, [5] GRANTED, [15:8] WINDOWS
    * - 0x000C
      - EVENTS
@@ -192,9 +192,9 @@ Registers
      - 0
      - tap ``t`` (0 to 47), sign-extended to 32 bits
 
-BUSY is high while a window is captured or swept, bank writes are pending, a solve runs or the tap bus is loading. GRANTED is high when ENABLE is low and BUSY is low. WINDOWS counts the windows added into the active bank, and saturates at 255.
+BUSY is high while a window is captured or swept, bank writes are pending, a solve runs or the tap bus is loading. GRANTED is high when ENABLE is low and BUSY is low, so STATUS reads 0x20 after reset. ACTIVE_BANK is 0 after reset and toggles only at a swap, and enabling from idle restarts the active bank without toggling it. CORRELATING is high from the cycle after beat 255 is written until the last result set of the window is taken, and a frame start is dropped over that whole time. WINDOWS counts the windows added into the active bank, and saturates at 255. Reserved bits read as zero.
 
-An event bit is set by its event and cleared by writing 1 to it. When a set and a clear of one bit fall in the same cycle, the bit stays set. irq is the OR of the events enabled in IRQ_ENABLE, registered on hclk.
+An event bit is set by its event and cleared by writing 1 to it. SOLVE_DONE is set only by a solve that loads the taps, and SOLVE_FAIL only by one that stops. When a set and a clear of one bit fall in the same cycle, the bit stays set. irq is the OR of the events enabled in IRQ_ENABLE, registered on hclk.
 
 BURSTS and DIAG_LOAD are copied into the bank's working registers when a bank starts, so a write takes effect at the next bank, and never half way through a bank or a solve. The swap copies the full bank's working diagonal load into the solver, which holds it until the solve ends.
 
@@ -225,6 +225,6 @@ The engine owns every SRAM while it is enabled or busy. An access to a window is
      - RO
      - rail ``r`` word ``w``: bits ``32 q + 31`` to ``32 q`` at ``0x4000 + 0x1000 r + 16 w + 4 q``
 
-Preamble word ``w`` holds samples ``16 w`` to ``16 w + 15``, with the sign bit of rail ``o`` sample ``16 w + s`` in bit ``16 o + s``. A write of the low half stores the data in a holding register. A write of the high half writes the whole word, its high half from the write and its low half from the holding register, so firmware writes the low half first. A read of either half reads the memory, never the holding register. The holding register is cleared by rst_n.
+Preamble word ``w`` holds samples ``16 w`` to ``16 w + 15``, with the sign bit of rail ``o`` sample ``16 w + s`` in bit ``16 o + s``. A write of the low half stores the data in a holding register. A write of the high half writes the whole word, its high half from the write and its low half from the holding register, so firmware writes the low half first. A read of either half reads the memory, never the holding register. The holding register keeps its value after a high-half write and is cleared by rst_n.
 
 Bank word ``w`` holds correlation ``2 w`` in bits 31:0 and ``2 w + 1`` in bits 63:32. Capture word ``w`` of a rail holds beat ``w`` of the last window captured, including one that was discarded part way, in which the words after the last beat written are from an earlier window.
