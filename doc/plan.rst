@@ -246,7 +246,7 @@ rst_n resets the clk domain. It is asynchronous at the pin and enters fogbow_res
      - Effect
    * - rst_n alone
      - 8 clk cycles
-     - Every clk register takes its reset value: the engine is idle and disabled, both window counts are zero, the taps are zero and tap_load is low, the events and counters are clear. Bank and capture contents are kept, and the first window after reset writes its bank. A transfer that waits on the clk domain ends with the two-cycle ERROR response, and every transfer gets ERROR until the clk domain leaves reset, 4 or 5 clk cycles after rst_n rises.
+     - The clk logic is in reset from the second clk edge after rst_n falls, and every clk register holds its reset value after the third: the engine is idle and disabled, both window counts are zero, the taps are zero and tap_load is low, the events and counters are clear. Bank and capture contents are kept, and the first window after reset writes its bank. A transfer that waits on the clk domain ends with the two-cycle ERROR response, and every transfer gets ERROR until the clk domain leaves reset, 4 or 5 clk cycles after rst_n rises.
    * - hresetn alone
      - 4 hclk cycles
      - The AHB state, the request, reply and irq registers are cleared. A request in flight is dropped on the hclk side. The clk side completes an access it has started, a write included, but raises no acknowledge for it, and the next request is served once that access is over. irq rises again after reset if an enabled event is still pending in the clk domain.

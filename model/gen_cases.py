@@ -95,6 +95,7 @@ class Case:
         self.sums = [model.correlate(rails, preamble_bits) for rails in stored]
         self.rules = []                  # tie rules whose violation must show at the ports
         self.events = []                 # model events that must occur
+        self.faults = []                 # register-file faults whose effect must show at the ports
         self.result = None
         self.counts = {}
 
@@ -124,6 +125,51 @@ WRONG_RULES = {
 }
 
 
+class ScaledEntryFault(list):
+    """Registers in which the scaling product written into one entry loses one bit.
+
+    The row chain writes the entry first and the scaling by the reciprocal
+    second, so only the second write is spoiled.
+    """
+
+    def __init__(self, registers, entry, bit):
+        super().__init__(registers)
+        self.entry = entry
+        self.mask = ~(1 << bit)
+        self.writes = 0
+
+    def __setitem__(self, index, value):
+        if index == self.entry:
+            self.writes += 1
+            if self.writes == 2:
+                value = model.to_signed(model.to_unsigned(value, model.SOLVER_BITS) & self.mask, model.SOLVER_BITS)
+        super().__setitem__(index, value)
+
+
+# A case that lists a fault must give other taps or another outcome with it.
+FAULTS = {
+    "bit 1 of L[9][5]": (model.matrix_index(9, 5), 1),
+}
+
+
+def shows_fault(case, fault):
+    entry, bit = FAULTS[fault]
+    expected = case.outcome()
+    right = model.factor
+
+    def factor(registers):
+        spoiled = ScaledEntryFault(registers, entry, bit)
+        failed = right(spoiled)
+        registers[:] = spoiled
+        return failed
+
+    model.factor = factor
+    try:
+        return case.outcome() != expected
+    finally:
+        model.factor = right
+
+
 def shows_rule(case, rule):
     name, wrong = WRONG_RULES[rule]
     expected = case.outcome()
@@ -138,6 +184,7 @@ def shows_rule(case, rule):
 def check_coverage(case):
     missing = [rule for rule in case.rules if not shows_rule(case, rule)]
     missing += [event for event in case.events if not case.counts.get(event)]
+    missing += [fault for fault in case.faults if not shows_fault(case, fault)]
     if missing:
         raise SystemExit("case %s no longer covers: %s" % (case.name, ", ".join(missing)))
 
@@ -165,7 +212,7 @@ def single_channel():
     return Channel(38.0, mix=(0.8, -0.6), gain=(0.9, 1.12), leak=(-0.1, 0.15), skew=(2, 1.0), noise=2.0)
 
 
-def extreme_case(seed, diag_load):
+def extreme_case(seed, diag_load, name="extreme"):
     """Full-scale samples with two nearly repeated rails.
 
     XQ repeats XI one sample late, moved 8 LSBs towards the XQ preamble
@@ -196,7 +243,7 @@ def extreme_case(seed, diag_load):
         xq.append(level)
     rails[1] = xq
     rails[3] = [rails[2][0]] + rails[2][:-1]
-    return Case("extreme", 1, 1, diag_load, window, [rails])
+    return Case(name, 1, 1, diag_load, window, [rails])
 
 
 def saturate_case(seed, diag_load):
@@ -234,11 +281,16 @@ def build_cases():
     extreme.rules = ["reciprocal product ties"]
     extreme.events = ["reciprocal_tie_negative", "rsqrt_saturate", "lane_saturate", "tap_saturate"]
 
+    # The extreme window again under a larger load. Its taps still move with
+    # bit 1 of a scaled factor entry, which no other case reaches.
+    extreme_load = extreme_case(5505, 574, "extreme_load")
+    extreme_load.faults = ["bit 1 of L[9][5]"]
+
     saturate = saturate_case(6606, 7768)
     saturate.rules = ["data product ties", "half-even ties"]
     saturate.events = ["bank_saturate_positive", "bank_saturate_negative"]
 
-    return [workload, single, zero, zero_load, extreme, saturate]
+    return [workload, single, zero, zero_load, extreme, extreme_load, saturate]
 
 
 # FILES

@@ -1856,6 +1856,25 @@ module fogbow_tb;
     check(hreadyout && !hresp, "the slave answers a transfer that met hready low");
   endtask
 
+  // RESET ENTRY
+  // The synchronizer asserts at once and two plain flip-flops follow, so the clk
+  // logic sees reset from the second clk edge after rst_n falls and the tap
+  // registers hold zero after the third.
+  task automatic check_reset_entry(input string what);
+    check(tap_data != '0, $sformatf("%s: the tap bus is zero before rst_n", what));
+    bus_quiet_from = 64'h3FFF_FFFF_FFFF_FFFF;
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_cycle = cycle;
+    wait_cycles(3);
+    check(tap_data == '0 && !tap_load, $sformatf("%s: tap bus not cleared by the third clk edge after rst_n fell", what));
+    wait_cycles(5);
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+    bus_quiet_from = cycle + 40;
+    first_transfers_after_rst_n(what);
+  endtask
+
   // WHOLE CASES
 
   // Counts and clears a SOLVE_FAIL event.
@@ -1926,6 +1945,7 @@ module fogbow_tb;
     bus_write(ADDR_CTRL, 32'h0);
     wait_granted("disable at the end");
     check_bank(0, !value[STATUS_ACTIVE_BANK], 1'b0, "bank of the last solve");
+    if (param(0, 3) == 0) check_reset_entry("rst_n after the last solve");
   endtask
 
   // MAIN
@@ -1977,6 +1997,7 @@ module fogbow_tb;
       "resets":   test_resets();
       "bus":      test_bus();
       "extreme":  test_case("extreme");
+      "extreme_load": test_case("extreme_load");
       "saturate": test_case("saturate");
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
