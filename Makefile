@@ -80,12 +80,13 @@ place: $(FLOW_DIR)/3_place_report.txt
 
 # CLOCK TREE AND ROUTING
 $(eval $(call stage,4_cts,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
-$(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage,4_2_clock,clock_eco,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_2_clock.odb))
 $(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call stage,5_3_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
 $(eval $(call stage,final,final,constraints/flow.sdc $(FLOW_DIR)/5_3_fill.odb))
 
-cts: $(FLOW_DIR)/4_cts.odb
+cts: $(FLOW_DIR)/4_2_clock.odb
 route: $(FLOW_DIR)/5_2_route.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
@@ -106,9 +107,9 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=fogbow_iqc \
 	  -rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
-	  -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
+	  -rd out_file=$(abspath $(FLOW_DIR))/final.tmp.gds -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/final_gds.log
-	mv $@.tmp $@
+	mv $(FLOW_DIR)/final.tmp.gds $@
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own with one corner loaded,
@@ -120,10 +121,11 @@ $(FLOW_DIR)/fogbow_iqc_%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl flow/se
 views: $(FLOW_DIR)/final.gds $(FLOW_DIR)/fogbow_iqc_slow.lib $(FLOW_DIR)/fogbow_iqc_fast.lib
 	ls -l $(addprefix $(FLOW_DIR)/,final.gds final.lef fogbow_iqc_slow.lib fogbow_iqc_fast.lib final.v final.spef final.sdc)
 
-# A picture of the routed block for the run records.
+# A picture of the routed block for the run records. The wires need a
+# palette of 32 colours to stay under 300 KB.
 route-image: $(FLOW_DIR)/final.odb
-	IMAGE=$(FLOW_DIR)/final_full.png ODB=final.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
-	pngquant --force --quality=40-80 --output $(FLOW_DIR)/final.png $(FLOW_DIR)/final_full.png
+	IMAGE=$(FLOW_DIR)/route_full.png ODB=final.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
+	pngquant --force 32 --output $(FLOW_DIR)/route.png $(FLOW_DIR)/route_full.png
 
 # CHECKS
 # The pin order file is committed with its generator, and must equal its output.
@@ -164,7 +166,7 @@ bench:
 function:
 	signoff run signoff/fogbow_iqc.toml --only $(FUNCTION_CHECKS)
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-test check-cases function check-floorplan early
 
@@ -175,3 +177,6 @@ clean-flow:
 # grid. The file is committed with this generator and must equal its output.
 signoff/fogbow_iqc.sources.toml: $(FLOW_DIR)/2_5_pdn.odb flow/power_sources.tcl
 	SOURCES=$@ $(OPENROAD) -exit -no_init flow/power_sources.tcl
+
+# OWN SIGN-OFF SCRIPTS
+include tests/netlist/netlist.mk flow/checks/checks.mk

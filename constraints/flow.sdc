@@ -48,7 +48,11 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the port driver out, since it would count into every
+# arc of the views.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 if {$sdc_mode ne "shift"} {
   set_load 2 [get_ports {tap_data* tap_load}]

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/3_3_place.odb
+read_db $::env(FLOW_DIR)/$::env(ODB)
 
 set die [[ord::get_db_block] getDieArea]
 gui::set_display_controls "Nets/Power" visible false

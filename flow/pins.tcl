@@ -46,16 +46,58 @@ set tracks [dict create M5 {0.012 0.048} M7 {0.016 0.064}]
 set widths [dict create M5 0.024 M7 0.032]
 set pin_length 0.4
 
+# STRAP KEEP-OUTS
+# The M7 supply straps of the grid run to the die edge, a VDD and VSS pair
+# every 10.8 um from 2.0 um into the core, 0.544 um wide and 0.256 um apart.
+# An M7 pin on one shorts to it, and the router can't mend that. Each pair and
+# 0.1 um either side is kept free of pins.
+set keepouts {}
+for {set x [expr {$core_x + 2.0}]} {$x < $die_width} {set x [expr {$x + 10.8}]} {
+  lappend keepouts [list [expr {$x - 0.272 - 0.1}] [expr {$x + 0.8 + 0.272 + 0.1}]]
+}
+
+proc blocked {x half_width} {
+  foreach keepout $::keepouts {
+    if {$x + $half_width > [lindex $keepout 0] && $x - $half_width < [lindex $keepout 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The pins of a group are spread evenly over the free length of its span, in
+# order, and an M7 pin that snaps onto a keep-out moves to the next free track.
+proc free_to_real {offset west} {
+  set x $west
+  foreach keepout $::keepouts {
+    lassign $keepout from to
+    if {$to <= $x} continue
+    if {$from > $x + $offset} break
+    set offset [expr {$offset - max(0, $from - $x)}]
+    set x $to
+  }
+  return [expr {$x + $offset}]
+}
+
 proc place_group {pins west east y} {
-  global tracks widths pin_length
+  global tracks widths pin_length keepouts
+  set free [expr {$east - $west}]
+  foreach keepout $keepouts {
+    lassign $keepout from to
+    set free [expr {$free - max(0, min($to, $east) - max($from, $west))}]
+  }
   set count [llength $pins]
-  set step [expr {($east - $west) / $count}]
+  set step [expr {$free / $count}]
   set index 0
   foreach entry $pins {
     lassign $entry layer pin
     lassign [dict get $tracks $layer] offset pitch
-    set x [expr {$west + ($index + 0.5) * $step}]
+    set x [free_to_real [expr {($index + 0.5) * $step}] $west]
     set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    set half_width [expr {[dict get $widths $layer] / 2}]
+    while {$layer eq "M7" && [blocked $x $half_width]} {
+      set x [expr {$x + $pitch}]
+    }
     place_pin -pin_name $pin -layer $layer -location [list $x $y] \
       -pin_size [list [dict get $widths $layer] $pin_length] -force_to_die_boundary
     incr index

@@ -4,17 +4,29 @@ set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # LIBRARIES
-# Slow corner, LVT first. The RVT buffers are read for the SDC's port driver
-# only, and stay out of use with the platform's own exclusions.
+# LVT first. The RVT buffers are read for the SDC's port driver only, and stay
+# out of use with the platform's own exclusions. Up to placement the slow corner
+# stands alone. A stage from the clock tree on sets corners to {slow fast}
+# before it sources this file. The SRAMs have one view, read at both corners.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set pvt [dict get {slow SS fast FF} $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${pvt}_nldm_2*.lib*]] {
+      read_liberty {*}$scope $lib
+    }
+  }
+  read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 
@@ -256,4 +268,122 @@ proc port_flops {net forward {depth 0}} {
     }
   }
   return $found
+}
+
+# SOLVER FENCE MEMBERS
+# New buffers join no group, and legalization would push those that lie inside
+# the exclusive fence out of it. Whatever lies inside joins the solver group.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion solver]
+  set group [$block findGroup solver]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "REGION $joined cells inside the fence joined the solver group"
+}
+
+# AFTER THE TREE
+# Both corners, propagated clocks and port budgets against the tree's mean
+# arrival. Clock wires are estimated on M5 (19 ohm/um), where the platform
+# assumes 51 ohm/um.
+proc load_clocked_stage {odb} {
+  set ::clock_tree_built 1
+  load_stage $odb
+  set_wire_rc -clock -layer M5
+}
+
+# CLOCK ARRIVALS
+# The latency of every register clock pin of a clock, by corner, as
+# {corner {pin picoseconds}}. The SRAMs are left out, as signoff leaves them
+# out of the mean.
+proc clock_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $::macro_masters} continue
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} continue
+        if {$name ne $clock} continue
+        dict lappend times($corner) [get_full_name $pin] [sta::time_sta_ui [$path arrival]]
+      }
+      $paths finish
+    }
+  }
+  foreach corner [array names times] {
+    dict for {pin values} $times($corner) {
+      dict set found $corner $pin [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    }
+  }
+  return $found
+}
+
+proc report_clock_arrivals {clocks {port_pins {}}} {
+  foreach clock $clocks {
+    dict for {corner pins} [clock_arrivals $clock] {
+      set values [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "CLOCK %-4s %-4s sinks %5d mean %6.1f min %6.1f max %6.1f skew %5.1f ps" $clock $corner \
+        [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+      set off 0.0
+      set worst ""
+      foreach pin $port_pins {
+        if {![dict exists $pins $pin]} continue
+        set distance [expr {abs([dict get $pins $pin] - $mean)}]
+        if {$distance > $off} {
+          set off $distance
+          set worst $pin
+        }
+      }
+      if {$worst ne ""} {
+        append line [format ", port register farthest from the mean %.1f ps (%s)" $off $worst]
+      }
+      puts $line
+    }
+  }
+}
+
+# PORT REGISTERS, BY CLOCK PIN
+# Register clock pins on paths from data inputs or to outputs. Clocks, resets
+# and scan_en are left out, since they reach every register.
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk hclk rst_n hresetn scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                       [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# SLACK BY CORNER
+proc report_corner_timing {label} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "TIMING %s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
 }

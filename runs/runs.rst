@@ -51,9 +51,84 @@ Slow corner (SS, 0.63 V, 100 C), ideal clocks, with the scan flops, clock gates,
      - not routed
      - 6,943.9
      - Port registers
+   * - M7 pins clear of the supply straps
+     - placement, checks passed
+     - +179.2
+     - 0
+     - -93.7
+     - 0.11
+     - not routed
+     - 6,942.7
+     - Routing
 
 .. image:: place.png
    :alt: Placed fogbow_iqc, capture SRAMs west, lane array and preamble SRAM in the middle, banks and solver fence east
+
+Clock trees and routing
+-----------------------
+
+From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each with the SRAMs' single view, and clocks are propagated. Overflow is that of global routing, and DRC the count of the router's checker. The slacks at the clock tree and global route are estimates (placement and global-route parasitics). Routed slacks are from extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS SS / FF (ps)
+     - TNS SS (ps)
+     - Worst hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Trial, pins on straps
+     - detailed route, stopped at 190 markers
+     - +0.6 / +344.2 at global route
+     - 0
+     - +11.7 / -0.4 at global route
+     - 0
+     - 190, stuck on M7
+     - 7,796.5
+     - Clock trees, Routing
+   * - Pins clear of the straps, clock tree and ECO
+     - clock ECO
+     - +13.0 / +299.8
+     - 0
+     - +21.8 / +6.9
+     - not routed
+     - not routed
+     - 7,651.9
+     - Clock trees
+   * - Same, global route
+     - global route, repaired
+     - +6.1 / +345.5
+     - 0
+     - +24.2 / +5.1
+     - 0
+     - not routed
+     - 7,726.3
+     - Routing
+   * - Same, routed
+     - routed, DRC clean, GDS step failed
+     - -67.1 / +266.6
+     - -1,025.8
+     - +1.7 / -13.3
+     - 0
+     - 0
+     - 7,726.3
+     - Routing
+   * - Clocks on M4 to M7, margins at global route
+     - global route, running when this was written
+     - -44.7 / +279.5 before repair
+     - -299.4 before repair
+     - +1.7 / -17.2 before repair
+     - 0
+     - not routed
+     - 7,651.9 before repair
+     - Routing
+
+.. image:: route.png
+   :alt: Routed fogbow_iqc of the first routed run, supply nets hidden, with the solver fence densest in the east
 
 Synthesis and run times
 -----------------------
@@ -104,3 +179,12 @@ Run times are on 8 threads. Global placement took between 317 and 428 s over the
    * - ``make early``
      - ``signoff run --early``
      - 61 s
+   * - ``make cts``
+     - clock trees with repair, clock ECO
+     - 391 s and 87 s
+   * - ``make route``
+     - global route with repair, detailed route
+     - 296 s and 1,997 s (15 iterations)
+   * - ``make final``
+     - fill, final database, views and extraction, GDS
+     - 32 s, 127 s, about 10 s

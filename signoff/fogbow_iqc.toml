@@ -1,4 +1,4 @@
-include = "signoff/fogbow_iqc.limits.toml"
+include = ["signoff/fogbow_iqc.limits.toml", "signoff/fogbow_iqc.sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "hclk"]]
@@ -64,3 +64,9 @@ name = ["smp_*", "tap_*", "h*", "irq"]
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every transfer is a single word, so the byte lane bits and the NONSEQ/SEQ bit of AHB-Lite carry nothing the slave uses"

@@ -1,0 +1,157 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+load_clocked_stage 4_cts.odb
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# PORT REGISTERS OFF THE MEAN
+# A register on a port path more than 40 ps from its clock's mean arrival at SS
+# moves to a leaf near the mean, within 20 um and below the same clock gate.
+# Where there is none and the register is late, its leaf buffer and clock gate
+# are upsized. The tap groups at the east end came out up to 57 ps late at SS.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc gate_net {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_scan_flop [$iterm getInst]]} {
+      lappend sinks [$iterm getName]
+    }
+  }
+  return $sinks
+}
+
+# The leaf buffer above a late register becomes a BUFx12, and its clock gate
+# the next size up. Larger gates than that would not legalize in the rows
+# beside the packed solver fence.
+proc speed_up {net} {
+  set changed {}
+  set targets [list [net_driver $net] [net_driver [gate_net $net]]]
+  foreach driver $targets {
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && $master ne "BUFx12_ASAP7_75t_L"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+      lappend changed [$inst getName]
+    }
+  }
+  return $changed
+}
+
+set port_pins [port_register_clock_pins]
+foreach clock {clk hclk} {
+  set arrivals [dict get [clock_arrivals $clock] slow]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+  # Leaves of this clock, by the mean arrival of their flops.
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks] || ![dict exists $arrivals [get_full_name [get_pins [lindex $sinks 0]]]]} continue
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [dict get $arrivals [get_full_name [get_pins $sink]]]}]
+    }
+    set driver [net_driver $net]
+    lappend leaves [list $net [expr {$sum / [llength $sinks]}] [[$driver getInst] getLocation] [gate_net $net]]
+  }
+
+  set sped {}
+  foreach pin $port_pins {
+    if {![dict exists $arrivals $pin]} continue
+    set offset [expr {[dict get $arrivals $pin] - $mean}]
+    if {abs($offset) <= 40} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [[$iterm getInst] getLocation] x y
+    set gate [gate_net [$iterm getNet]]
+    set best ""
+    set nearest 20000
+    foreach leaf $leaves {
+      lassign $leaf net arrival location source
+      if {$source ne $gate || abs($arrival - $mean) > 15} continue
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $net
+      }
+    }
+    set old [$iterm getNet]
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "ECO %s from %s at %+.1f ps to %s, %.1f um away" $pin [$old getName] $offset \
+        [$best getName] [expr {$nearest / 1000.0}]]
+    } elseif {$offset > 0 && [$old getName] ni $sped} {
+      lappend sped [$old getName]
+      puts [format "ECO %s at %+.1f ps, upsized %s" $pin $offset [speed_up $old]]
+    }
+  }
+}
+
+# CLOCK PIN SLEW
+# A register left on a long branch of an upper tree net gets a BUFx4 of its own
+# beside it. The tree builder hung tap_load on such a branch, at 78 ps of slew
+# at SS against the 60 ps bar.
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] ni $macro_masters && [get_property $pin slew_max] > 55} {
+    lappend slow_pins [list [get_full_name $pin] [get_property $pin slew_max] [sta::sta_to_db_pin $pin]]
+  }
+}
+set isolated 0
+foreach entry $slow_pins {
+  lassign $entry pin slew iterm
+  set inst [$iterm getInst]
+  set source [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clk_isolate_$isolated]
+  set net [odb::dbNet_create $block clk_isolate_net_$isolated]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "ECO %s at %.1f ps of slew on %s, now behind %s" $pin $slew [$source getName] [$buffer getName]]
+  incr isolated
+}
+
+global_connect
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_corner_timing "clock ECO"
+report_clock_arrivals {clk hclk} $port_pins
+set worst_slew 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+}
+puts [format "CLOCK worst clock pin slew %.1f ps" $worst_slew]
+
+save_stage 4_2_clock.odb

@@ -1,0 +1,43 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+load_clocked_stage 4_2_clock.odb
+
+# LAYERS
+# Signals and clocks stop at M7, since M8 and M9 carry the chip grid. M2 holds
+# the cells' pin access and the rail vias, so it keeps more in reserve. Clocks
+# start at M4. Left on M2 and M3 in the packed solver fence, the register file's
+# leaf nets reached 128 ps of slew at SS once extracted.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+report_corner_timing "global route, before repair"
+
+# REPAIR
+# Slew and capacitance on the routed estimates, then setup and hold. Moved cells
+# are routed again incrementally. The margins cover what extraction added to
+# the first routed run: 73 ps of setup at SS, on the register file's read
+# nets, and 18 ps of hold at FF.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 50 -verbose
+repair_timing -hold -hold_margin 25 -verbose
+global_connect
+join_fence
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# REPORTS
+report_corner_timing "global route, after repair"
+report_clock_arrivals {clk hclk} [port_register_clock_pins]
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 5_1_grt.odb
