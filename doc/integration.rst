@@ -27,7 +27,7 @@ The core is a 2:1 rectangle at 52% starting utilization, counting the synthesize
 Pins
 ----
 
-Every signal pin sits on the south or the north edge, on M5 or M7, with neighbouring pins on alternate layers. The pin order file (``flow/pins.order``) lists each pin with its edge and layer from west to east. It is generated from the port list of the RTL and committed with its generator.
+Every signal pin sits on the south or the north edge, on M5 or M7, with neighbouring pins on alternate layers. M7 pins keep 0.1 um clear of the M7 supply straps, which run to the die edge, so each group of pins is spread over the free length of its span. The pin order file (``flow/pins.order``) lists each pin with its edge and layer from west to east. It is generated from the port list of the RTL and committed with its generator.
 
 - South, 1,091 pins: ``smp_xi[0..127]``, ``smp_xq[0..127]``, ``smp_valid``, ``smp_sof``, ``smp_yi[0..127]``, ``smp_yq[0..127]``, ``tap_data[0..575]``, ``tap_load``. The sample pins lie under the capture SRAMs in the west part of the edge, and the tap pins over the east half.
 - North: ``scan_en`` and ``scan_in[0..15]`` at the west end, the AHB ports and ``irq`` over the west half, ``clk``, ``rst_n``, ``hclk`` and ``hresetn`` at the middle, and ``scan_out[0..15]`` at the east end.
@@ -73,7 +73,7 @@ Power
 
 The block pins are the M7 straps, 0.544 um wide, with a VDD and a VSS strap every 10.8 um across the whole width. They run the full height of the die. Below them the block has M5 and M6 straps at a pitch of 5.4 um and M1 and M2 rails, and each SRAM joins its M4 supply pins to M5 straps over the macro. Nothing of the block lies on M8 or M9, which are left to the chip grid.
 
-We analyse the static drop with the supply fed only where the chip's M8 straps cross the block's M7 straps. We assume M8 straps for each net every 21.6 um, so each M7 strap is fed every 21.6 um along its length. The block's share of the drop is 3% on each rail.
+We analyse the static drop with the supply fed only where the chip's M8 straps cross the block's M7 straps. We assume M8 straps for each net every 21.6 um, with VDD straps at y = 5.4 um and VSS straps at y = 16.2 um from the die origin and every 21.6 um above, so each M7 strap is fed every 21.6 um along its length. The feed points are generated from the grid by flow/power_sources.tcl into signoff/fogbow_iqc.sources.toml. The block's share of the drop is 3% on each rail.
 
 Scan
 ----

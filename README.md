@@ -2,45 +2,53 @@
 
 Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G coherent DSP. It captures a training burst on four rails, correlates it with itself and with the known QPSK preamble on 12 multiply-accumulate lanes, accumulates the correlations over bursts, solves the 12x12 normal equations by Cholesky factorization, and loads 48 taps of 12 bits into the neighbouring 4x4 real FIR. It is one flat hard macro, `fogbow_iqc`, in ASAP7 at 1.0 GHz, with four 256x128 capture SRAMs, a 256x64 preamble SRAM and two 128x64 accumulator banks.
 
-![Placed fogbow_iqc](runs/place.png)
+![Routed fogbow_iqc](runs/route.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through detailed placement are complete, and the clock tree and routing are in progress. No `signoff run` of the whole configuration has been made on a routed database yet.
+**Status: not signed off.** The RTL, the testbench, the model and the flow to GDS are complete, and one routed layout has been through most of `signoff run`. It misses setup at SS by 67 ps on register-file reads, has hold misses of up to 14 ps on scan ports, and breaks the slew limits on the register file's read selects and entry clocks. Every miss stands in signoff/pending.
 
 ## Targets
 
-Figures below come from commit RUN_COMMIT. The bench figures are from `signoff run signoff/fogbow_iqc.toml --only lock,design,bench` on that commit, and the placed figures from `make place` (runs/runs.rst, run "Port registers at their pins"), at SS with ideal clocks.
+Bench figures come from `signoff run signoff/fogbow_iqc.toml --only lock,design,bench` at commit 3911395. Routed figures come from the first routed run (runs/06_routing.rst) and its `signoff run`, made with the flow of commit 6bf7f41 before its last two changes (clock routing on M4 to M7 and larger repair margins). The run of the committed flow was not finished.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock clk, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | +189.7 ps WNS placed, ideal clocks | open: not routed |
-| Clock hclk | 500 MHz | met at placement | open: not routed |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -93.6 ps placed, before the tree and hold repair | open |
+| clk setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | -67.1 ps WNS, 33 of 13,180 endpoints (routed, func) | open |
+| clk setup at TT and FF | 1.0 GHz | met (+266.6 ps at FF) | met in that run |
+| hclk | 500 MHz | met | met in that run |
+| Hold at SS and FF, 8 ps uncertainty | no violation | -12.2 ps at FF on 3 scan_in first stages, -13.9 ps on scan_out[15] | open |
 | window_cycles (bench, at the ports) | at most 43,500 | 43,073 | met in RTL and on the synthesized netlist |
 | solve_cycles (bench, at the ports) | at most 2,500 | 1,550 | met in RTL and on the synthesized netlist |
-| Register-file read, registered address to operand register | one cycle | +387 ps slack placed | met at placement |
-| Multiply-subtract result readable after its operands are read | at most 6 cycles | 5 (netlist simulation, `make msub-dependency`) | met on the synthesized netlist |
-| SLVT share of cells | at most 35% | 15.7% placed | met at placement |
-| Static IR drop per rail | within 3% | not run | open |
-| Cells (planned size) | about 50,000; ceiling 100,000 | 53,247 synthesized, 52,567 placed | over the first plan; the plan was corrected (runs/size_and_lanes.rst) |
-| Outline, 2:1 at 52% starting utilization | | core 227.34 x 113.67 um at 51.95% | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 73%, 80% | open, listed in signoff/pending |
+| Register-file read, registered address to operand register | one cycle | the 33 setup misses above | open |
+| Multiply-subtract result readable after its operands are read | at most 6 cycles | 5 (`make msub-dependency`, synthesized netlist) | met |
+| SLVT share of cells | at most 35% | 15.7% placed (`make slvt-share`) | met at placement |
+| Clock pin slew | 60 ps | 121.7 ps at TT on 74 register-file clock pins | open |
+| Port register skew | 50 ps (clk), 100 ps (hclk) | passed in signoff's clocks check | met in that run |
+| Static IR drop per rail | within 3% | not reported when the session ended | open |
+| Placed cells | planned about 50,000, corrected to 55,000 to 60,000; ceiling 100,000 | 53,247 synthesized, 52,567 placed; routed area 7,726 um2 with 6,618 hold buffers | see runs/size_and_lanes.rst |
+| Outline, 2:1 at 52% starting utilization | | die 231.66 x 117.99 um, core 227.34 x 113.67 um at 51.95% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80%, 80% | open for all, listed |
 | Coverage of lines and branches | 90% | 97.9%, 97.3% | met |
+| Routing | no marker, no open or short | 0 router markers, 0 overflow | met in that run |
 
-The block is flat, so the flat timing of the block is its own timing.
+The block is flat, so its flat timing is its own timing.
 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
-- The RTL at full size with 12 lanes, and the self-checking testbench, which passes every run in `signoff run --only lock,design,bench,coverage`.
-- Constraints by mode, synthesis and the project's own stages through detailed placement, with the floorplan and scan check and `signoff run --early` in CI.
-- The project's own scripts (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew).
+- The RTL at full size with 12 lanes, and the self-checking testbench with nine runs, which pass in `signoff run --only lock,design,bench,coverage`.
+- Constraints by mode, synthesis and the project's own stages to GDS, with the floorplan and scan check and `signoff run --early` in CI.
+- In the first routed run: lock, size, design, structure, placement, lvs, equiv, parasitics, corners, grid, crossings, coverage, exceptions, constrained, routing, sdc and power passed.
 
 Open:
-- Mutants: 73% of 30 caught against the bar of 85% (signoff/pending).
-- Clock tree, routing, GDS, the hand-off views and the whole `signoff run`.
-- Static IR drop, power, DRC and LVS have not been run on a routed layout.
+- Setup on the register-file reads and slew on their selects. The read select fans out to 90 entries of 18 bits from one registered address, so the next RTL step is to register the decoded selects in copies placed with the entries.
+- Clock pin slew on the register-file entry clocks.
+- Hold on the scan ports, and the scripted ECO on the routed database that should clear the last misses.
+- Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour.
+- IR drop, DRC, gate simulation, rtl, macros and record had not reported on a routed layout when the session ended, and the own scripts have run only on the placed design and synthesized netlist.
+- RTL freeze is not declared.
+- A flow-only multicycle on scan_en (constraints/flow.sdc) has no proof or bench assertion of its own. Sign-off times scan_en in shift mode at the 10 ns test period instead.
 
 ## Use
 
