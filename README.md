@@ -13,6 +13,7 @@ Bench figures come from `signoff run signoff/fogbow_iqc.toml --only lock,design,
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | clk setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | -67.1 ps WNS, 33 of 13,180 endpoints (routed, func) | open |
+| clk setup at SS after placement, ideal clocks | within about 5% of the period | +179.2 ps WNS, TNS 0 (`make place` in a clean clone of commit 6bf7f41) | met |
 | clk setup at TT and FF | 1.0 GHz | met (+266.6 ps at FF) | met in that run |
 | hclk | 500 MHz | met | met in that run |
 | Hold at SS and FF, 8 ps uncertainty | no violation | -12.2 ps at FF on 3 scan_in first stages, -13.9 ps on scan_out[15] | open |
