@@ -24,7 +24,7 @@ Bench figures come from `signoff run signoff/fogbow_iqc.toml --only lock,design,
 | SLVT share of cells | at most 35% | 15.7% placed (`make slvt-share`) | met at placement |
 | Clock pin slew | 60 ps | 121.7 ps at TT on 74 register-file clock pins | open |
 | Port register skew | 50 ps (clk), 100 ps (hclk) | passed in signoff's clocks check | met in that run |
-| Static IR drop per rail | within 3% | not reported when the session ended | open |
+| Static IR drop per rail | within 3% | not reported when these figures were taken | open |
 | Placed cells | planned about 50,000, corrected to 55,000 to 60,000; ceiling 100,000 | 53,247 synthesized, 52,567 placed; routed area 7,726 um2 with 6,618 hold buffers | see runs/size_and_lanes.rst |
 | Outline, 2:1 at 52% starting utilization | | die 231.66 x 117.99 um, core 227.34 x 113.67 um at 51.95% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 80%, 80% | open for all, listed |
@@ -47,7 +47,7 @@ Open:
 - Clock pin slew on the register-file entry clocks.
 - Hold on the scan ports, and the scripted ECO on the routed database that should clear the last misses.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour.
-- IR drop, DRC, gate simulation, rtl, macros and record had not reported on a routed layout when the session ended, and the own scripts have run only on the placed design and synthesized netlist.
+- IR drop, DRC, gate simulation, rtl, macros and record had not reported on a routed layout when these figures were taken, and the own scripts have run only on the placed design and synthesized netlist.
 - RTL freeze is not declared.
 - A flow-only multicycle on scan_en (constraints/flow.sdc) has no proof or bench assertion of its own. Sign-off times scan_en in shift mode at the 10 ns test period instead.
 
