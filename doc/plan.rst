@@ -127,7 +127,7 @@ Register file
 
 The register file holds 90 entries of 18 bits. Entries 0 to 77 hold the lower triangle of the matrix, entry ``i (i + 1) / 2 + j`` for row ``i`` and column ``j <= i``, in the same order as the correlations. The factorization overwrites them with L, and the diagonal entry of each row with the reciprocal ``1 / L[i][i]`` in the reciprocal format. Entries 78 to 89 hold the right-hand side ``b_0`` to ``b_11`` of one output rail, and the forward and back solves overwrite them with the intermediate vector and then the solution.
 
-It has four read ports and two write ports. A read goes from the registered address to the operand register in one cycle. Each entry is flip-flops behind a clock gate of its own.
+It has four read ports and two write ports. A read goes from the registered address to the operand register in one cycle. The lanes register each read address decoded, one flip-flop an entry and port (360 in all), from the address of the issue cycle, so that each select flip-flop drives the 18 read gates of one entry and the cycle holds only the AND-OR select. With the address registered in binary and decoded in the read cycle, the first routed layout missed setup by 67 ps on these reads and broke the slew limit on the decoded select nets. Each entry is flip-flops behind a clock gate of its own.
 
 Loading
 ~~~~~~~
@@ -288,7 +288,7 @@ Timing budgets
    * - Capture SRAM to lane operand register
      - SRAM 218 ps with 10% derate 240, position select 100, wire of up to 120 um 70, rail select 40, setup 20, uncertainty 30: about 500 ps
    * - Register file read
-     - address register to operand register in one cycle, a 90-to-1 select over about 40 x 40 um
+     - one-hot address register to operand register in one cycle, a 90-to-1 AND-OR select over about 40 x 40 um
    * - SRAM inputs
      - about 50 ps of hold at every corner
    * - Between hclk and clk

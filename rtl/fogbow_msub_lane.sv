@@ -20,8 +20,8 @@ module fogbow_msub_lane
 
   // READ STAGE
   output logic                   read_valid,
-  output logic [6:0]             read_addr_a,
-  output logic [6:0]             read_addr_b,
+  output logic [REGFILE_ENTRIES-1:0] read_select_a,
+  output logic [REGFILE_ENTRIES-1:0] read_select_b,
   input  logic [SOLVER_BITS-1:0] read_data_a,
   input  logic [SOLVER_BITS-1:0] read_data_b,
 
@@ -109,6 +109,9 @@ module fogbow_msub_lane
   );
 
   // READ
+  // The read addresses are registered decoded, one bit an entry, so that each
+  // select flop drives the 18 read gates of one entry and no select net spans the
+  // register file. The 7-bit compare moves into the issue cycle.
   logic       read_subtract;
   logic       read_recip;
   logic       read_one;
@@ -124,8 +127,10 @@ module fogbow_msub_lane
     read_write <= issue_write;
     read_pivot <= issue_pivot;
     read_tap <= issue_tap;
-    read_addr_a <= issue_addr_a;
-    read_addr_b <= issue_addr_b;
+    for (int e = 0; e < REGFILE_ENTRIES; e++) begin
+      read_select_a[e] <= issue_addr_a == 7'(e);
+      read_select_b[e] <= issue_addr_b == 7'(e);
+    end
     read_addr_w <= issue_addr_w;
   end
 

@@ -5,7 +5,7 @@ module fogbow_regfile
   input  logic                        clk,
   input  logic                        scan_en,
 
-  input  logic [3:0][6:0]             read_addr,
+  input  logic [3:0][REGFILE_ENTRIES-1:0] read_select,
   output logic [3:0][SOLVER_BITS-1:0] read_data,
 
   input  logic [1:0]                  write_enable,
@@ -40,12 +40,13 @@ module fogbow_regfile
   end
 
   // READ PORTS
-  // An AND-OR tree on a decoded address maps smaller than a mux tree in this library.
+  // An AND-OR tree on the registered one-hot selects of the lanes: each select
+  // bit gates one entry.
   for (genvar p = 0; p < 4; p++) begin : gen_read
     always_comb begin
       read_data[p] = '0;
       for (int e = 0; e < REGFILE_ENTRIES; e++) begin
-        read_data[p] = read_data[p] | ({SOLVER_BITS{read_addr[p] == 7'(e)}} & entry[e]);
+        read_data[p] = read_data[p] | ({SOLVER_BITS{read_select[p][e]}} & entry[e]);
       end
     end
   end

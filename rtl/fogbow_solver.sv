@@ -497,7 +497,7 @@ module fogbow_solver
   end
 
   // LANES
-  logic [3:0][6:0]              read_addr;
+  logic [3:0][REGFILE_ENTRIES-1:0] read_select;
   logic [3:0][SOLVER_BITS-1:0]  read_data;
   logic [1:0]                   lane_write;
   logic [1:0]                   lane_tap;
@@ -519,8 +519,8 @@ module fogbow_solver
       .issue_addr_b   (candidate[l].addr_b),
       .issue_addr_w   (candidate[l].addr_w),
       .read_valid     (),
-      .read_addr_a    (read_addr[2*l]),
-      .read_addr_b    (read_addr[2*l+1]),
+      .read_select_a  (read_select[2*l]),
+      .read_select_b  (read_select[2*l+1]),
       .read_data_a    (read_data[2*l]),
       .read_data_b    (read_data[2*l+1]),
       .round_write    (round_write[l]),
@@ -585,7 +585,7 @@ module fogbow_solver
   fogbow_regfile u_regfile (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_addr    (read_addr),
+    .read_select  (read_select),
     .read_data    (read_data),
     .write_enable (write_enable),
     .write_addr   (write_addr),

@@ -8,13 +8,17 @@ import verilog_netlist
 # REGISTERS TO WATCH
 # Port of the tap module, lane, register path in the RTL and its bits (None for
 # one bit). The loader writes entry pairs, so bit 0 of its address is no register.
+# The lanes register their read addresses one-hot, a bit an entry: those taps
+# are encoded back to an address, with 127 where no bit is set.
+ENTRIES = 90
+ONE_HOT = {"read_addr_a": "read_select_a", "read_addr_b": "read_select_b"}
 LANE_REGISTERS = [
     ("multiply_valid", "multiply_valid", None),
     ("round_valid", "round_valid", None),
     ("read_one", "read_one", None),
     ("read_write", "read_write", None),
-    ("read_addr_a", "read_addr_a", range(7)),
-    ("read_addr_b", "read_addr_b", range(7)),
+    ("read_addr_a", "read_select_a", range(ENTRIES)),
+    ("read_addr_b", "read_select_b", range(ENTRIES)),
     ("read_addr_w", "read_addr_w", range(7)),
     ("write_flag", "write_flag", None),
     ("write_addr", "write_addr", range(7)),
@@ -72,6 +76,13 @@ def main():
                 terms.append(reference + ".Q")
             else:
                 missing.append(key + " (no Q or QN)")
+        if port in ONE_HOT:
+            declarations[port] = f"output logic [1:0][6:0] {port}"
+            select = f"{ONE_HOT[port]}_{lane}"
+            assignments.append(f"  logic [{ENTRIES - 1}:0] {select};")
+            assignments.append(f"  assign {select} = {{{', '.join(terms)}}};")
+            assignments.append(f"  assign {port}[{lane}] = select_addr({select});")
+            continue
         width = f"[{max(bits)}:{min(bits)}]" if bits else ""
         declarations[port] = f"output logic [1:0]{width} {port}" if lane is not None else f"output logic {width} {port}"
         target = f"{port}[{lane}]" if lane is not None else port
@@ -83,6 +94,12 @@ def main():
     lines = [f"// Made by tests/netlist/probe_paths.py from {arguments.netlist}.", "module msub_taps ("]
     lines.append(",\n".join(f"  {declaration}" for declaration in declarations.values()))
     lines.append(");")
+    lines += [f"  function automatic logic [6:0] select_addr(input logic [{ENTRIES - 1}:0] select);",
+              "    select_addr = 7'h7f;",
+              f"    for (int e = 0; e < {ENTRIES}; e++) begin",
+              "      if (select[e]) select_addr = 7'(e);",
+              "    end",
+              "  endfunction"]
     lines += assignments
     lines.append("endmodule")
     with open(arguments.output, "w") as handle:

@@ -96,6 +96,16 @@ module solver_tb;
     end
   end
 
+  // The lanes register their read addresses one-hot, a bit an entry.
+  function automatic logic [6:0] select_addr(input logic [REGFILE_ENTRIES-1:0] select);
+    select_addr = 7'h7f;
+    for (int e = 0; e < REGFILE_ENTRIES; e++) begin
+      if (select[e]) begin
+        select_addr = 7'(e);
+      end
+    end
+  endfunction
+
   task automatic note_read(input logic [6:0] addr);
     if (produced[addr] >= 0 && cycle_count - produced[addr] < nearest) begin
       nearest = cycle_count - produced[addr];
@@ -105,15 +115,15 @@ module solver_tb;
   always @(posedge clk) begin
     cycle_count++;
     if (u_solver.gen_lane[0].u_lane.read_valid) begin
-      note_read(u_solver.gen_lane[0].u_lane.read_addr_a);
+      note_read(select_addr(u_solver.gen_lane[0].u_lane.read_select_a));
       if (!u_solver.gen_lane[0].u_lane.read_one) begin
-        note_read(u_solver.gen_lane[0].u_lane.read_addr_b);
+        note_read(select_addr(u_solver.gen_lane[0].u_lane.read_select_b));
       end
     end
     if (u_solver.gen_lane[1].u_lane.read_valid) begin
-      note_read(u_solver.gen_lane[1].u_lane.read_addr_a);
+      note_read(select_addr(u_solver.gen_lane[1].u_lane.read_select_a));
       if (!u_solver.gen_lane[1].u_lane.read_one) begin
-        note_read(u_solver.gen_lane[1].u_lane.read_addr_b);
+        note_read(select_addr(u_solver.gen_lane[1].u_lane.read_select_b));
       end
     end
     if (u_solver.gen_lane[0].u_lane.write_valid) begin
