@@ -83,11 +83,12 @@ $(eval $(call stage,4_cts,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
 $(eval $(call stage,4_2_clock,clock_eco,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_2_clock.odb))
 $(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))
-$(eval $(call stage,5_3_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
-$(eval $(call stage,final,final,constraints/flow.sdc $(FLOW_DIR)/5_3_fill.odb))
+$(eval $(call stage,5_3_eco,route_eco,constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
+$(eval $(call stage,5_4_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_3_eco.odb))
+$(eval $(call stage,final,final,constraints/flow.sdc $(FLOW_DIR)/5_4_fill.odb))
 
 cts: $(FLOW_DIR)/4_2_clock.odb
-route: $(FLOW_DIR)/5_2_route.odb
+route: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # GDS
@@ -180,3 +181,44 @@ signoff/fogbow_iqc.sources.toml: $(FLOW_DIR)/2_5_pdn.odb flow/power_sources.tcl
 
 # OWN SIGN-OFF SCRIPTS
 include tests/netlist/netlist.mk flow/checks/checks.mk
+
+# SIGN-OFF
+# Everything from a clean checkout: the flow to GDS and the hand-off views, the
+# sign-off command, and the project's own scripts on the final netlist, the
+# final database and its extracted parasitics. Every part runs even when one
+# before it fails, each writes its verdict to $(SIGNOFF_SUMMARY), and the target
+# fails unless the command says SIGNOFF PASS and every own script passes.
+# The sign-off command's figures are compared with runs/signoff.csv by its
+# record check; SIGNOFF_ARGS=--record writes them there instead.
+SIGNOFF_OUT ?= build/signoff/fogbow_iqc
+SIGNOFF_SUMMARY = $(FLOW_DIR)/signoff_summary.txt
+SIGNOFF_ARGS ?=
+FINAL_CHECKS = ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef CHECKS_DIR=$(FLOW_DIR)/checks_final
+FINAL_NETLIST_CHECKS = NETLIST=$(FLOW_DIR)/final.v ODB=$(FLOW_DIR)/final.odb NETLIST_DIR=$(FLOW_DIR)/netlist_final
+OWN_CHECKS = reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew
+
+.PHONY: signoff signoff-command own-checks
+signoff: views
+	@rm -f $(SIGNOFF_SUMMARY)
+	-@$(MAKE) --no-print-directory signoff-command
+	-@$(MAKE) --no-print-directory own-checks
+	@echo "SUMMARY of make signoff"; cat $(SIGNOFF_SUMMARY)
+	@! grep -qv "^[a-z-]* PASS:" $(SIGNOFF_SUMMARY)
+
+signoff-command: | $(FLOW_DIR)
+	@set -o pipefail; signoff run signoff/fogbow_iqc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee $(FLOW_DIR)/signoff_run.log; status=$$?; \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(FLOW_DIR)/signoff_run.log | tail -1); \
+	result=$${verdict#SIGNOFF }; \
+	echo "signoff-run $${result:-FAIL}: $$(grep "^SIGNOFF" $(FLOW_DIR)/signoff_run.log | tail -1) (exit $$status)" \
+	  >> $(SIGNOFF_SUMMARY); \
+	[ "$$result" = PASS ]
+
+own-checks: | $(FLOW_DIR)
+	@for check in $(OWN_CHECKS); do \
+	  case $$check in reset-x|scan-shift|msub-dependency|netlist-cycles) vars="$(FINAL_NETLIST_CHECKS)";; \
+	    *) vars="$(FINAL_CHECKS)";; esac; \
+	  if $(MAKE) --no-print-directory $$check $$vars > $(FLOW_DIR)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  line=$$(grep -E "^$$check: (PASS|FAIL)" $(FLOW_DIR)/own_$$check.log | tail -1); \
+	  echo "$$check $$result: $${line:-$$(tail -1 $(FLOW_DIR)/own_$$check.log)}" >> $(SIGNOFF_SUMMARY); \
+	done

@@ -1,6 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-load_clocked_stage 5_2_route.odb
+load_clocked_stage 5_3_eco.odb
 
 # FILLER CELLS
 # Every free site of every row, so that the wells and rails run unbroken. SLVT
@@ -9,4 +9,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-save_stage 5_3_fill.odb
+save_stage 5_4_fill.odb

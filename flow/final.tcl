@@ -1,6 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-load_clocked_stage 5_3_fill.odb
+load_clocked_stage 5_4_fill.odb
 
 # DATABASE AND HAND-OFF VIEWS
 # The database and DEF are written before extraction, which drops the

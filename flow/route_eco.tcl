@@ -1,0 +1,256 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+load_clocked_stage 5_2_route.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ROUTED ECO
+# Timing, slew and clock pin slew are judged on parasitics extracted from the
+# routed wires, at both corners, as in the final stage. Whatever misses gets a
+# repair round: the new and resized cells are legalized with every other cell
+# locked, and the block is routed again. At most two rounds. The stage reports
+# what is left and does not fail on it, since sign-off judges the result.
+define_process_corner -ext_model_index 0 X
+
+proc extract_round {round} {
+  global flow_dir platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/5_3_eco_$round.spef
+  foreach corner $corners {
+    read_spef -corner $corner $flow_dir/5_3_eco_$round.spef
+  }
+}
+
+proc corner_slack {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+# Register and clock-gate clock pins over the clock slew target, at SS.
+set clock_slew_limit 55.0
+proc slow_clock_pins {} {
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $::macro_masters} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_slew_limit} {
+      lappend found [list [sta::sta_to_db_pin $pin] $slew]
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A slow clock net of four sinks or more is split in two across its longer
+# side: the half farther from the driver gets a copy of the driver of its own,
+# on the same inputs and placed among its sinks, so that both halves stay at the
+# same depth of the tree. In the first routed layout the register file's leaf
+# nets each served about ten flops spread over 25 x 45 um, since an entry's bits
+# lie in 18 read trees, and wire, not drive, set their slew.
+set clock_splits 0
+proc split_clock_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(ICG|BUF)x} [$master getName]]} {
+    return ""
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return ""
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [$inst getLocation] dx dy
+  set driver_at [expr {$axis == 1 ? $dx : $dy}]
+  set low_at [lindex $low [expr {$half / 2}] $axis]
+  set high_at [lindex $high [expr {[llength $high] / 2}] $axis]
+  set moved [expr {abs($high_at - $driver_at) > abs($low_at - $driver_at) ? $high : $low}]
+
+  set name clk_split_[incr ::clock_splits]
+  set copy [odb::dbInst_create [ord::get_db_block] $master $name]
+  set copy_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $copy_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  return "[$inst getName] copied as $name for [llength $moved] of [llength $sinks] sinks"
+}
+
+# The driver of a slow clock net goes one size up: a clock gate up to
+# ICGx8DC, a buffer up to BUFx16f.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set buffer_sizes {BUFx4 BUFx8 BUFx12 BUFx12f BUFx16f}
+proc upsize_clock_driver {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:ICG|BUF)x\w+?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+    return ""
+  }
+  set sizes [expr {[string match ICG* $size] ? $::gate_sizes : $::buffer_sizes}]
+  set index [lsearch $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  set bigger [$::db findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+  if {$bigger eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $bigger
+  return "[$inst getName] $master -> [$bigger getName]"
+}
+
+# The place and master of every cell, to count what a round changed.
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc report_round {label} {
+  report_corner_timing $label
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $::macro_masters} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "CLOCK %s, worst register clock pin slew %.1f ps at SS" $label $worst]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "ELECTRICAL $label, $slews max slew and $caps max capacitance violations"
+  return [list $worst $slews $caps]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  extract_round $round
+  lassign [report_round "routed ECO round $round, extracted"] clock_slew slews caps
+  set setup [corner_slack slow max]
+  set hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
+  if {$setup >= 0 && $hold >= 0 && $clock_slew <= $clock_slew_limit && !$slews && !$caps} {
+    puts "ECO round $round: nothing to repair"
+    break
+  }
+  set cells_before [snapshot]
+
+  global_route -start_incremental
+
+  # CLOCK PIN SLEW
+  set resized {}
+  foreach entry [slow_clock_pins] {
+    lassign $entry iterm slew
+    set net [$iterm getNet]
+    if {[dict exists $resized [$net getName]]} continue
+    dict set resized [$net getName] 1
+    set change [split_clock_net $net]
+    if {$change eq ""} {
+      set change [upsize_clock_driver $net]
+    }
+    if {$change ne ""} {
+      puts [format "ECO clock pin %s at %.1f ps: %s" [$iterm getName] $slew $change]
+    }
+  }
+
+  # SLEW, CAPACITANCE, SETUP, HOLD
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  global_connect
+
+  # LEGALIZE NEW AND RESIZED CELLS ONLY
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  join_fence
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES
+  # The router, given a routed block with new guides, routed every net again
+  # over the old wires and stopped at 776,608 violations. Every signal wire is
+  # therefore removed and the block is routed again from its guides, which the
+  # incremental global route keeps for the nets that did not change.
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed_cells
+    }
+  }
+  puts "ECO round $round: $changed_cells new, moved or resized cells"
+  global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion_$round.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+}
+
+if {$round > 2} {
+  extract_round final
+  report_round "routed ECO after round 2, extracted"
+}
+
+# ANTENNAS
+check_antennas -report_file $flow_dir/5_3_antennas.rpt
+
+# REPORTS
+report_clock_arrivals {clk hclk} [port_register_clock_pins]
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 5_3_eco.odb
