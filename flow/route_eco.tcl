@@ -27,18 +27,48 @@ proc corner_slack {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 
-# Register and clock-gate clock pins over the clock slew target, at SS.
+# Sinks of the clock nets over the clock slew target at SS: register, clock
+# gate, buffer and SRAM clock pins alike. The nets are traced from the clock
+# ports through buffers, inverters and the clock pins of clock gates.
 set clock_slew_limit 55.0
-proc slow_clock_pins {} {
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set frontier [list [[$block findBTerm clk] getNet] [[$block findBTerm hclk] getNet]]
   set found {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[[[$pin instance] cell] name] in $::macro_masters} continue
-    set slew [get_property $pin slew_max]
-    if {$slew > $::clock_slew_limit} {
-      lappend found [list [sta::sta_to_db_pin $pin] $slew]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      set cell [$master getName]
+      if {[$master isBlock] || [$master isSequential] && ![string match ICG* $cell]} continue
+      if {[string match ICG* $cell] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![regexp {^(BUF|INV|HB|ICG)} $cell]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
     }
   }
-  return $found
+  return [dict keys $found]
+}
+
+proc slow_clock_pins {} {
+  set found {}
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $::clock_slew_limit} {
+        lappend found [list $iterm $slew]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
 }
 
 proc net_driver {net} {
@@ -112,7 +142,40 @@ proc split_clock_net {net} {
   }
   $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $copy setPlacementStatus PLACED
+  set ::new_clock_net [$copy_net getName]
   return "[$inst getName] copied as $name for [llength $moved] of [llength $sinks] sinks"
+}
+
+# A slow net straight from a clock port gets a BUFx12 beside the pin, since the
+# SDC drives the port with a BUFx2 and the tree's root buffer can stand far away.
+proc buffer_port_net {net} {
+  set bterms [$net getBTerms]
+  if {![llength $bterms]} {
+    return ""
+  }
+  set block [ord::get_db_block]
+  set port [[lindex $bterms 0] getName]
+  set name clk_port_buffer_$port
+  if {[$block findInst $name] ne "NULL"} {
+    return ""
+  }
+  set buffer [odb::dbInst_create $block [$::db findMaster BUFx12_ASAP7_75t_L] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  $buffered setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [lindex [[lindex [[lindex $bterms 0] getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 4000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set ::new_clock_net [$buffered getName]
+  return "$name at the pin of $port"
 }
 
 # The driver of a slow clock net goes one size up: a clock gate up to
@@ -153,12 +216,10 @@ proc snapshot {} {
 
 proc report_round {label} {
   report_corner_timing $label
-  set worst 0.0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[[[$pin instance] cell] name] in $::macro_masters} continue
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  puts [format "CLOCK %s, worst register clock pin slew %.1f ps at SS" $label $worst]
+  set slow [slow_clock_pins]
+  set worst [expr {[llength $slow] ? [lindex $slow 0 1] : 0.0}]
+  puts [format "CLOCK %s, %d clock sinks over %.0f ps at SS, worst %.1f ps" $label [llength $slow] \
+    $::clock_slew_limit $worst]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts "ELECTRICAL $label, $slews max slew and $caps max capacitance violations"
@@ -179,15 +240,24 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
 
   # CLOCK PIN SLEW
+  # Each net is changed once a round, and the nets that a change makes are left
+  # for the next round, since their slews are not known yet.
   set resized {}
   foreach entry [slow_clock_pins] {
     lassign $entry iterm slew
     set net [$iterm getNet]
     if {[dict exists $resized [$net getName]]} continue
     dict set resized [$net getName] 1
-    set change [split_clock_net $net]
+    set ::new_clock_net ""
+    set change [buffer_port_net $net]
+    if {$change eq ""} {
+      set change [split_clock_net $net]
+    }
     if {$change eq ""} {
       set change [upsize_clock_driver $net]
+    }
+    if {$::new_clock_net ne ""} {
+      dict set resized $::new_clock_net 1
     }
     if {$change ne ""} {
       puts [format "ECO clock pin %s at %.1f ps: %s" [$iterm getName] $slew $change]
