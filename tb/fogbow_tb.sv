@@ -330,6 +330,14 @@ module fogbow_tb;
       fail($sformatf("window access to %h took %0d wait states, expected 3 to 5", address, waits));
   endtask
 
+  // BUSY covers capture, sweep and solve, and GRANTED never meets BUSY.
+  task automatic check_status_fields(input logic [31:0] status);
+    if ((status[STATUS_CAPTURING] || status[STATUS_CORRELATING] || status[STATUS_SOLVING]) && !status[STATUS_BUSY])
+      fail($sformatf("STATUS reads %h, a unit at work without BUSY", status));
+    if (status[STATUS_GRANTED] && status[STATUS_BUSY])
+      fail($sformatf("STATUS reads %h, GRANTED while BUSY", status));
+  endtask
+
   task automatic list_clear();
     list_count = 0;
   endtask
@@ -417,6 +425,8 @@ module fogbow_tb;
           if (!hresp && error_first) fail($sformatf("first ERROR cycle for %h ends with OKAY", list_address[data_slot]));
           list_resp[data_slot]  = hresp ? RESP_ERROR : RESP_OKAY;
           list_rdata[data_slot] = hrdata;
+          if (!hresp && !list_write[data_slot] && list_address[data_slot][15:2] == ADDR_STATUS[15:2])
+            check_status_fields(hrdata);
           if (bus_trace)
             $display("BUS cycle %0d: %s %h %h %s, taken at %0d, %0d waits", cycle, list_write[data_slot] ? "write" : "read ",
                      list_address[data_slot], list_write[data_slot] ? list_wdata[data_slot] : hrdata,
@@ -1771,6 +1781,27 @@ module fogbow_tb;
       expect_read(ADDR_PREAMBLE + 16'(8 * word), '1, 32'(word) * 32'h0101_0101, "preamble low half");
       expect_read(ADDR_PREAMBLE + 16'(8 * word + 4), '1, ~(32'(word) * 32'h0101_0101), "preamble high half");
     end
+
+    // STATUS AT A FRAME START
+    // The frame start moves one clk cycle a round against a STATUS read, so some
+    // read lands on the first cycle of capture and must show BUSY with CAPTURING.
+    for (int offset = 0; offset < 16; offset++) begin
+      bus_write(ADDR_CTRL, 32'h1);
+      frame_random();
+      driver_busy = 1'b1;
+      fork
+        begin
+          wait_cycles(offset);
+          send_frame(2);
+        end
+      join_none
+      read_status(value);
+      wait_driver();
+      bus_write(ADDR_CTRL, 32'h0);
+      wait_granted("disable after a frame start");
+    end
+    expect_read(ADDR_EVENTS, 32'h1F, 32'h0, "EVENTS after frame starts from idle");
+    expect_read(ADDR_SHORT_FRAMES, 32'hFFFF, 32'h0, "SHORT_FRAMES after frame starts from idle");
 
     // EVENTS, INTERRUPT MASK AND A SWEEP NOT GRANTED
     configure(1, 0, 5'h0);
