@@ -10,8 +10,10 @@ set db [ord::get_db]
 # Timing, slew and clock pin slew are judged on parasitics extracted from the
 # routed wires, at both corners, as in the final stage. Whatever misses gets a
 # repair round: the new and resized cells are legalized with every other cell
-# locked, and the block is routed again. At most two rounds. The stage reports
-# what is left and does not fail on it, since sign-off judges the result.
+# locked, and the block is routed again. At most two rounds. The clock tree is
+# changed in the first round only, so that the second repairs hold against the
+# arrivals of the routed tree. The stage reports what is left and does not fail
+# on it, since sign-off judges the result.
 define_process_corner -ext_model_index 0 X
 
 proc extract_round {round} {
@@ -82,10 +84,12 @@ proc net_driver {net} {
 
 # A slow clock net of four sinks or more is split in two across its longer
 # side: the half farther from the driver gets a copy of the driver of its own,
-# on the same inputs and placed among its sinks, so that both halves stay at the
-# same depth of the tree. In the first routed layout the register file's leaf
-# nets each served about ten flops spread over 25 x 45 um, since an entry's bits
-# lie in 18 read trees, and wire, not drive, set their slew.
+# on the same inputs and placed beside it, so that both halves stay at the same
+# depth of the tree. In the first routed layout the register file's leaf nets
+# each served about ten flops spread over 25 x 45 um, since an entry's bits lie
+# in 18 read trees, and wire, not drive, set their slew. A copy placed among its
+# sinks instead took a long wire on its input, which made arrivals up to 80 ps
+# late and broke hold by 63 ps.
 set clock_splits 0
 proc split_clock_net {net} {
   set driver [net_driver $net]
@@ -131,16 +135,11 @@ proc split_clock_net {net} {
     }
   }
   [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  set sum_x 0
-  set sum_y 0
   foreach sink $moved {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $copy_net
   }
-  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setLocation $dx $dy
   $copy setPlacementStatus PLACED
   set ::new_clock_net [$copy_net getName]
   return "[$inst getName] copied as $name for [llength $moved] of [llength $sinks] sinks"
@@ -231,7 +230,7 @@ for {set round 1} {$round <= 2} {incr round} {
   lassign [report_round "routed ECO round $round, extracted"] clock_slew slews caps
   set setup [corner_slack slow max]
   set hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
-  if {$setup >= 0 && $hold >= 0 && $clock_slew <= $clock_slew_limit && !$slews && !$caps} {
+  if {$setup >= 0 && $hold >= 0 && ($round > 1 || $clock_slew <= $clock_slew_limit) && !$slews && !$caps} {
     puts "ECO round $round: nothing to repair"
     break
   }
@@ -240,10 +239,10 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
 
   # CLOCK PIN SLEW
-  # Each net is changed once a round, and the nets that a change makes are left
-  # for the next round, since their slews are not known yet.
+  # Each net is changed once, and the nets that a change makes are left alone,
+  # since their slews are not known yet.
   set resized {}
-  foreach entry [slow_clock_pins] {
+  foreach entry [expr {$round == 1 ? [slow_clock_pins] : {}}] {
     lassign $entry iterm slew
     set net [$iterm getNet]
     if {[dict exists $resized [$net getName]]} continue
