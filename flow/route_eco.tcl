@@ -225,6 +225,7 @@ proc report_round {label} {
   return [list $worst $slews $caps]
 }
 
+set routed $flow_dir/5_2_route.odb
 for {set round 1} {$round <= 2} {incr round} {
   extract_round $round
   lassign [report_round "routed ECO round $round, extracted"] clock_slew slews caps
@@ -306,6 +307,11 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+
+  # Extraction drops the router's patches from the database in memory, so the
+  # routed database is written before the next extraction and is the one kept.
+  write_db $flow_dir/5_3_eco_routed.odb
+  set routed $flow_dir/5_3_eco_routed.odb
 }
 
 if {$round > 2} {
@@ -322,4 +328,5 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 5_3_eco.odb
+file copy -force $routed $flow_dir/5_3_eco.odb.tmp
+file rename -force $flow_dir/5_3_eco.odb.tmp $flow_dir/5_3_eco.odb
