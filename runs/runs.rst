@@ -126,9 +126,36 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - not routed
      - 7,651.9 before repair
      - Routing
+   * - One-hot read selects, global route
+     - global route, repaired
+     - +33.1 / +357.3
+     - 0
+     - +17.5 / +9.4
+     - 0
+     - not routed
+     - not read
+     - One-hot register-file reads and the routed ECO
+   * - Same, routed
+     - routed, router clean
+     - +26.7 / +377.5
+     - 0
+     - -20.0 / -18.7
+     - 0
+     - 0
+     - not read
+     - One-hot register-file reads and the routed ECO
+   * - Same, routed ECO and make signoff
+     - GDS and views, signoff run
+     - +38.8 / +374.5
+     - 0
+     - +18.4 / +1.7
+     - 0
+     - router patches lost (routing and DRC fail)
+     - 7,930.5
+     - make signoff from a clean checkout
 
 .. image:: route.png
-   :alt: Routed fogbow_iqc of the first routed run, supply nets hidden, with the solver fence densest in the east
+   :alt: Routed fogbow_iqc of the make signoff run, supply nets hidden, with the solver fence densest in the east
 
 Synthesis and run times
 -----------------------

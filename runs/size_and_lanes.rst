@@ -45,3 +45,8 @@ The lanes (8x8 multiplier, 27-bit accumulator and operand selects) and the regis
      - 36,922
    * - 16
      - 32,821
+
+After RTL freeze
+----------------
+
+The one-hot read selects of the register file added 360 flip-flops. Synthesis gives 53,730 cells, placement 53,524, and the final layout of the make signoff run 63,537 (runs/09_make_signoff.rst), of which about 10,000 are clock, hold and slew buffers. The plan now gives about 60,000 to 65,000 cells in the final layout, still well under the ceiling of 100,000.
