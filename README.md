@@ -15,8 +15,8 @@ Figures come from the make signoff run of runs/09_make_signoff.rst: flow of comm
 | clk setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | +38.8 ps WNS, TNS 0 (func); TT +282.9 ps, FF +374.5 ps | met |
 | hclk | 500 MHz | met in both modes at every corner | met |
 | Hold at SS and FF, 8 ps uncertainty | no violation | +18.4 ps at SS, +1.7 ps at FF, both modes | met |
-| window_cycles (bench, at the ports) | at most 43,500 | 43,073 on the RTL, the synthesized and the final netlist | met |
-| solve_cycles (bench, at the ports) | at most 2,500 | 1,550 on the RTL, the synthesized and the final netlist | met |
+| window_cycles (bench, at the ports) | at most 43,500 | 43,073 in the RTL bench and on the final netlist (`make netlist-cycles`) | met |
+| solve_cycles (bench, at the ports) | at most 2,500 | 1,550 in the RTL bench and on the final netlist (`make netlist-cycles`) | met |
 | Register-file read, registered address to operand register | one cycle | one cycle, from one-hot select registers; met in timing | met |
 | Multiply-subtract result readable after its operands are read | at most 6 cycles | 5 (`make msub-dependency`, final netlist) | met |
 | SLVT share of cells | at most 35% | 14.4% of 63,537 cells (`make slvt-share`, final layout) | met |
