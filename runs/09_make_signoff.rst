@@ -72,7 +72,7 @@ Setup and hold are met in both modes at every corner. The slack check failed onl
 
 Other figures: static IR drop 1.10% on VDD and 1.21% on VSS (at most 3%), power 54.0 mW, port skew 45.6 ps on clk at SS (at most 50) and 2.0 ps on hclk, 28,948 timed endpoints, 502,651 um of wire.
 
-Routing, DRC and LVS failed on the routed ECO stage, which saved its database after extraction and so lost the router's patches: the final DEF held none, against 113,114 in the first routed run. Routing counted 13,685 minimum-area markers on M2, and DRC 18,352 V1 enclosure markers on M2 and corner-spacing markers on M2, M3 and V1. Commit 5887427 keeps the database written before extraction. In its run, resumed at 5_3_eco from a copy of this run's build folder, the database written after the first ECO route holds 114,046 patch rectangles in its nets (read back with write_def). That run had not reached sign-off when this was written. Apart from that, LVS and DRC found 12 wire ends missing from the GDS, all on M2, where the router wrote 3 nm segments with no extension that the DEF reader of the GDS streaming joins and drops.
+Routing, DRC and LVS failed on the routed ECO stage, which saved its database after extraction and so lost the router's patches: the final DEF held none, against 113,114 in the first routed run. Routing counted 13,685 minimum-area markers on M2, and DRC 18,352 V1 enclosure markers on M2 and corner-spacing markers on M2, M3 and V1. Commit 5887427 keeps the database written before extraction. In its run, resumed at 5_3_eco from a copy of this run's build folder, the database written after the first ECO route holds 114,046 patch rectangles in its nets (read back with write_def), and ``signoff run --only routing`` on that database, through a scratch configuration that names it, passed 5 of 5 items. That run had not reached the full sign-off when this was written, and DRC and LVS were not run on it. Apart from that, LVS and DRC found 12 wire ends missing from the GDS, all on M2, where the router wrote 3 nm segments with no extension that the DEF reader of the GDS streaming joins and drops.
 
 Own scripts
 -----------

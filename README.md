@@ -49,7 +49,7 @@ Closed:
 - In the make signoff run: setup and hold in both modes at every corner, port skew, IR drop, power, equivalence, crossings, gate simulation, the rtl check, coverage, bench, structure, placement, grid, parasitics, corners, sdc, constraints, exceptions and macros passed. Of the own scripts, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline and port-skew passed.
 
 Open:
-- Routing, DRC and LVS, from the router's patches lost in the routed ECO stage, and 12 M2 wire ends that the GDS streaming drops. Commit 5887427 keeps the database written before extraction; in a run resumed at the ECO stage its first route kept 114,046 patch rectangles, and that run has not reached sign-off.
+- Routing, DRC and LVS, from the router's patches lost in the routed ECO stage, and 12 M2 wire ends that the GDS streaming drops. Commit 5887427 keeps the database written before extraction; in a run resumed at the ECO stage its first route kept 114,046 patch rectangles and passed signoff's routing check on its own, and that run has not reached the full sign-off.
 - Max slew on 19 register-file read pins, each an entry bit's net to four read ports driven by an INVx1.
 - Clock pin slew at a few pins (signoff's clocks check and `make clock-slew`), from the SRAM clock sources, one leaf buffer that serves distant clock gates, and a spread register-file entry.
 - hclk insertion is 66 ps later than clk at SS, since the ECO's buffer at the clk pin came after the match.
