@@ -259,7 +259,7 @@ Modes are ``func`` (clk 1.0 ns, hclk 2.0 ns, scan_en at 0) and ``shift`` (both c
 Floorplan
 ---------
 
-The outline is a rectangle of 2:1 at 52% starting utilization, where the utilization counts the synthesized cells and the 6,882 um2 of macros (four 16.72 x 84.0 um, one 16.72 x 42.0 um and two 8.36 x 33.6 um). The core area is therefore (cell area + 6,882 um2) / 0.52, and the height is the square root of half of it. The first placed run sets the figures and the RTL freeze fixes them.
+The outline is a rectangle of 2:1 at 52% starting utilization, where the utilization counts the synthesized cells and the 6,882 um2 of macros (four 16.72 x 84.0 um, one 16.72 x 42.0 um and two 8.36 x 33.6 um). The core area is therefore (cell area + 6,882 um2) / 0.52, and the height is the square root of half of it. The first placed run set the figures and the RTL freeze fixed them: the die is 231.66 x 117.99 um (27,333.6 um2) and the core 227.34 x 113.67 um (25,841.7 um2). The outline is now the specification's: its limits hold the die area to at most 27,334 um2 as a goal.
 
 The 1,091 south pins (512 sample bits, smp_valid, smp_sof, 576 tap bits and tap_load) sit on M5 and M7. They are ordered west to east as the datapath neighbour expects: the rails XI and XQ by sample, LSB first, then smp_valid and smp_sof, then YI and YQ, then the taps in tap order and tap_load. The sample pins take the west part of the edge and the tap pins the east part. The north edge holds the AHB ports and irq over the west half, the clocks and resets at the middle, and the test ports at the two ends.
 

@@ -66,3 +66,9 @@ max = 43500
 [[goal]]
 figure = "bench_solve_cycles"
 max = 2500
+
+# OUTLINE
+# Frozen at RTL freeze: die 231.66 x 117.99 um from 52% starting utilization at 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 27334
