@@ -293,9 +293,13 @@ Timing budgets
      - about 50 ps of hold at every corner
    * - Between hclk and clk
      - 1,000 ps less the residual gap between the trees and the pin phase budget
+   * - Residual gap between the trees
+     - mean hclk arrival within 30 ps of the mean clk arrival at SS and at FF, on the final layout
    * - Port registers
      - clock arrival within 5% of the period of the mean at every corner, 50 ps on clk and 100 ps on hclk
    * - Clock pins
      - slew at most 60 ps at the slow corner, which is the tightest, under every clock gate too
+
+The hclk tree is much shallower than the clk tree, so buffers at its root, put in by the clock-tree stage after the buffer at the clk pin, bring its mean arrival to that of clk. A gap between the two means takes the same amount from the hold margin of the crossings in one direction and from their setup in the other. Setup on these register-to-register hops has hundreds of ps to spare, so the gap is held to 30 ps (3% of the clk period) for the hold padding it costs. The clock-tree stage matches the means to within 8 ps at SS, which leaves the rest for the fast corner and for the change from estimated to extracted wires. ``make port-skew`` measures the gap on the final layout at SS and FF and fails above 30 ps.
 
 OCV is 5% on cells and nets and 10% on the SRAMs, which have only a typical view, so every figure on a macro path is an estimate. LVT is the first threshold (flip-flops and clock buffers), SLVT is used only where a path needs it and on at most 35% of the cells, and RVT serves power recovery.

@@ -24,8 +24,36 @@ foreach inst [$block getInsts] {
 # CLOCK TREES
 # clk and hclk get trees from their own ports. Dummy loads would be inverters
 # with open outputs, so none are used.
+# The tree builder clusters the clock gates, which it takes for macros, within
+# 176 um by default. One leaf buffer then served three capture clock gates
+# 107 um apart, at 105 ps of slew once routed. Gate clusters are kept within
+# 30 um. A register cluster diameter of 40 um, against the automatic 50, left
+# upper tree nets of twelve leaves over 60 x 94 um at 89 ps, so it stays.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# CLOCK PIN BUFFER
+# The SDC drives clk with a BUFx2, and the tree's two root buffers stand up to
+# 54 um from the pin, so the port net reached 156 ps of slew. A BUFx12 beside
+# the pin drives them. It goes in ahead of the SRAM taps and the hclk root
+# delay, which both count from the arrivals it sets.
+set port_net [[$block findBTerm clk] getNet]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_port_buffer_clk]
+set pin_buffer_net [odb::dbNet_create $block clk_port_buffer_clk_net]
+$pin_buffer_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $pin_buffer_net
+}
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $pin_buffer_net
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+$pin_buffer setLocation [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 4000)}] \
+  [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+$pin_buffer setPlacementStatus PLACED
+global_connect
 
 # PROPAGATED CLOCKS
 # The SDC is read again with the tree built, so that the port budgets count from
@@ -35,11 +63,12 @@ read_strict_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own, driven from the net of the clk
-# tree that brings it about 60 ps ahead of the flops. The SRAMs need 50 ps of
-# hold on their inputs, and they have hundreds of ps of setup to spare either
-# way, so early is the cheap side. The nearest leaf lies up to 90 um from a
-# capture SRAM, where it left them 110 ps late and hold repair ran out of buffers.
+# Each SRAM clock pin gets a BUFx12 beside it, fed from the net of the clk tree
+# that brings it about 60 ps ahead of the flops, through a repeater placed
+# beside that net's driver. The SRAMs need 50 ps of hold on their inputs, and
+# they have hundreds of ps of setup to spare either way, so early is the cheap
+# side. Hung straight on a tree net, the capture SRAMs' buffers took a delay
+# buffer's net 120 um long to 161 ps of slew once routed.
 proc tree_nets {net} {
   set found {}
   set frontier [list $net]
@@ -84,71 +113,115 @@ proc slow_arrival {pin_name} {
 set sram_target [expr {[mean_clock_arrival clk slow] - 60}]
 set candidates {}
 foreach entry $sram_clocks {
-  set root [lindex $entry 1]
+  set root [[$block findBTerm clk] getNet]
   if {[dict exists $candidates $root]} continue
   set drivers {}
   foreach net [tree_nets $root] {
     set driver [net_driver $net]
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && [[$driver getInst] getName] ne "clk_port_buffer_clk"} {
       lappend drivers [list $net $driver [slow_arrival [$driver getName]]]
     }
   }
   dict set candidates $root $drivers
 }
 
-# The estimate of wire delay is rough, so each choice is made once more with the
-# error that the first one showed.
-proc sram_source {iterm drivers error} {
+# A branch is the SRAM's buffer and a repeater beside the source driver, with
+# more repeaters between them every 50 um. Its arrival is estimated from the
+# driver's, and each choice is made again three times with the error that the
+# last one showed. Among equal arrivals the nearer driver wins.
+proc sram_distance {iterm driver} {
   set box [$iterm getBBox]
+  lassign [[$driver getInst] getLocation] x y
+  return [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0}]
+}
+
+proc sram_source {iterm drivers error} {
   set best ""
   set best_cost inf
   foreach candidate $drivers {
     lassign $candidate net driver arrival
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0}]
-    set estimate [expr {$arrival + 15 + 0.2 * $distance + $error}]
-    set cost [expr {abs($estimate - $::sram_target) + ($distance > 60 ? 1000 : 0)}]
+    set distance [sram_distance $iterm $driver]
+    set repeaters [expr {1 + int($distance / 50)}]
+    set estimate [expr {$arrival + 32 * $repeaters + 45 + 0.15 * $distance + $error}]
+    set cost [expr {abs($estimate - $::sram_target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best [list $net $estimate]
+      set best [list $net $driver [expr {$estimate - $error}]]
     }
   }
   return $best
 }
 
-set sram_index 0
-set sram_buffers {}
-foreach entry $sram_clocks {
-  lassign $entry iterm old_net
-  lassign [sram_source $iterm [dict get $candidates $old_net] 0] source estimate
+proc build_sram_branch {index iterm source driver} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clkbuf_$sram_index]
-  set net [odb::dbNet_create $block sram_clknet_$sram_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
+  set end_x [expr {[$box xMin] + ([[$iterm getInst] getOrient] eq "MY" ? 2500 : -2500)}]
+  set end_y [$box yMin]
+  lassign [[$driver getInst] getLocation] start_x start_y
+  set distance [sram_distance $iterm $driver]
+  set repeaters [expr {1 + int($distance / 50)}]
+  set cells {}
+  set net $source
+  for {set step 0} {$step <= $repeaters} {incr step} {
+    set name [expr {$step == $repeaters ? "sram_clkbuf_$index" : "sram_clkrep_${index}_$step"}]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set fraction [expr {double($step) / $repeaters}]
+    $buffer setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+      [expr {round($start_y + $fraction * ($end_y - $start_y))}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+  }
   $iterm connect $net
-  $buffer setLocation [expr {[$box xMin] + ([[$iterm getInst] getOrient] eq "MY" ? 2500 : -2500)}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers [list $iterm $old_net $buffer $estimate]
+  return $cells
+}
+
+proc remove_sram_branch {iterm cells} {
+  $iterm disconnect
+  foreach buffer [lreverse $cells] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+set sram_branches {}
+set sram_index 0
+foreach entry $sram_clocks {
+  set iterm [lindex $entry 0]
+  set root [[$block findBTerm clk] getNet]
+  lassign [sram_source $iterm [dict get $candidates $root] 0] source driver estimate
+  lappend sram_branches [list $sram_index $iterm $root $estimate [build_sram_branch $sram_index $iterm $source $driver]]
   incr sram_index
 }
 global_connect
 estimate_parasitics -placement
 
-foreach entry $sram_buffers {
-  lassign $entry iterm old_net buffer estimate
-  set arrival [slow_arrival [$iterm getName]]
-  if {$arrival == 0} continue
-  set error [expr {$arrival - $estimate}]
-  lassign [sram_source $iterm [dict get $candidates $old_net] $error] source
-  set input [$buffer findITerm A]
-  if {$source ne [$input getNet]} {
-    $input disconnect
-    $input connect $source
+for {set pass 0} {$pass < 3} {incr pass} {
+  set updated {}
+  foreach branch $sram_branches {
+    lassign $branch index iterm root estimate cells
+    set arrival [slow_arrival [$iterm getName]]
+    if {$arrival == 0} {
+      lappend updated $branch
+      continue
+    }
+    lassign [sram_source $iterm [dict get $candidates $root] [expr {$arrival - $estimate}]] source driver new_estimate
+    if {$source ne [[[lindex $cells 0] findITerm A] getNet]} {
+      remove_sram_branch $iterm $cells
+      set cells [build_sram_branch $index $iterm $source $driver]
+    }
+    lappend updated [list $index $iterm $root $new_estimate $cells]
   }
+  set sram_branches $updated
+  global_connect
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+
 foreach entry $sram_clocks {
   set name [[lindex $entry 0] getName]
   puts [format "SRAM %s at %.1f ps, the flops' mean %.1f ps at SS" $name [slow_arrival $name] [mean_clock_arrival clk slow]]
@@ -157,6 +230,142 @@ report_clock_arrivals {clk hclk}
 set slow_clk [dict get [clock_arrivals clk] slow]
 foreach {pin time} [lrange [lsort -stride 2 -index 1 -real -decreasing $slow_clk] 0 9] {
   puts [format "LATE %6.1f ps %s on %s" $time $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+}
+
+# CLOCK NET SLEW
+# The tree builder hangs a lone far sink straight on a branch, such as a
+# capture clock gate 90 um from the delay buffer that drives it. A clock gate
+# or register over 45 um from its driver, or over 45 ps of slew at SS, moves to
+# the nearest driver of the same clock domain whose arrival is within 12 ps, if
+# that one is at most half as far. Tree buffers stay where they hang, since
+# moving one shifts every arrival below it, and so do the SRAMs' own buffers. A net still over 50 ps then gets a copy of its buffer
+# beside it for the farther half of its sinks, or the next larger buffer or
+# clock gate.
+proc domain_nets {root} {
+  set found {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_distance {iterm driver} {
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  return [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]
+}
+
+proc clock_domains {} {
+  set block [ord::get_db_block]
+  set roots [list [[$block findBTerm clk] getNet] [[$block findBTerm hclk] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend roots [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return [lmap root $roots {domain_nets $root}]
+}
+
+set clock_copies 0
+set clock_master_sizes {BUFx4 BUFx8 BUFx12 BUFx12f BUFx16f ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  set copied 0
+  set resized 0
+  foreach nets [clock_domains] {
+    set drivers {}
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver ne "NULL"} {
+        lappend drivers [list $net $driver [slow_arrival [$driver getName]]]
+      }
+    }
+    foreach entry $drivers {
+      lassign $entry net driver arrival
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set sink [$iterm getInst]
+        if {![string match ICG* [[$sink getMaster] getName]] && ![is_scan_flop $sink]} continue
+        set distance [pin_distance $iterm $driver]
+        if {$distance <= 45 && [get_property [get_pins [$iterm getName]] slew_max] <= 45} continue
+        set best ""
+        set best_distance [expr {$distance / 2}]
+        foreach other $drivers {
+          lassign $other other_net other_driver other_arrival
+          if {$other_net eq $net || abs($other_arrival - $arrival) > 12} continue
+          set other_distance [pin_distance $iterm $other_driver]
+          if {$other_distance < $best_distance} {
+            set best_distance $other_distance
+            set best $other_net
+          }
+        }
+        if {$best ne ""} {
+          $iterm disconnect
+          $iterm connect $best
+          incr moved
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  foreach nets [clock_domains] {
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set sinks {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        lappend sinks [list $iterm [pin_distance $iterm $driver]]
+      }
+      if {$worst <= 50} continue
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[llength $sinks] >= 4 && [regexp {^BUFx} [$master getName]]} {
+        set copy [odb::dbInst_create $block $master clk_copy_[incr clock_copies]]
+        set copy_net [odb::dbNet_create $block clk_copy_net_$clock_copies]
+        $copy_net setSigType CLOCK
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+          }
+        }
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        set sorted [lsort -real -index 1 $sinks]
+        foreach sink [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $copy_net
+        }
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copied
+      } elseif {[regexp {^((?:BUF|ICG)x\w+?)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        set index [lsearch $clock_master_sizes $size]
+        set next [lindex $clock_master_sizes [expr {$index + 1}]]
+        if {$index >= 0 && [string range $next 0 2] eq [string range $size 0 2]} {
+          $inst swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$vt]
+          incr resized
+        }
+      }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "CLOCK SLEW round $round: $moved sinks moved to a nearer driver, $copied drivers copied, $resized upsized"
+  if {!$moved && !$copied && !$resized} break
 }
 
 # CLOCK GATES
@@ -228,6 +437,272 @@ puts [format "HCLK %d root buffers, gap now %.1f ps at SS, %.1f ps at FF" $hclk_
 
 join_fence
 detailed_placement
+estimate_parasitics -placement
+
+# SCAN ORDER BY LEAF
+# The chains were stitched by location before the tree existed, so that most
+# shift paths crossed from one leaf or clock gate to another and about 6,600
+# of them took hold buffers here. They are stitched again in the order of the
+# tree: clock gates and the leaves below each along a Hilbert curve, the flops
+# of a leaf by nearest neighbour. The 15 clk chains stay equal and the hclk
+# chain whole, and each chain still ends on a register that no other clock or
+# port feeds.
+proc curve_index {x y} {
+  set side 1024
+  set x [expr {min($side - 1, max(0, int($x / 240.0)))}]
+  set y [expr {min($side - 1, max(0, int($y / 240.0)))}]
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc centre {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+proc gate_of {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc nearest_order {insts x y} {
+  set order {}
+  while {[llength $insts]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    lappend order $inst
+    set insts [lreplace $insts $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $order
+}
+
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[is_scan_flop $source]} {
+      return $source
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+proc count_leaf_crossings {flops} {
+  set crossings 0
+  foreach inst $flops {
+    set source [scan_source $inst]
+    if {$source ne "" && [[$source findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      incr crossings
+    }
+  }
+  return $crossings
+}
+
+proc tree_order {flops} {
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend leaves $leaf $inst
+  }
+  dict for {leaf insts} $leaves {
+    dict lappend gates [gate_of $leaf] $leaf
+  }
+  set gate_keys {}
+  dict for {gate gate_leaves} $gates {
+    set members {}
+    foreach leaf $gate_leaves {
+      lappend members {*}[dict get $leaves $leaf]
+    }
+    lappend gate_keys [list $gate [curve_index {*}[centre $members]]]
+  }
+  set order {}
+  set x 0
+  set y 0
+  foreach gate_key [lsort -integer -index 1 $gate_keys] {
+    set leaf_keys {}
+    foreach leaf [dict get $gates [lindex $gate_key 0]] {
+      lappend leaf_keys [list $leaf [curve_index {*}[centre [dict get $leaves $leaf]]]]
+    }
+    foreach leaf_key [lsort -integer -index 1 $leaf_keys] {
+      set part [nearest_order [dict get $leaves [lindex $leaf_key 0]] $x $y]
+      lappend order {*}$part
+      lassign [[lindex $part end] getLocation] x y
+    }
+  }
+  return $order
+}
+
+proc settle_end {chain clock} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {![receives_from_outside $inst $clock]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "no register of a $clock chain can end it"
+}
+
+# The net behind the port buffer that feeds a chain's first scan input.
+proc chain_start_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName].scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A buffer left without loads goes, and so does the buffer that fed it.
+proc sweep_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr ::swept_buffers
+  sweep_buffers $input
+}
+
+set clk_chains 15
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend scan_flops([clock_port $inst]) $inst
+  }
+}
+set crossings_before [count_leaf_crossings [concat $scan_flops(clk) $scan_flops(hclk)]]
+
+# A run of port registers, such as the capture SRAMs' input registers, can fill
+# a whole chain. Its last place then goes to the next register in the order
+# that may end it, and the registers in between move on to the next chain.
+proc cut_chain {name remaining length clock} {
+  upvar $name rest
+  set chain [lrange $remaining 0 [expr {$length - 1}]]
+  foreach inst [lreverse $chain] {
+    if {![receives_from_outside $inst $clock]} {
+      set rest [lrange $remaining $length end]
+      return [settle_end $chain $clock]
+    }
+  }
+  for {set index $length} {$index < [llength $remaining]} {incr index} {
+    set inst [lindex $remaining $index]
+    if {![receives_from_outside $inst $clock]} {
+      set rest [concat [lrange $remaining [expr {$length - 1}] [expr {$index - 1}]] [lrange $remaining [expr {$index + 1}] end]]
+      return [concat [lrange $chain 0 end-1] [list $inst]]
+    }
+  }
+  error "no register of a $clock chain can end it"
+}
+
+set remaining [tree_order $scan_flops(clk)]
+set count [llength $remaining]
+set start 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set end [expr {($chain + 1) * $count / $clk_chains}]
+  set chains($chain) [cut_chain remaining $remaining [expr {$end - $start}] clk]
+  set start $end
+}
+set chains($clk_chains) [settle_end [tree_order $scan_flops(hclk)] hclk]
+
+set old_nets {}
+foreach inst [concat $scan_flops(clk) $scan_flops(hclk)] {
+  set iterm [$inst findITerm SI]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+}
+set swept_buffers 0
+for {set chain 0} {$chain <= $clk_chains} {incr chain} {
+  set previous [chain_start_net scan_in\[$chain\]]
+  foreach inst $chains($chain) {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  set driver [net_driver $port_net]
+  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $previous
+    lappend old_nets $old
+  } else {
+    set bterm [$block findBTerm scan_out\[$chain\]]
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  puts [format "CHAIN %2d %-4s %5d flops, from %s to %s" $chain [expr {$chain < $clk_chains ? "clk" : "hclk"}] \
+    [llength $chains($chain)] [[lindex $chains($chain) 0] getName] [[lindex $chains($chain) end] getName]]
+}
+foreach net [lsort -unique $old_nets] {
+  if {[$net getName] ne "" && [$block findNet [$net getName]] ne "NULL"} {
+    sweep_buffers $net
+  }
+}
+set crossings_after [count_leaf_crossings [concat $scan_flops(clk) $scan_flops(hclk)]]
+puts "SCAN shift paths between leaves $crossings_before before, $crossings_after after; $swept_buffers buffers left without loads removed"
 estimate_parasitics -placement
 
 # TIMING REPAIR

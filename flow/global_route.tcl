@@ -35,6 +35,25 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# SLEW AFTER THE REROUTE
+# Routed again, some one-hot read selects of the register file detour through
+# the packed solver fence and came back at 373 ps against 320, and the
+# extracted routes reached 433. Repair runs again on the new routes, with a
+# wider margin, until none is left or three rounds have passed.
+for {set round 1} {$round <= 3} {incr round} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "ELECTRICAL global route, repair round $round: $slews max slew and $caps max capacitance violations"
+  if {!$slews && !$caps} break
+  global_route -start_incremental
+  repair_design -slew_margin 35 -cap_margin 20
+  global_connect
+  join_fence
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+}
+
 # REPORTS
 report_corner_timing "global route, after repair"
 report_clock_arrivals {clk hclk} [port_register_clock_pins]

@@ -265,7 +265,9 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   # SLEW, CAPACITANCE, SETUP, HOLD
-  repair_design -slew_margin 10 -cap_margin 10
+  # The nets that repair buffers are routed again afterwards, and a margin of
+  # 10% left 19 register-file select pins over the limit at SS once extracted.
+  repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   global_connect

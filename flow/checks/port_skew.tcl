@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] timing.tcl]
 open_report port_skew_${mode}_$corner
 
 set limits {clk 50.0 hclk 100.0}
+set gap_limit 30.0
 
 # CLOCK ARRIVAL AT EACH FLIP-FLOP
 # At the active edge, midway between the early and the late arrival, in ps.
@@ -109,6 +110,22 @@ foreach clock {clk hclk} {
   }
   lappend summary [format "%s %+.1f ps (%.0f)" $clock $worst [dict get $limits $clock]]
 }
+
+# TREE GAP
+# hclk and clk are timed together, and the crossings between them are planned
+# with the two trees' mean arrivals at most 30 ps apart.
+set means {}
+foreach clock {clk hclk} {
+  dict set means $clock [expr {[tcl::mathop::+ {*}$times($clock)] / [llength $times($clock)]}]
+}
+set gap [expr {[dict get $means hclk] - [dict get $means clk]}]
+note ""
+note [format "Tree gap: hclk mean %.1f ps, clk mean %.1f ps, hclk %+.1f ps from clk (at most %.0f either way)" \
+  [dict get $means hclk] [dict get $means clk] $gap $gap_limit]
+if {abs($gap) > $gap_limit} {
+  lappend failures [format "the hclk tree is %+.1f ps from the clk tree, over %.0f ps" $gap $gap_limit]
+}
+lappend summary [format "tree gap %+.1f ps (%.0f)" $gap $gap_limit]
 note ""
 foreach failure [lrange $failures 0 19] {
   note "problem: $failure"
