@@ -85,7 +85,7 @@ $(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_2_cl
 $(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call stage,5_3_eco,route_eco,constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
 $(eval $(call stage,5_4_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_3_eco.odb))
-$(eval $(call stage,final,final,constraints/flow.sdc $(FLOW_DIR)/5_4_fill.odb))
+$(eval $(call stage,final,final,constraints/flow.sdc flow/wire_ends.tcl $(FLOW_DIR)/5_4_fill.odb))
 
 cts: $(FLOW_DIR)/4_2_clock.odb
 route: $(FLOW_DIR)/5_3_eco.odb
@@ -95,6 +95,10 @@ final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 # The cells stay instances of the kit's GDS. The fakeram and fakeregfile macros
 # have no layout, and the merge stops on an empty cell unless they are allowed.
 # The .lyt finds its LEFs from the DEF's folder, or the vias go missing.
+# KLayout joins a run whose first or last segment is shorter than half the wire
+# width and draws it with the extensions of its end points alone, which can
+# drop metal that the database holds. final.tcl rewrites such ends, and a
+# warning of this kind left in the log stops the GDS.
 KLAYOUT ?= klayout
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -110,6 +114,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	  -rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$(abspath $(FLOW_DIR))/final.tmp.gds -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/final_gds.log
+	@if grep "Joining path" $(FLOW_DIR)/final_gds.log; then \
+	  echo "GDS: $$(grep -c "Joining path" $(FLOW_DIR)/final_gds.log) runs joined by the DEF reader"; exit 1; fi
 	mv $(FLOW_DIR)/final.tmp.gds $@
 
 # HAND-OFF VIEWS

@@ -2,6 +2,11 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 load_clocked_stage 5_4_fill.odb
 
+# SHORT WIRE ENDS
+# After the last change to the routing and before the database and DEF are
+# written, so that database, DEF and GDS hold the same wires.
+source [file join [file dirname [info script]] wire_ends.tcl]
+
 # DATABASE AND HAND-OFF VIEWS
 # The database and DEF are written before extraction, which drops the
 # router's patches.
