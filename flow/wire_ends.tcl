@@ -269,6 +269,17 @@ proc encode_wire {wire ops} {
   $encoder end
 }
 
+# The decoder skips mask colours (opcodes 16 and 17 of odb's wire format), so a
+# coloured wire is not written again.
+proc has_colours {wire} {
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) in {16 17} && [$wire getData $index] != 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Wire shapes by layer, and vias by name, as boxes.
 proc wire_shapes {wire} {
   set paths [odb::dbWirePathItr]
@@ -336,6 +347,10 @@ foreach net [[ord::get_db_block] getNets] {
     set changed 1
   }
   if {!$changed} continue
+  if {[has_colours $wire]} {
+    lappend failed_ends "[$net getName]: mask colours"
+    continue
+  }
   set before [wire_shapes $wire]
   encode_wire $wire $ops
   if {![same_shapes $before [wire_shapes $wire]]} {
