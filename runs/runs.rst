@@ -153,6 +153,15 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - router patches lost (routing and DRC fail)
      - 7,930.5
      - make signoff from a clean checkout
+   * - Same database, short wire ends rewritten
+     - final stage and GDS, lvs and drc run
+     - +38.8 / +374.5 (stage report)
+     - 0
+     - +14.9 / +1.7 (stage report)
+     - same routing
+     - patches lost as above, no wire missing from the GDS
+     - not read
+     - Short wire ends in the GDS
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the make signoff run, supply nets hidden, with the solver fence densest in the east
