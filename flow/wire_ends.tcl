@@ -280,7 +280,7 @@ proc has_colours {wire} {
   return 0
 }
 
-# Wire shapes by layer, and vias by name, as boxes.
+# Wire segments by layer, and vias by name, as boxes.
 proc wire_shapes {wire} {
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -298,6 +298,35 @@ proc wire_shapes {wire} {
         dict lappend found "via [[$shape getTechVia] getName]" $coords
       } else {
         dict lappend found "via [[$shape getVia] getName]" $coords
+      }
+    }
+  }
+  return $found
+}
+
+# The path iterator leaves out the router's patches, which are added here.
+proc net_shapes {wire} {
+  set found [wire_shapes $wire]
+  set layer NULL
+  set x 0
+  set y 0
+  foreach op [wire_ops $wire] {
+    switch [lindex $op 0] {
+      path {
+        set layer [lindex $op 2]
+      }
+      junction - short - vwire {
+        set layer [lindex $op 4]
+      }
+      via - techvia {
+        set layer [lindex $op 3]
+      }
+      point {
+        lassign $op kind id x y
+      }
+      rect {
+        lassign $op kind id x1 y1 x2 y2
+        dict lappend found [$layer getName] [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
       }
     }
   }
@@ -351,9 +380,9 @@ foreach net [[ord::get_db_block] getNets] {
     lappend failed_ends "[$net getName]: mask colours"
     continue
   }
-  set before [wire_shapes $wire]
+  set before [net_shapes $wire]
   encode_wire $wire $ops
-  if {![same_shapes $before [wire_shapes $wire]]} {
+  if {![same_shapes $before [net_shapes $wire]]} {
     lappend failed_ends "[$net getName]: the shapes changed"
   }
   incr rewritten_nets
