@@ -18,14 +18,14 @@ Note that the form ``( 200640 * 3 )`` also ends the path at 200637. It would mat
 Fix
 ---
 
-The final stage now runs flow/wire_ends.tcl after loading 5_4_fill.odb and before it writes the database and the DEF. The script decodes every net's wire, finds in each run of three or more points on one layer a first or last segment that is shorter than half the wire width while its end extension is also shorter, and writes the wire again without that point. The point before it takes the extension that keeps the shape: the default for the 12 last segments (``VIA23 ( 200640 * )``) and 6 nm for the first segment of net4665 (``VIA23 ( * * 6 ) ( 129177 * 0 )``). Terminals and patches on the dropped point move to the kept one. The script compares the union of each rewritten net's wire shapes per layer and its vias before and after, prints the ends by layer and stops the flow on an end it cannot rewrite (one that turns a corner, ends at a via or carries a branch), on a changed shape, or on a wire with mask colours. The Makefile's GDS rule now also fails when KLayout's log holds a 'Joining path' warning.
+The final stage now runs flow/wire_ends.tcl after loading 5_4_fill.odb and before it writes the database and the DEF. The script decodes every net's wire, finds in each run of three or more points on one layer a first or last segment that is shorter than half the wire width while its end extension is also shorter, and writes the wire again without that point. The point before it takes the extension that keeps the shape: the default for the 12 last segments (``VIA23 ( 200640 * )``) and 6 nm for the first segment of net4665 (``VIA23 ( * * 6 ) ( 129177 * 0 )``). Terminals and patches on the dropped point move to the kept one. The script compares the union of each rewritten net's wire segments and patches per layer, and its vias, before and after, prints the ends by layer and stops the flow on an end it cannot rewrite (one that turns a corner, ends at a via or carries a branch), on a changed shape, or on a wire with mask colours. The Makefile's GDS rule now also fails when KLayout's log holds a 'Joining path' warning.
 
 The routed ECO stage has kept the router's database since commit 5887427, so a fresh run may not have any such end. The script found none in 5_2_route.odb as read, and 15 on M2 after extract_parasitics in the same session (12 of them in nets of the 13 above). It stays in the flow because a database saved after an extraction brings them back.
 
 Runs
 ----
 
-Every run used 2 threads. The inputs were copies of 5_4_fill.odb and 1_synth.v from the build folder of the make signoff run, so the routing is that of commit 04d6a2d with its lost patches, and only the missing-wire items of lvs and drc are judged here. ``make THREADS=2 -o build/flow/5_4_fill.odb final`` ran the final stage of commit f3870ae and streamed the GDS. The same command at commit c3da82a, which adds the colour check, wrote a byte-identical DEF. The stage's own timing report is that of the make signoff run (setup WNS +38.8 ps at SS, +374.5 ps at FF)::
+Every run used 2 threads. The inputs were copies of 5_4_fill.odb and 1_synth.v from the build folder of the make signoff run, so the routing is that of commit 04d6a2d with its lost patches, and only the missing-wire items of lvs and drc are judged here. ``make THREADS=2 -o build/flow/5_4_fill.odb final`` ran the final stage of commit f3870ae and streamed the GDS. The same command at commits c3da82a (colour check) and cd7a28f (patches in the shape comparison) wrote a byte-identical DEF. The stage's own timing report is that of the make signoff run (setup WNS +38.8 ps at SS, +374.5 ps at FF)::
 
    ENDS rewritten net14215 on M2 at 200.637 20.943 um
    ENDS M2: 13 short ends rewritten
@@ -38,7 +38,7 @@ The re-encoding was first checked on every net: decoding and encoding each wire 
 
    * - Figure
      - Before (final database of the make signoff run)
-     - After (final stage of f3870ae and c3da82a)
+     - After (final stage of f3870ae, c3da82a and cd7a28f)
    * - Short ends rewritten
      - (step not in the flow)
      - 13 on M2, in 13 nets
@@ -64,11 +64,11 @@ The re-encoding was first checked on every net: decoding and encoding each wire 
      - M2.S.6 661, M3.S.6 2,225, V1.M2.EN.2 18,352, V1.S.3 6 (make signoff run)
      - the same four rules with the same counts
 
-Times: the script took 12 s when run alone on the same database, the final stage 164 s and 168 s, the GDS about 14 s, lvs 115 s and 108 s (128 s before), and drc 1,245 s. The drc figures before are from the make signoff run's own log on the same database. A drc run on the unchanged copy was stopped after 8 minutes to free its threads. The drc run after the fix used the GDS of f3870ae. Its rule markers come from the lost router patches and fall on the 58 windows that the check draws.
+Times: the script took 12 s when run alone on the same database, the final stage 164 s, 168 s and 194 s, the GDS about 14 s, lvs 115 s and 108 s (128 s before), and drc 1,245 s. The drc figures before are from the make signoff run's own log on the same database. A drc run on the unchanged copy was stopped after 8 minutes to free its threads. The drc run after the fix used the GDS of f3870ae. Its rule markers come from the lost router patches and fall on the 58 windows that the check draws.
 
 Both lvs runs after the fix ended FAIL on their pending item alone: ``nothing fails under the pending row fogbow_iqc:lvs: remove the row``. The row stays until the full sign-off run, as does the missing-wire part of the drc row.
 
-The database side was compared with KLayout on the 13 nets. Their wire shapes were taken from the database with odb's path iterator before and after the rewrite. The unions are equal on all 32 net layers. Against the GDS paths that carry each net's name, the old GDS lacked one 6 x 18 nm piece in every one of the 13 nets (``net14215 missing (200.631,20.934;200.637,20.952)``), and the new GDS lacks none and adds none.
+The database side was also compared with KLayout on the 13 nets. Their wire segments were taken from the database with odb's path iterator before and after the rewrite. The unions are equal on all 32 net layers. Against the GDS paths that carry each net's name, the old GDS lacked one 6 x 18 nm piece in every one of the 13 nets (``net14215 missing (200.631,20.934;200.637,20.952)``), and the new GDS lacks none and adds none.
 
 Checks of the checks
 --------------------
@@ -76,6 +76,7 @@ Checks of the checks
 - ``signoff run --only lvs`` on the unchanged copy reported the 12 missing wires before the fix.
 - The script failed on a 3 nm jog put at the end of net14215 (``net14215 on M2 at 200.640 20.946 um: not straight``).
 - With the kept point given the 3 nm length as its extension, the script's shape comparison failed in all 13 nets (``net14215: the shapes changed``).
+- A patch put after the 3 nm point of net14215 moved to the kept point as ``-23 -9 -3 9`` and passed, and the comparison failed when the move was left out.
 - The GDS rule failed on the DEF of the make signoff run: ``GDS: 13 runs joined by the DEF reader``.
 
 What was not checked
