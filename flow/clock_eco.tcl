@@ -29,6 +29,24 @@ proc gate_net {net} {
   }
 }
 
+proc tree_nets {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -58,6 +76,7 @@ proc speed_up {net} {
 }
 
 set port_pins [port_register_clock_pins]
+set gate_delays 0
 foreach clock {clk hclk} {
   set arrivals [dict get [clock_arrivals $clock] slow]
   set values [dict values $arrivals]
@@ -107,6 +126,62 @@ foreach clock {clk hclk} {
       puts [format "ECO %s at %+.1f ps, upsized %s" $pin $offset [speed_up $old]]
     }
   }
+}
+
+# EARLY CLOCK GATES
+# Once their long branches were repaired in the clock-tree stage, the capture
+# clock gates' registers, all of them port registers, came out 42 to 50 ps
+# ahead of the mean at SS, with no leaf nearer the mean below the same gate.
+# A gate whose port registers average more than 35 ps early gets BUFx4 delay
+# buffers in front of its clock pin, about 22 ps each at SS.
+set port_pin_set {}
+foreach pin $port_pins {
+  dict set port_pin_set $pin 1
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  set arrivals [dict get [clock_arrivals clk] slow]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set offsets {}
+    foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![is_scan_flop [$iterm getInst]]} continue
+        set pin [get_full_name [get_pins [$iterm getName]]]
+        if {[dict exists $port_pin_set $pin] && [dict exists $arrivals $pin]} {
+          lappend offsets [expr {[dict get $arrivals $pin] - $mean}]
+        }
+      }
+    }
+    if {![llength $offsets]} continue
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$offset >= -35} continue
+    set count [expr {max(1, round(-$offset / 22.0))}]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name clk_gate_delay_[incr ::gate_delays]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts [format "ECO %s: %d port registers %.1f ps early on average, %d delay buffers" [$inst getName] \
+      [llength $offsets] [expr {-$offset}] $count]
+    incr delayed
+  }
+  global_connect
+  estimate_parasitics -placement
+  if {!$delayed} break
 }
 
 # CLOCK PIN SLEW
