@@ -80,4 +80,6 @@ Scan
 
 The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the first placed run they held 397 flip-flops each on ``clk`` and 90 on ``hclk``. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched by placement, so their order changes with every placement run.
 
+The test controller changes ``scan_en`` only within 200 ps after a rising edge of ``clk``, and holds it for a whole test period, so that the next rising edge of either clock comes at least 9.8 ns after the change. Capture runs at the test period as well: ``scan_en`` falls just after the last shift edge, the capture edges follow 10 ns apart, and ``scan_en`` rises just after the last capture edge. Both timing modes hold ``scan_en`` constant, and the flow times it with a multicycle of 10 functional ``clk`` periods from such a launch, which this protocol meets. We chose this over timing ``scan_en`` at the functional period, which would need a 1 ns buffer tree on its more than 6,000 pins. The scan shift testbench applies the protocol with two captures on the final netlist and fails when ``scan_en`` changes on a clock edge or less than 9.8 ns before one.
+
 The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.

@@ -48,4 +48,51 @@ The second copy moves the SE pin of ``u_tap_output/gen_tap[18].value[8]`` (stage
      - FAIL
      - 47 s
 
-The check does not look at the order of the flip-flops within a chain, at capture, or at the rule that no chain ends on a synchronizer's first stage, which the floorplan check covers.
+Scan enable window
+------------------
+
+The flow times ``scan_en`` only through a multicycle of 10 ``clk`` periods, and both sign-off modes hold it constant: an STA session on the final database with the shift constraints finds no path from ``scan_en``. The bench therefore applies the test protocol of the Fogbow-IQC integration notes (Scan) after the shift: two captures, of one and of two edges, with ``scan_en`` changed 100 ps after a ``clk`` edge (``+scan_en_delay_ps``, default 100). It fails when ``scan_en`` changes on a clock edge or less than 9.8 ns before a rising edge of either clock, which is the launch at 200 ps and the 10 periods that the multicycle assumes.
+
+We ran it on a copy of the final database of the run of 5887427 resumed at the routed ECO stage (Make signoff from a clean checkout), with the protocol as written, at the limit of the launch window and past it, and with the change on the clock edge, by ``make scan-shift ODB=build/flow/final.odb NETLIST_DIR=... SCAN_SHIFT_ARGS=+scan_en_delay_ps=N``::
+
+   scan-shift: PASS, 6377 scan flops, 15 clk chains of 419 to 420, hclk chain of 90, scan_en window of 9.8 ns at 493 edges [79 s]
+
+   SCAN_EN violation: edge at 4855.000 ns comes 9.500 ns after a change, 9.800 ns needed
+   scan-shift: FAIL, 6377 scan flops, 15 clk chains of 419 to 420, hclk chain of 90, scan_en window of 9.8 ns at 493 edges; 1 problem, first: 4 violations of the scan_en window, first: edge at 4855.000 ns comes 9.500 ns after a change, 9.800 ns needed [70 s]
+
+   SCAN_EN violation: changed at 4845.000 ns, on a clock edge
+   scan-shift: FAIL, 6377 scan flops, 15 clk chains of 419 to 420, hclk chain of 90, scan_en window of 9.8 ns at 493 edges; 1 problem, first: 4 violations of the scan_en window, first: changed at 4845.000 ns, on a clock edge [94 s]
+
+The lines above are from 100, 500 and 0 ps. At 200 ps the run passed and at 201 ps it failed on the same four edges, at 9.799 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_en after the clk edge
+     - Edges judged
+     - Violations
+     - Verdict
+   * - 100 ps (the protocol)
+     - 493
+     - 0
+     - PASS
+   * - 200 ps
+     - 493
+     - 0
+     - PASS
+   * - 201 ps
+     - 493
+     - 4
+     - FAIL
+   * - 500 ps
+     - 493
+     - 4
+     - FAIL
+   * - 0 ps, on the edge
+     - 493
+     - 4
+     - FAIL
+
+The bench is a zero-delay simulation, so it judges the protocol at the port and not the delay of the ``scan_en`` tree, which the flow's multicycle bounds. For ``hclk`` registers that multicycle counts ``hclk`` periods and allows 19 ns from the launching ``clk`` edge, more than the test period, so for them the 9.8 ns is not proved by the flow.
+
+The check does not look at the order of the flip-flops within a chain, at the values that a capture loads, or at the rule that no chain ends on a synchronizer's first stage, which the floorplan check covers.

@@ -46,7 +46,11 @@ reset-x: $(NETLIST_DIR)/cells_kit.v
 
 # SCAN-SHIFT
 # The stitched netlist is written from the database, its chains are traced
-# from scan_in to scan_out, and Icarus shifts through them in shift mode.
+# from scan_in to scan_out, and Icarus shifts through them in shift mode and
+# applies two captures. SCAN_SHIFT_ARGS passes plusargs to the bench, such as
+# +scan_en_delay_ps=N for the time from a clk edge to a scan_en change.
+SCAN_SHIFT_ARGS ?=
+
 scan-shift: $(NETLIST_DIR)/cells_kit.v
 	@test -f $(ODB) || { echo "scan-shift: FAIL, no database $(ODB)"; exit 1; }
 	@start=$$(date +%s); \
@@ -58,7 +62,7 @@ scan-shift: $(NETLIST_DIR)/cells_kit.v
 	iverilog -g2012 -s scan_shift_tb -o $(NETLIST_DIR)/scan_shift.vvp $(NETLIST_DIR)/cells_kit.v macros/*.sv \
 	  $(NETLIST_DIR)/stitched.v tests/netlist/scan_shift_tb.sv > $(NETLIST_DIR)/scan_shift_build.log 2>&1 \
 	  || { grep -i error $(NETLIST_DIR)/scan_shift_build.log | head -5; echo "scan-shift: FAIL, the bench does not compile"; exit 1; }; \
-	timeout $(SIM_TIMEOUT) vvp -n $(NETLIST_DIR)/scan_shift.vvp +cycles=$$(( longest + 64 )) \
+	timeout $(SIM_TIMEOUT) vvp -n $(NETLIST_DIR)/scan_shift.vvp +cycles=$$(( longest + 64 )) $(SCAN_SHIFT_ARGS) \
 	  > $(NETLIST_DIR)/scan_shift.log 2>&1; status=$$?; \
 	$(PYTHON) tests/netlist/results.py scan-shift $(NETLIST_DIR)/scan_shift.log --status $$status \
 	  --chains $(NETLIST_DIR)/chains.json --netlist "$(NETLIST_DIR)/stitched.v (from $(ODB))" \

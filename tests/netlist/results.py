@@ -78,16 +78,24 @@ def judge_scan(lines, path, chains_path):
     chains = traced["chains"]
     patterns = [r"SCAN shift (\d+) cycles",
                 r"CHAIN (\d+) length (-?\d+) inverts (\d) compared (\d+) mismatches (\d+)",
-                r"SCAN done"]
+                r"SCAN done",
+                r"SCAN_EN window ([\d.]+) ns changes (\d+) edges (\d+) violations (\d+)",
+                r"SCAN_EN violation: (.*)"]
     measured = {}
     done = False
+    window = None
+    violations = []
     for pattern, match in strict(lines, patterns, path):
         if pattern == patterns[1]:
             chain, length, inverts, compared, mismatches = map(int, match.groups())
             measured[chain] = (length, inverts, compared, mismatches)
         elif pattern == patterns[2]:
             done = True
-    if not done or sorted(measured) != [chain["chain"] for chain in chains]:
+        elif pattern == patterns[3]:
+            window = (float(match.group(1)), *map(int, match.groups()[1:]))
+        elif pattern == patterns[4]:
+            violations.append(match.group(1))
+    if not done or window is None or sorted(measured) != [chain["chain"] for chain in chains]:
         raise LogError(f"{path} ends before the bench finished")
 
     problems = []
@@ -115,8 +123,19 @@ def judge_scan(lines, path, chains_path):
     shortest, longest = min(lengths[:CLOCK_CHAINS]), max(lengths[:CLOCK_CHAINS])
     if longest - shortest > 1:
         problems.append(f"the clk chains hold {shortest} to {longest} flip-flops, not an equal share")
+
+    # SCAN ENABLE WINDOW
+    settle, changes, edges, count = window
+    table += ["", f"scan_en: {changes} changes, {edges} clock edges, {count} inside the {settle:.1f} ns window"
+                  " before an edge"]
+    if count:
+        problems.append(f"{count} violations of the scan_en window, first: "
+                        + (violations[0] if violations else "not printed"))
+    if changes < 4:
+        problems.append(f"scan_en changed {changes} times, so no capture was applied")
     text = (f"{traced['scan_flops']} scan flops, 15 clk chains of {shortest}"
-            + (f" to {longest}" if longest != shortest else "") + f", hclk chain of {lengths[CLOCK_CHAINS]}")
+            + (f" to {longest}" if longest != shortest else "") + f", hclk chain of {lengths[CLOCK_CHAINS]}"
+            + f", scan_en window of {settle:.1f} ns at {edges} edges")
     return table, problems, text
 
 
