@@ -132,7 +132,7 @@ route-image: $(FLOW_DIR)/final.odb
 # The pin order file is committed with its generator, and must equal its output.
 PIN_ORDER ?= flow/pins.order
 
-check-floorplan: $(FLOW_DIR)/3_place_report.txt
+check-floorplan: $(FLOW_DIR)/3_3_place.odb
 	$(PYTHON) flow/pin_order.py rtl/fogbow_iqc.sv $(FLOW_DIR)/pins.order
 	cmp $(FLOW_DIR)/pins.order flow/pins.order
 	set -o pipefail; PIN_ORDER=$(PIN_ORDER) $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 \
@@ -144,8 +144,8 @@ image: $(FLOW_DIR)/3_place_report.txt
 	IMAGE=$(FLOW_DIR)/3_place_full.png ODB=3_3_place.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
 	pngquant --force --quality=40-80 --output $(FLOW_DIR)/3_place.png $(FLOW_DIR)/3_place_full.png
 
-early: $(FLOW_DIR)/3_place_report.txt
-	signoff run signoff/fogbow_iqc.toml --early $(FLOW_DIR)/3_3_place.odb
+early: $(FLOW_DIR)/3_3_place.odb
+	signoff run signoff/fogbow_iqc.toml --early $(FLOW_DIR)/3_3_place.odb $(SIGNOFF_CORES)
 
 # MODEL AND VECTORS
 model-test:
@@ -161,15 +161,32 @@ check-cases:
 	diff -r -x README.rst tests/cases $(FLOW_DIR)/../cases
 
 # FUNCTION
-bench:
-	signoff run signoff/fogbow_iqc.toml --only lock,design,bench
-
-function:
-	signoff run signoff/fogbow_iqc.toml --only $(FUNCTION_CHECKS)
-
+# Each partial run has its own folder, since a run empties its folder first and
+# the full sign-off run uses the default one. SIGNOFF_JOBS caps signoff's cores
+# (default every core).
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: model-test check-cases function check-floorplan early
+bench:
+	signoff run signoff/fogbow_iqc.toml --only lock,design,bench --out build/signoff/bench $(SIGNOFF_CORES)
+
+function:
+	signoff run signoff/fogbow_iqc.toml --only $(FUNCTION_CHECKS) --out build/signoff/function $(SIGNOFF_CORES)
+
+# CI
+# The function checks need no flow and run beside it, as do the place report,
+# the floorplan check and the early run, which all read the placed database.
+# The flow keeps THREADS (the sign-off flow's 8), and signoff gets the other
+# cores of the machine. Every part runs even when another fails.
+CI_CORES ?= $(shell nproc)
+CI_PARTS = model-test check-cases function place check-floorplan early
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) -k --output-sync=target $(CI_PARTS) \
+	  SIGNOFF_JOBS=$$(( $(CI_CORES) > $(THREADS) + 1 ? $(CI_CORES) - $(THREADS) : 1 )); status=$$?; \
+	echo "CI $$( [ $$status = 0 ] && echo PASS || echo FAIL ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
