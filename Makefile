@@ -42,9 +42,11 @@ endef
 # SYNTHESIS
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
 
+# ORFS makes 1_2_yosys.v and its .sdc with one recipe that races with
+# itself under -j, so its make runs serially even inside make ci.
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	$(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	  PROJECT_ROOT=$(CURDIR) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)" synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/fogbow_iqc/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
