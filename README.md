@@ -54,7 +54,7 @@ Open:
 - Clock pin slew at a few pins (signoff's clocks check and `make clock-slew`), from the SRAM clock sources, one leaf buffer that serves distant clock gates, and a spread register-file entry.
 - hclk insertion is 66 ps later than clk at SS, since the ECO's buffer at the clk pin came after the match.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour.
-- The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (runs/check_scan_shift.rst). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
+- The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - runs/signoff.csv holds the figures of the make signoff run above, and the record check compares later runs with them.
 
 ## Use
