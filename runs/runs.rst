@@ -183,7 +183,7 @@ Synthesis maps adders as plain logic (no adder map file), skips the fast ABC pas
 
 The SLVT share falls at placement because the 3,200 SLVT buffers that ABC put in are gone after the placer's timing-driven repair, which buffers with LVT.
 
-Run times are on 8 threads. Global placement took between 317 and 428 s over the runs. From an empty build folder, ``make ci`` took 13 min 39 s.
+Run times are on 8 threads. Global placement took between 317 and 428 s over the runs. From an empty build folder, ``make ci`` took 13 min 39 s. The run record CI time gives its times since the parts run side by side.
 
 .. list-table::
    :header-rows: 1
