@@ -54,12 +54,12 @@ Open:
 - Clock pin slew at a few pins (signoff's clocks check and `make clock-slew`), from the SRAM clock sources, one leaf buffer that serves distant clock gates, and a spread register-file entry.
 - hclk insertion is 66 ps later than clk at SS, since the ECO's buffer at the clk pin came after the match.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour.
-- A flow-only multicycle on scan_en (constraints/flow.sdc) has no proof or bench assertion of its own. Sign-off times scan_en in shift mode at the 10 ns test period instead.
+- The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - runs/signoff.csv holds the figures of the make signoff run above, and the record check compares later runs with them.
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement, checks the floorplan and scan targets and runs `signoff run --early` on the placed database.
+The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It takes about three hours on 8 threads. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
 
