@@ -136,6 +136,12 @@ route-image: $(FLOW_DIR)/final.odb
 	IMAGE=$(FLOW_DIR)/route_full.png ODB=final.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl
 	pngquant --force 32 --output $(FLOW_DIR)/route.png $(FLOW_DIR)/route_full.png
 
+# A floorplan picture of the final layout for the README: macros, the solver
+# fence and the pin groups, without wires or fill.
+overview-image: $(FLOW_DIR)/final.odb
+	IMAGE=$(FLOW_DIR)/overview_full.png ODB=final.odb xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit flow/overview_image.tcl
+	pngquant --force 32 --output $(FLOW_DIR)/overview.png $(FLOW_DIR)/overview_full.png
+
 # CHECKS
 # The pin order file is committed with its generator, and must equal its output.
 PIN_ORDER ?= flow/pins.order
