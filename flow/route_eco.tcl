@@ -11,8 +11,8 @@ set db [ord::get_db]
 # routed wires, at both corners, as in the final stage. Whatever misses gets a
 # repair round: the new and resized cells are legalized with every other cell
 # locked, and the block is routed again. At most two rounds. The clock tree is
-# changed in the first round only, so that the second repairs hold against the
-# arrivals of the routed tree. The stage reports what is left and does not fail
+# rebuilt in places in the first round only, so that the second repairs hold
+# against the arrivals of the routed tree. The stage reports what is left and does not fail
 # on it, since sign-off judges the result.
 define_process_corner -ext_model_index 0 X
 
@@ -231,7 +231,7 @@ for {set round 1} {$round <= 2} {incr round} {
   lassign [report_round "routed ECO round $round, extracted"] clock_slew slews caps
   set setup [corner_slack slow max]
   set hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
-  if {$setup >= 0 && $hold >= 0 && ($round > 1 || $clock_slew <= $clock_slew_limit) && !$slews && !$caps} {
+  if {$setup >= 0 && $hold >= 0 && $clock_slew <= ($round > 1 ? 60 : $clock_slew_limit) && !$slews && !$caps} {
     puts "ECO round $round: nothing to repair"
     break
   }
@@ -241,17 +241,23 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # CLOCK PIN SLEW
   # Each net is changed once, and the nets that a change makes are left alone,
-  # since their slews are not known yet.
+  # since their slews are not known yet. The second round only upsizes the
+  # drivers of nets still over 60 ps, which moves their arrivals by a few ps
+  # ahead of its hold repair.
   set resized {}
-  foreach entry [expr {$round == 1 ? [slow_clock_pins] : {}}] {
+  foreach entry [slow_clock_pins] {
     lassign $entry iterm slew
+    if {$round > 1 && $slew <= 60} continue
     set net [$iterm getNet]
     if {[dict exists $resized [$net getName]]} continue
     dict set resized [$net getName] 1
     set ::new_clock_net ""
-    set change [buffer_port_net $net]
-    if {$change eq ""} {
-      set change [split_clock_net $net]
+    set change ""
+    if {$round == 1} {
+      set change [buffer_port_net $net]
+      if {$change eq ""} {
+        set change [split_clock_net $net]
+      }
     }
     if {$change eq ""} {
       set change [upsize_clock_driver $net]
