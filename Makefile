@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 # line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function
+.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views
 all: place
 
 $(FLOW_DIR):
@@ -114,13 +114,36 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own with one corner loaded,
-# from the func constraints without the port driver.
-$(FLOW_DIR)/fogbow_iqc_%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl flow/setup.tcl constraints/views.sdc constraints/flow.sdc
+# from constraints without the port driver. The SDC of each mode is written
+# plain, with the reference pins that the mean arrival picked. The views
+# folder holds the set that the chip takes, as hard links.
+VIEWS_DIR ?= $(FLOW_DIR)/views
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(FLOW_DIR)/fogbow_iqc_%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl flow/setup.tcl constraints/views.sdc
 	set -o pipefail; CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/timing_view.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/view_$*.log
 
-views: $(FLOW_DIR)/final.gds $(FLOW_DIR)/fogbow_iqc_slow.lib $(FLOW_DIR)/fogbow_iqc_fast.lib
-	ls -l $(addprefix $(FLOW_DIR)/,final.gds final.lef fogbow_iqc_slow.lib fogbow_iqc_fast.lib final.v final.spef final.sdc)
+$(FLOW_DIR)/fogbow_iqc_%.sdc: $(FLOW_DIR)/final.odb flow/handoff_sdc.tcl flow/setup.tcl constraints/%.sdc constraints/flow.sdc
+	set -o pipefail; MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/view_$*_sdc.log
+
+$(FLOW_DIR)/fogbow_iqc.lef: $(FLOW_DIR)/final.odb flow/abstract_lef.py
+	$(PYTHON) flow/abstract_lef.py $(FLOW_DIR)/final.lef $(TECH_LEF) $@
+
+$(FLOW_DIR)/pins.order: flow/pin_order.py rtl/fogbow_iqc.sv | $(FLOW_DIR)
+	$(PYTHON) flow/pin_order.py rtl/fogbow_iqc.sv $@
+	cmp $@ flow/pins.order
+
+VIEW_FILES = fogbow_iqc.gds:final.gds fogbow_iqc.lef:fogbow_iqc.lef fogbow_iqc.v:final.v \
+  fogbow_iqc.spef:final.spef fogbow_iqc_slow.lib:fogbow_iqc_slow.lib fogbow_iqc_fast.lib:fogbow_iqc_fast.lib \
+  fogbow_iqc_func.sdc:fogbow_iqc_func.sdc fogbow_iqc_shift.sdc:fogbow_iqc_shift.sdc pins.order:pins.order
+
+views: $(addprefix $(FLOW_DIR)/,final.gds fogbow_iqc.lef fogbow_iqc_slow.lib fogbow_iqc_fast.lib \
+    fogbow_iqc_func.sdc fogbow_iqc_shift.sdc pins.order)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for pair in $(VIEW_FILES); do ln -f $(FLOW_DIR)/$${pair#*:} $(VIEWS_DIR)/$${pair%%:*}; done
+	ls -l $(VIEWS_DIR)
 
 # A picture of the routed block for the run records. The wires need a
 # palette of 32 colours to stay under 300 KB.
