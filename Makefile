@@ -128,8 +128,11 @@ $(FLOW_DIR)/fogbow_iqc_%.sdc: $(FLOW_DIR)/final.odb flow/handoff_sdc.tcl flow/se
 	set -o pipefail; MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/view_$*_sdc.log
 
-$(FLOW_DIR)/fogbow_iqc.lef: $(FLOW_DIR)/final.odb flow/abstract_lef.py
-	$(PYTHON) flow/abstract_lef.py $(FLOW_DIR)/final.lef $(TECH_LEF) $@
+# The LEF's pin cut-outs are measured against the metal of the GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/fogbow_iqc.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/abstract_lef.py
+	$(KLAYOUT_PYTHON) flow/abstract_lef.py $(FLOW_DIR)/final.lef $(FLOW_DIR)/final.gds $(TECH_LEF) $@
 
 $(FLOW_DIR)/pins.order: flow/pin_order.py rtl/fogbow_iqc.sv | $(FLOW_DIR)
 	$(PYTHON) flow/pin_order.py rtl/fogbow_iqc.sv $@
@@ -218,7 +221,7 @@ SIGNOFF_SUMMARY = $(FLOW_DIR)/signoff_summary.txt
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef CHECKS_DIR=$(FLOW_DIR)/checks_final
 FINAL_NETLIST_CHECKS = NETLIST=$(FLOW_DIR)/final.v ODB=$(FLOW_DIR)/final.odb NETLIST_DIR=$(FLOW_DIR)/netlist_final
-OWN_CHECKS = reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew
+OWN_CHECKS = reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew views-check
 
 .PHONY: signoff signoff-command own-checks
 signoff: views

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("checks_dir")
     parser.add_argument("sessions", nargs="*", help="sessions such as func_SS; none for a single session")
     parser.add_argument("--seconds", type=int)
+    parser.add_argument("--every-text", action="store_true", help="give every session's text in the verdict line")
     arguments = parser.parse_args()
 
     target = arguments.check.replace("_", "-")
@@ -61,6 +62,8 @@ def main():
             line = f"{target}: FAIL at {', '.join(name for name, _ in failed)}; {failed[0][0]}: {failed[0][1]}"
         else:
             line = f"{target}: {overall} at {', '.join(name for name, *_ in results)}; {results[0][0]}: {results[0][2]}"
+            if arguments.every_text:
+                line = f"{target}: {overall}; " + "; ".join(f"{name}: {text}" for name, _, text in results)
     if arguments.seconds is not None:
         line += f" [{arguments.seconds} s]"
     report.append(line)
