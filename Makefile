@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 # line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views
+.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views integration-figures
 all: place
 
 $(FLOW_DIR):
@@ -147,6 +147,12 @@ views: $(addprefix $(FLOW_DIR)/,final.gds fogbow_iqc.lef fogbow_iqc_slow.lib fog
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for pair in $(VIEW_FILES); do ln -f $(FLOW_DIR)/$${pair#*:} $(VIEWS_DIR)/$${pair%%:*}; done
 	ls -l $(VIEWS_DIR)
+
+# The figures of the integration notes, from the final database as it stands.
+# It builds nothing, so that it can run on a copied database.
+integration-figures:
+	@test -f $(FLOW_DIR)/final.odb -a -f $(FLOW_DIR)/final.spef || { echo "integration-figures: no final database"; exit 1; }
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/integration_figures.tcl
 
 # A picture of the routed block for the run records. The wires need a
 # palette of 32 colours to stay under 300 KB.

@@ -32,12 +32,96 @@ Every signal pin sits on the south or the north edge, on M5 or M7, with neighbou
 - South, 1,091 pins: ``smp_xi[0..127]``, ``smp_xq[0..127]``, ``smp_valid``, ``smp_sof``, ``smp_yi[0..127]``, ``smp_yq[0..127]``, ``tap_data[0..575]``, ``tap_load``. The sample pins lie under the capture SRAMs in the west part of the edge, and the tap pins over the east half.
 - North: ``scan_en`` and ``scan_in[0..15]`` at the west end, the AHB ports and ``irq`` over the west half, ``clk``, ``rst_n``, ``hclk`` and ``hresetn`` at the middle, and ``scan_out[0..15]`` at the east end.
 
-Clocks and resets
------------------
+Placement
+---------
+
+The block is placed in R0 (north up), with the sample and tap pins on its south edge facing the datapath neighbour of its channel. The two channels stand side by side, each above its own neighbour. MX (flipped south to north) is allowed where the neighbour lies north of the block: the pins then face north and keep their west-to-east order, and the supply feed points below mirror with the block.
+
+No orientation that mirrors x is allowed. MY and R180 would reverse the west-to-east order of every edge, and they put the pins off the chip's tracks. The chip's tracks start from its origin as the block's do (M5 at 0.012 + n 0.048 um, M7 at 0.016 + n 0.064 um), and the die width of 231.66 um is a whole number of neither pitch, so no origin puts both the M5 and the M7 pins of a mirrored copy on track. In R0 and MX the pins are on track when the origin's x is a multiple of 0.192 um, and we place the block on a grid of 1.728 um in x, where that meets the sites (0.054 um), and 2.16 um in y, where the rows (0.27 um) meet the M4 tracks. Rotations by 90 degrees are ruled out as well, since the M7 straps must cross the chip's M8 straps. ``make views-check`` tries the four orientations on the LEF and places two instances side by side in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - South-edge pins
+     - Pins on the chip's tracks
+     - Allowed
+   * - R0
+     - south, west to east as the pin order file
+     - with x a multiple of 0.192 um
+     - yes
+   * - MX
+     - north, west to east as the pin order file
+     - with x a multiple of 0.192 um
+     - with the neighbour north of the block
+   * - MY
+     - south, east to west
+     - never
+     - no
+   * - R180
+     - north, east to west
+     - never
+     - no
+
+The south edge abuts nothing but the channel to the neighbour. That channel carries the 1,091 sample and tap nets as straight vertical wires on M5 and M7, the layers of the pins, so the neighbour's pins should lie at the same x and on the same layers. Every pin is a stub of 0.4 um at the die edge, and the LEF leaves a cut-out around it on its layer. Chip cells keep 2.16 um from every edge of the outline, the margin that the block keeps inside it, and no chip wiring on M1 to M7 enters the outline. M8 and M9 pass over the whole block.
+
+Clocks
+------
 
 ``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as a source latency of -50 ps early and +50 ps late on ``hclk``.
 
-``rst_n`` is asynchronous at the pin and may be asserted and released at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an AHB input.
+The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the make signoff run of commit 04d6a2d (record "make signoff from a clean checkout"), printed by ``make integration-figures``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean over all registers (ps)
+     - Range over all registers (ps)
+     - Range over the port registers (ps)
+   * - ``clk``, SS
+     - 339.5
+     - 291.8 to 397.6
+     - 293.9 to 374.2
+   * - ``clk``, FF
+     - 207.3
+     - 178.4 to 240.2
+     - 186.4 to 227.8
+   * - ``hclk``, SS
+     - 405.2
+     - 403.4 to 407.2
+     - 403.4 to 407.2
+   * - ``hclk``, FF
+     - 225.7
+     - 224.2 to 227.6
+     - 224.2 to 227.6
+
+In that run ``hclk`` reaches its registers 66 ps after ``clk`` at SS and 18 ps after it at FF, which is still open in the block. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should therefore deliver ``hclk`` no later than ``clk`` at the pins, and within the 50 ps either way.
+
+The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.6 ps at ``clk`` and 12.1 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every register clock pin to 60 ps at SS. The slowest was 89.2 ps over 6,386 clock pins in that run, which is listed as open.
+
+Resets
+------
+
+``rst_n`` is asynchronous at the pin and may be asserted and released at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an AHB input. Every flip-flop except the two of the reset synchronizer resets synchronously, so both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - The clk domain leaves reset 4 or 5 ``clk`` cycles after ``rst_n`` rises. Until then every AHB transfer ends with ERROR.
+   * - ``hresetn`` alone
+     - 4 ``hclk`` cycles
+     - Takes effect at the ``hclk`` edge at which the master leaves reset.
+   * - both
+     - the longer of the two
+     - The first transfer after ``hresetn`` rises is answered once ``rst_n`` has been high for 5 ``clk`` cycles.
+
+At power-up the chip asserts both resets with the clocks running, holds them for at least 8 ``clk`` cycles, and may release them in either order. Bank and capture memory contents are kept through ``rst_n``, so the first window after a reset writes its bank without clearing it.
 
 Port timing
 -----------
@@ -68,16 +152,73 @@ Budgets count from the mean clock arrival at the block's registers. Every input 
      - a fifth of the period / 0
      - 5
 
+The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +397.4 ps of setup slack at SS and +52.5 ps of hold slack at FF at the block pins (views of the 04d6a2d run, ``make views-check``).
+
 Power
 -----
 
-The block pins are the M7 straps, 0.544 um wide, with a VDD and a VSS strap every 10.8 um across the whole width. They run the full height of the die. Below them the block has M5 and M6 straps at a pitch of 5.4 um and M1 and M2 rails, and each SRAM joins its M4 supply pins to M5 straps over the macro. Nothing of the block lies on M8 or M9, which are left to the chip grid.
+The block pins are the M7 straps, 0.544 um wide, 21 for VDD and 21 for VSS, a VDD and a VSS strap every 10.8 um across the whole width (VSS first at x = 4.16 um, VDD at 4.96 um). They run the full height of the die. Below them the block has M5 and M6 straps at a pitch of 5.4 um and M1 and M2 rails, and each SRAM joins its M4 supply pins to M5 straps over the macro. Nothing of the block lies on M8 or M9, which are left to the chip grid.
 
-We analyse the static drop with the supply fed only where the chip's M8 straps cross the block's M7 straps. We assume M8 straps for each net every 21.6 um, with VDD straps at y = 5.4 um and VSS straps at y = 16.2 um from the die origin and every 21.6 um above, so each M7 strap is fed every 21.6 um along its length. The feed points are generated from the grid by flow/power_sources.tcl into signoff/fogbow_iqc.sources.toml. The block's share of the drop is 3% on each rail.
+The drop analysis assumes a chip grid of M8 straps for each net every 21.6 um, with VDD straps at y = 5.4 um and VSS straps at y = 16.2 um from the block's origin and every 21.6 um above, fed from M9. The supply enters the block only where these M8 straps cross its M7 straps, which gives 126 feed points on VDD and 105 on VSS. flow/power_sources.tcl generates the points from the grid into signoff/fogbow_iqc.sources.toml.
+
+The static drop from the bumps to any cell is 3% of the supply. We give half of it to each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured, 04d6a2d
+   * - Block, from the M8 feed points to the cells
+     - 1.5%
+     - 1.10% on VDD, 1.21% on VSS (8.4 mV at 0.7 V)
+   * - Chip grid, from the bumps to the M8 feed points
+     - 1.5%
+     - not analysed here
+
+The chip must therefore hold every feed point within 1.5% of the supply (10.5 mV at 0.7 V) while both channels draw their power. The specification's limit for the block's own analysis stays at 3% on each rail, which the block meets with the margin above.
+
+The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 54.0 mW for one channel in the 04d6a2d run, at the typical corner. Of this, 16.0 mW is the assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), whose views carry no power. The clock network took 4.0 mW and leakage 1.1 mW. Two channels draw about 108 mW.
+
+Cells
+-----
+
+In the 04d6a2d run the block holds 63,537 placed cells: 54,419 LVT, 9,118 SLVT (14.4%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
 
 Scan
 ----
 
-The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the first placed run they held 397 flip-flops each on ``clk`` and 90 on ``hclk``. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched by placement, so their order changes with every placement run.
+The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the 04d6a2d run the ``clk`` chains held 419 or 420 flip-flops (chains 7 and 14 held 420) and the ``hclk`` chain 90, 6,377 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched by placement, so their order changes with every placement run.
 
-The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
+The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the 04d6a2d run that was every ``clk`` chain except 7 and 14, and the ``hclk`` chain does not invert. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
+
+Hand-off views
+--------------
+
+``make views`` writes the set from the final database into build/flow/views. Every file comes from one run of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - fogbow_iqc.gds
+     - the layout merged with the kit's cell layouts. The seven SRAMs are abstracts only, since the kit has no layout for them, and the chip must merge their layouts.
+   * - fogbow_iqc.lef
+     - the abstract: every pin, obstructions on M1 to M7 over the whole outline with a cut-out around each pin on its layer
+   * - fogbow_iqc.v
+     - the final netlist with scan, without fill and tap cells
+   * - fogbow_iqc.spef
+     - the extracted parasitics of the final layout (one set of rules serves both corners)
+   * - fogbow_iqc_slow.lib, fogbow_iqc_fast.lib
+     - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - fogbow_iqc_func.sdc, fogbow_iqc_shift.sdc
+     - the block's constraints of each mode as plain SDC, in ps and fF
+   * - pins.order
+     - the pin order file, from its generator
+
+Each timing view is written with one corner loaded, from constraints without the port driver, uncertainty, derates or port delays. Its checks and delays are the block's alone, and the chip adds its own uncertainty and pin phase budget. ``scan_en`` is left free in them, so one view serves both modes. The checks are scalar and ignore the transition at the pin. ``rst_n`` carries only the bound to the reset synchronizer, and the chip should time it as asynchronous.
+
+The SDC files are those that sign-off reads, resolved into plain commands: ``scan_en`` held at 0 or 1, clocks propagated, and the port budgets counted from a register clock pin nearest the mean arrival, named with ``-reference_pin``. They need the block's netlist and serve timing of the block inside the chip's flat analysis.
+
+``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the 04d6a2d run the largest difference was 0.6 ps at SS and 0.3 ps at FF, from the linear reading of the output tables, while a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output.

@@ -53,11 +53,12 @@ clock-slew: | $(CHECKS_DIR)
 # GDS labels; the Liberty views against the block's netlist and SPEF at each
 # corner, within VIEW_TOLERANCE_PS; the SDC of each mode read in OpenSTA alone;
 # and two instances of the block linked, placed and timed from the views.
-# The views carry scalar checks that agree with the netlist to 0.6 ps, and a
-# view that keeps the port driver is off by about 25 ps, so 5 ps separates
-# the two with room to spare.
+# Views written as make views writes them agreed with the netlist to 0.6 ps,
+# which is the linear reading of the clock-to-output tables. A slow view
+# written with the port driver kept was 6.6 ps off on setup and 10.8 ps on
+# clock-to-output, so the limit of 2 ps lies well between the two.
 VIEWS_DIR ?= $(FLOW_DIR)/views
-VIEW_TOLERANCE_PS ?= 5
+VIEW_TOLERANCE_PS ?= 2
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 STA ?= sta
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \

@@ -61,8 +61,12 @@ Open:
 
 The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement, checks the floorplan and scan targets and runs `signoff run --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It takes about three hours on 8 threads. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It takes about three hours on 8 threads. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
 
-Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make route-image`, and each own script by its name.
+Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make integration-figures`, `make route-image`, and each own script by its name.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
+
+## Hand-off views
+
+`make views` writes what the chip takes into build/flow/views, all from one final database: the GDS merged with the kit's cell layouts, the LEF abstract (pins, and obstructions on M1 to M7 with a cut-out around each pin), the final netlist with scan, its SPEF, Liberty views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a plain SDC for each mode (func and shift) and the pin order file. The seven SRAMs are abstracts only: the kit has no layout for its fakeram macros, so they are empty cells in the GDS and the chip must merge their layouts. `make views-check` checks the set against itself (pins, Liberty against the netlist and SPEF within 2 ps, the SDC files read in plain OpenSTA, two instances linked, placed and timed), and `make signoff` runs it; the run record "Hand-off views check" shows it on the views of the 04d6a2d run and on three bad inputs. Placement, clocks, resets, power and scan for the chip are in the integration notes.
