@@ -4,11 +4,11 @@ Hand-off views check
 ``make views-check`` reads the hand-off set in build/flow/views as the chip would. It runs six parts, each of which must pass:
 
 - pins: the LEF's signal pins against the pin order file (names, edge, layer, west-to-east order) and against the GDS pin labels, the LEF's obstructions (exactly M1 to M7, none over a pin of its layer), and block metal inside the pin cut-outs (klayout);
-- timing at SS and FF: every setup, hold and clock-to-output arc of the corner's Liberty view against the block's netlist and SPEF, timed in OpenROAD with the constraints the views were written from, and the views' nominal voltage and temperature;
+- timing at SS and FF: every setup, hold and clock-to-output arc of the corner's Liberty view against the block's netlist and SPEF, timed in OpenROAD with the constraints the views were written from, every port that the netlist times having its arcs in the view, and the view's nominal voltage and temperature;
 - SDC: fogbow_iqc_func.sdc at SS and fogbow_iqc_shift.sdc at FF, read in plain OpenSTA (``sta``) on the netlist and SPEF, with no sourced file, no warning while reading, ``scan_en`` held for the mode and both clocks propagated;
 - top: the LEF and both views read with flow/checks/fogbow_pair.v, two instances linked, placed side by side in R0 with every M5 and M7 pin on the chip's tracks, and timed at both corners.
 
-We ran it on the views of the make signoff run of commit 04d6a2d (record "make signoff from a clean checkout"), made by ``make views`` of commit 7a17db0 on a copy of that run's final database. It passed in 109 s::
+We ran it on the views of the make signoff run of commit 04d6a2d (record "make signoff from a clean checkout"), made by ``make views`` of commit 7a17db0 on a copy of that run's final database. It passed in 75 s::
 
    views-check: PASS; pins: 1219 LEF pins as in the pin order file and labelled in the GDS, obstructions on M1 to M7
    clear of pins; timing_SS: SS: 3596 arcs, worst -0.6 ps apart (limit 2); timing_FF: FF: 3596 arcs, worst -0.3 ps
@@ -42,6 +42,14 @@ A slow view written as make views writes it, but from constraints that keep ``se
    views-check: FAIL at timing_SS; timing_SS: 1946 problems, first: hready hold fall: view 58.3 ps, netlist 56.1 ps,
    +2.2 ps apart; SS: 3596 arcs, worst +10.8 ps apart (limit 2)
 
+A fast view from which the two checks of ``smp_xi[0]`` were deleted failed on the arcs that the netlist times and the view lacks::
+
+   problem: smp_xi[0]: the netlist times its setup path, the view has no such arc
+   views-check: FAIL at timing_FF; timing_FF: 2 problems, first: smp_xi[0]: the netlist times its setup path, the view
+   has no such arc; FF: 3592 arcs, worst -0.3 ps apart (limit 2)
+
+With no views folder at all, every part failed within a second, each without a verdict of its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -54,7 +62,7 @@ A slow view written as make views writes it, but from constraints that keep ``se
      - 1,219 in order and labelled
      - -0.6 / -0.3 ps
      - PASS
-     - 109 s
+     - 75 s
    * - LEF with two pins swapped
      - 6 problems
      - -0.6 / -0.3 ps
@@ -70,6 +78,11 @@ A slow view written as make views writes it, but from constraints that keep ``se
      - +10.8 / -0.3 ps
      - FAIL
      - 91 s
+   * - Fast view without the checks of one port
+     - 1,219 in order and labelled
+     - -0.6 / -0.3 ps, 2 arcs missing
+     - FAIL
+     - 84 s
 
 Found on the way
 ----------------

@@ -170,6 +170,36 @@ dict for {port entries} $arcs {
   }
 }
 
+# MISSING ARCS
+# A port that the netlist times must have its checks or its clock-to-output
+# arc in the view.
+set missing 0
+foreach port [concat $inputs [all_outputs]] {
+  set name [get_name $port]
+  if {$name eq "rst_n"} continue
+  set types [expr {[get_property $port direction] eq "input" ? {setup hold} : {output}}]
+  foreach type $types {
+    set side [expr {$type eq "hold" ? "min" : "max"}]
+    set slack [get_property $port slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+    # An unconnected port reads a slack of 0 with no path behind it.
+    set direction [expr {$type eq "output" ? "-to" : "-from"}]
+    if {$slack == 0.0 && ![llength [find_timing_paths $direction $port -path_delay $side]]} continue
+    set found 0
+    if {[dict exists $arcs $name]} {
+      foreach key [dict keys [dict get $arcs $name]] {
+        if {[lindex [split $key ,] 1] eq $type} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      incr missing
+      lappend problems "$name: the netlist times its $type path, the view has no such arc"
+    }
+  }
+}
+
 # INSERTION DELAY
 # The views' clock tree path arcs against the netlist's clock arrivals at the
 # register clock pins, as information.
@@ -191,7 +221,7 @@ foreach clock {clk hclk} {
   }
   if {[llength $early]} {
     note [format "%s insertion: view %s to %s ps, netlist %.1f to %.1f ps at %d register clock pins" $clock \
-      $low $high [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $early]]
+      [expr {$low eq "" ? "none" : [format %.1f $low]}] [expr {$high eq "" ? "none" : [format %.1f $high]}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $early]]
   }
 }
 
