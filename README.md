@@ -56,6 +56,7 @@ Open:
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour.
 - A flow-only multicycle on scan_en (constraints/flow.sdc) has no proof or bench assertion of its own. Sign-off times scan_en in shift mode at the 10 ns test period instead.
 - runs/signoff.csv holds the figures of the make signoff run above, and the record check compares later runs with them.
+- The hand-off views are checked against the block itself (`make views-check`). Pin access through the LEF's cut-outs has not been tried with a router at the chip, and the block's drop share of 1.5% in the integration notes is not yet that of the plan, which still gives the block the whole 3%.
 
 ## Use
 
