@@ -269,7 +269,7 @@ The 1,091 south pins (512 sample bits, smp_valid, smp_sof, 576 tap bits and tap_
 - The control logic and the AHB slave sit in the band between the capture SRAMs and the north edge.
 - Macros get 2 um halos and lie on the placement grid.
 
-Power uses M1 and M2 rails, M5 and M6 straps and M7 straps, which are the block's VDD and VSS pins. The SRAM supply pins on M4 join M5 in a macro grid. Signals route on M1 to M7 and never above, because M8 and M9 carry the chip grid. The static drop is fed at the points where the chip's M8 straps cross the M7 straps, at the pitch given in the integration notes, and is held within 3% on each rail, the whole share of this level because the block is flat.
+Power uses M1 and M2 rails, M5 and M6 straps and M7 straps, which are the block's VDD and VSS pins. The SRAM supply pins on M4 join M5 in a macro grid. Signals route on M1 to M7 and never above, because M8 and M9 carry the chip grid. The static drop is fed at the points where the chip's M8 straps cross the M7 straps, at the pitch given in the integration notes, and is held within 1.5% on each rail. The 3% from the bumps to any cell is shared between the levels, since the drops add: 1.5% for the block from the feed points to its cells, and 1.5% for the chip grid from the bumps to the feed points. The specification's limit for the block's own analysis stays at 3%, which the block's share meets with margin.
 
 Timing budgets
 --------------
