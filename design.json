@@ -63,6 +63,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=bus",
+      "+test=handshake",
       "+test=extreme",
       "+test=extreme_load",
       "+test=saturate"

@@ -658,6 +658,19 @@ module fogbow_tb;
     bus_quiet_from = cycle + 40;
   endtask
 
+  // AHB-Lite lets hresetn fall at any time, so this pulse starts at the next clk
+  // edge, whichever half of hclk it falls in. It still ends on hclk.
+  task automatic pulse_hresetn_at_clk(input int length);
+    hresetn_pulse_busy = 1'b1;
+    bus_quiet_from = 64'h3FFF_FFFF_FFFF_FFFF;
+    @(negedge clk);
+    hresetn = 1'b0;
+    repeat (length) hclk_mid();
+    hresetn = 1'b1;
+    hresetn_pulse_busy = 1'b0;
+    bus_quiet_from = cycle + 40;
+  endtask
+
   task automatic wait_hresetn_pulse();
     while (hresetn_pulse_busy) @(negedge clk);
   endtask
@@ -1145,6 +1158,7 @@ module fogbow_tb;
 
     bus_write(ADDR_CTRL, 32'h0);
     wait_granted("disable after the solve");
+    check_preamble_words(0, 8);
     check_bank(0, bank, 1'b0, "solved bank");
 
     check(irq_rises == windows, $sformatf("irq rose %0d times for %0d windows", irq_rises, windows));
@@ -1644,6 +1658,118 @@ module fogbow_tb;
     end
   endtask
 
+  // ONE RESET IN EACH CYCLE OF THE HANDSHAKE
+  // One domain is reset while the other is not, with the reset falling in every
+  // clk cycle of a transfer, and the next transfers start at the first edge the
+  // master may use. A reply left over from the cut transfer would end one of
+  // them early with old data.
+  // Both banks, both halves, four different words.
+  function automatic logic [15:0] bank_probe(input int index);
+    return ADDR_BANK + 16'('h400 * (index % 2) + 8 * (5 * index + 1) + 4 * (index / 2));
+  endfunction
+
+  task automatic test_handshake();
+    logic [31:0] bank_seen [4];
+    logic [31:0] want;
+    logic [15:0] diag_before;
+    logic [15:0] diag_cut;
+    logic [15:0] diag_next;
+    int          word;
+    bit          hclk_domain;
+    string       what;
+
+    watchdog_cycles = 30_000;
+    power_up();
+    write_known_words();
+
+    // Neither reset touches the banks, whatever they hold from power-up.
+    list_clear();
+    for (int i = 0; i < 4; i++) list_add(1'b0, bank_probe(i));
+    run_expecting_okay("bank words before the resets");
+    for (int i = 0; i < 4; i++) bank_seen[i] = list_rdata[i];
+
+    // hresetn cuts a bank read, a register write and a preamble read; rst_n cuts
+    // a bank read, since test=resets has it in the other two.
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < 14; offset++) begin
+        hclk_domain = kind < 3;
+        what        = $sformatf("%s %0d cycles into transfer kind %0d", hclk_domain ? "hresetn" : "rst_n", offset, kind);
+        word        = offset % 8;
+        diag_before = 16'(16'h1111 * (offset + 1) + kind);
+        diag_cut    = ~diag_before;
+        diag_next   = diag_before ^ 16'h5A5A;
+        bus_write(ADDR_DIAG_LOAD, 32'(diag_before));
+
+        list_clear();
+        case (kind)
+          1:       list_add(1'b1, ADDR_DIAG_LOAD, 32'(diag_cut));
+          2:       list_add(1'b0, ADDR_PREAMBLE + 16'(8 * word + 4));
+          default: list_add(1'b0, bank_probe(offset % 4));
+        endcase
+        list_add(1'b0, ADDR_ID);
+        if (hclk_domain) expect_hresetn_pulse();
+        else expect_rst_pulse();
+        hclk_mid();
+        fork
+          begin
+            wait_cycles(offset);
+            if (hclk_domain) pulse_hresetn_at_clk(5);
+            else pulse_rst_n(8);
+          end
+        join_none
+        bus_run(1'b1);
+
+        // the cut transfers
+        case (kind)
+          1:       want = 32'h0;
+          2:       want = known_words[word][63:32];
+          default: want = bank_seen[offset % 4];
+        endcase
+        for (int i = 0; i < 2; i++) begin
+          if (list_resp[i] == RESP_ABORTED && !hclk_domain)
+            fail($sformatf("%s: transfer to %h got no response", what, list_address[i]));
+          if (list_resp[i] == RESP_ERROR && hclk_domain)
+            fail($sformatf("%s: transfer to %h ended with ERROR under hresetn alone", what, list_address[i]));
+        end
+        if (list_resp[0] == RESP_OKAY && kind != 1)
+          check(list_rdata[0] == want, $sformatf("%s: read of %h gives %h, expected %h", what, list_address[0], list_rdata[0], want));
+        if (list_resp[1] == RESP_OKAY)
+          check(list_rdata[1] == ID_VALUE, $sformatf("%s: ID reads %h", what, list_rdata[1]));
+
+        // the first transfers after the reset, back to back
+        while (rst_pulse_busy || hresetn_pulse_busy) @(negedge clk);
+        if (!hclk_domain) first_transfers_after_rst_n(what);
+        list_clear();
+        list_add(1'b0, ADDR_DIAG_LOAD);
+        list_add(1'b0, bank_probe((offset + 1) % 4));
+        list_add(1'b0, ADDR_PREAMBLE + 16'(8 * word));
+        list_add(1'b1, ADDR_DIAG_LOAD, 32'(diag_next));
+        list_add(1'b0, ADDR_DIAG_LOAD);
+        list_add(1'b0, ADDR_ID);
+        bus_run(hclk_domain);
+        for (int i = 0; i < list_count; i++)
+          if (list_resp[i] != RESP_OKAY)
+            fail($sformatf("%s: %s of %h after the reset ended with %s", what, list_write[i] ? "write" : "read",
+                           list_address[i], resp_name(list_resp[i])));
+        if (!hclk_domain)
+          check(list_rdata[0][15:0] == 16'h0, $sformatf("%s: DIAG_LOAD reads %h after rst_n", what, list_rdata[0]));
+        else if (kind == 1)
+          check(list_rdata[0][15:0] == diag_before || list_rdata[0][15:0] == diag_cut,
+                $sformatf("%s: DIAG_LOAD reads %h, expected %h or %h", what, list_rdata[0], diag_before, diag_cut));
+        else
+          check(list_rdata[0][15:0] == diag_before,
+                $sformatf("%s: DIAG_LOAD reads %h, expected %h", what, list_rdata[0], diag_before));
+        check(list_rdata[1] == bank_seen[(offset + 1) % 4],
+              $sformatf("%s: bank read after the reset gives %h, expected %h", what, list_rdata[1], bank_seen[(offset + 1) % 4]));
+        check(list_rdata[2] == known_words[word][31:0],
+              $sformatf("%s: preamble read after the reset gives %h, expected %h", what, list_rdata[2], known_words[word][31:0]));
+        check(list_rdata[4][15:0] == diag_next,
+              $sformatf("%s: DIAG_LOAD reads %h after writing %h", what, list_rdata[4], diag_next));
+        check(list_rdata[5] == ID_VALUE, $sformatf("%s: ID reads %h after the reset", what, list_rdata[5]));
+        check(irq == 1'b0, $sformatf("%s: irq is high", what));
+      end
+  endtask
+
   // BUS PROTOCOL AND REGISTERS
 
   task automatic test_bus();
@@ -2027,6 +2153,7 @@ module fogbow_tb;
       "midreset": test_midreset();
       "resets":   test_resets();
       "bus":      test_bus();
+      "handshake": test_handshake();
       "extreme":  test_case("extreme");
       "extreme_load": test_case("extreme_load");
       "saturate": test_case("saturate");
