@@ -43,7 +43,7 @@ The RTL is frozen at commit 8da61b7 (runs/09_make_signoff.rst). From here an RTL
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
-- The RTL at full size with 12 lanes, frozen, and the self-checking testbench with nine runs.
+- The RTL at full size with 12 lanes, frozen, and the self-checking testbench with ten runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views, including scan stitching, the clock trees and a routed ECO stage.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass.
 - In the make signoff run: setup and hold in both modes at every corner, port skew, IR drop, power, equivalence, crossings, gate simulation, the rtl check, coverage, bench, structure, placement, grid, parasitics, corners, sdc, constraints, exceptions and macros passed. Of the own scripts, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline and port-skew passed.
@@ -53,7 +53,7 @@ Open:
 - Max slew on 19 register-file read pins, each an entry bit's net to four read ports driven by an INVx1.
 - Clock pin slew at a few pins (signoff's clocks check and `make clock-slew`), from the SRAM clock sources, one leaf buffer that serves distant clock gates, and a spread register-file entry.
 - hclk insertion is 66 ps later than clk at SS, since the ECO's buffer at the clk pin came after the match.
-- Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour.
+- Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each had one more test or a longer proof (runs/10_mutant_survivors.rst), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent.
 - A flow-only multicycle on scan_en (constraints/flow.sdc) has no proof or bench assertion of its own. Sign-off times scan_en in shift mode at the 10 ns test period instead.
 - runs/signoff.csv holds the figures of the make signoff run above, and the record check compares later runs with them.
 
