@@ -61,8 +61,8 @@ Attempts
      - not caught
    * - 12
      - fogbow_rsqrt.sv:58, the DIVIDE match of the state register stuck at 0
-     - the same longer proof, 600 s of CPU
-     - undecided, killed at the limit
+     - the same longer proof, 600 s of CPU, then 1,800 s
+     - undecided, killed at the limit both times
    * - 15
      - fogbow_sram_256x64.sv:11, preamble SRAM enable stuck at 1
      - workload reads the preamble back once the engine has released it after the solve; the longer proof
@@ -88,7 +88,7 @@ The proof model observes 1,508 points, while the ports have 628 output bits. We 
    * - 2
      - ``Networks are equivalent.  Time =   511.82 sec``
    * - 12
-     - no verdict in 600 s of CPU
+     - no verdict in 600 s, nor in a second run of 1,800 s of CPU
    * - 15
      - ``Networks are not equivalent``, asserted in frame 0
    * - 29
@@ -99,7 +99,7 @@ Why they survive
 
 The solver's schedule does not depend on the data, so two of the survivors act in cycles that no solve reaches. We measured this in a scratch copy of the bench with a probe inside the design, which the committed bench never does. In the workload and extreme_load solves, lane 0's round stage is never busy in the last divide cycle of any of the 12 columns, and the nearest busy cycle is at least 15 cycles away, with the same distances in both cases. Survivor 12 needs exactly that coincidence. No lane-0 operation that writes or pivots ever names entry 45, which is the only way survivor 2 can set its pending bit, and the proof above confirms it.
 
-Survivor 10 acts only in WAIT_ACK_LOW, which a transfer enters only when ack is still high as it is taken. ack falls one clk cycle after req, and a new transfer is taken at the earliest one hclk cycle later, also after either reset. The coverage run agrees: with test=handshake the branches into and within WAIT_ACK_LOW (fogbow_ahb_slave.sv:96 and :110) and the DIVIDE to HOLD path of the reciprocal square root (fogbow_rsqrt.sv:60 to :65) are still never reached.
+Survivor 10 acts only in WAIT_ACK_LOW, which a transfer enters only when ack is still high as it is taken. ack falls one clk cycle after req, while the next transfer can be taken two clk cycles after req falls at the earliest, and after either reset later still. The coverage run agrees: with test=handshake the branches into and within WAIT_ACK_LOW (fogbow_ahb_slave.sv:96 and :110) and the DIVIDE to HOLD path of the reciprocal square root (fogbow_rsqrt.sv:60 to :65) are still never reached.
 
 Survivor 17 repeats a bank read while the reply waits for req to fall. The last repeated read ends its done pulse on the edge at which the next window access can first start, so the pulse never meets an access. Survivor 15 reads the preamble SRAM while it is idle, and no word read that way reaches a lane sum or the host port. Survivor 29 clocks the operand and product registers of lane 1 outside the active cycles, while its sum only loads on setup and accumulate.
 
@@ -108,4 +108,4 @@ What is still open
 
 The default draw stays at 24 of 30 in CI, two below the bar. Survivor 2 is equivalent, but signoff's 20 s proof limit does not reach the 512 s it needs, so CI still counts it as a survivor. For 10, 12, 15, 17 and 29 we found no stimulus within the specification that shows them at the ports.
 
-The coverage run also shows that a window access whose request falls before it completes (fogbow_regs.sv:230) is never reached. hresetn takes effect two hclk cycles after it falls, and a window access taken before that completes on or before the edge at which req falls, so the interface document's rule that the clk side completes such an access without an acknowledge is exercised only for register accesses.
+The coverage run also shows that a window access whose request falls before it completes (fogbow_regs.sv:230) is never reached. hresetn takes effect two hclk cycles after it falls, and a window access taken before that completes on or before the edge at which req falls, so the rule of the plan (Clocks, resets and modes) that the clk side completes such an access without an acknowledge is exercised only for register accesses. We list this as a gap of the bench, not of the design.
