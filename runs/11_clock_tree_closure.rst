@@ -1,7 +1,7 @@
 Clock tree, scan order and slew closure
 =======================================
 
-The make signoff run of commit 04d6a2d (runs/09_make_signoff.rst) met setup and hold but failed signoff's clocks and electrical checks and the project's clock-slew script, and left the hclk tree 66 ps after the clk tree at SS. The clock-tree stage also put in 7,385 hold buffers, most of them on scan shift paths. This record follows each of those classes to the stage that made it. The figures before and after come from the same placed database (identical up to placement at both commits), taken through the clock-tree stage, the clock ECO and global route on 4 to 6 threads, and then from the make signoff run of commit 335f3a7 (runs/12_make_signoff.rst).
+The make signoff run of commit 04d6a2d (run record "make signoff from a clean checkout") met setup and hold but failed signoff's clocks and electrical checks and the project's clock-slew script, and left the hclk tree 66 ps after the clk tree at SS. The clock-tree stage also put in 7,385 hold buffers, most of them on scan shift paths. This record follows each of those classes to the stage that made it. The figures before and after come from the same placed database (identical up to placement at both commits), taken through the clock-tree stage, the clock ECO and global route on 4 to 6 threads, and then from the make signoff run recorded in "Closure run: make signoff from a clean checkout".
 
 Clock pin slew
 --------------
