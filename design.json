@@ -64,6 +64,7 @@
       "+test=resets +seed=2",
       "+test=bus",
       "+test=handshake",
+      "+test=spacing",
       "+test=extreme",
       "+test=extreme_load",
       "+test=saturate"

@@ -301,6 +301,7 @@ module fogbow_tb;
   logic [31:0] list_rdata   [LIST_SIZE];
   int          list_resp    [LIST_SIZE];
   longint      list_taken   [LIST_SIZE];
+  int          list_hold    [LIST_SIZE];    // wait states of another slave after an unselected transfer
   int          list_count;
   bit          bus_trace;                   // +bus_trace prints every transfer
 
@@ -343,7 +344,8 @@ module fogbow_tb;
   endtask
 
   task automatic list_add(input bit write, input logic [15:0] address, input logic [31:0] wdata = 32'h0,
-                          input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10, input bit select = 1'b1);
+                          input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10, input bit select = 1'b1,
+                          input int hold = 0);
     if (list_count >= LIST_SIZE) begin
       fail("transfer list overflow");
       finish_bench();
@@ -357,6 +359,7 @@ module fogbow_tb;
     list_rdata[list_count]   = 32'h0;
     list_resp[list_count]    = RESP_ABORTED;
     list_taken[list_count]   = -1;
+    list_hold[list_count]    = hold;
     list_count++;
   endtask
 
@@ -369,8 +372,11 @@ module fogbow_tb;
     bit error_first;
     int waits;
     bit handover;                           // the last data phase of the caller may still be on the bus
+    int hold_left;
+    bit bus_ready;
 
     next         = 0;
+    hold_left    = 0;
     address_slot = -1;
     data_slot    = -1;
     error_first  = 1'b0;
@@ -381,12 +387,22 @@ module fogbow_tb;
       if (now) now = 1'b0;
       else hclk_mid();
 
+      // another slave's data phase
+      if (hold_left > 0) begin
+        hready_hold = 1'b1;
+        hold_left--;
+      end else begin
+        hready_hold = 1'b0;
+      end
+      bus_ready = hreadyout && !hready_hold;
+
       // A master in reset drives IDLE, and every unfinished transfer is lost.
       // The write data of a data phase in progress is held, so that the access
       // that the clk side may still complete carries known data.
       if (!hresetn) begin
         if (data_slot >= 0) hwdata = list_wdata[data_slot];
-        else if (address_slot >= 0 && hready) hwdata = list_wdata[address_slot];
+        else if (address_slot >= 0 && bus_ready) hwdata = list_wdata[address_slot];
+        hready_hold = 1'b0;
         bus_idle();
         return;
       end
@@ -442,14 +458,16 @@ module fogbow_tb;
       end
 
       // hand-over at the coming edge
-      if (hready && address_slot >= 0) begin
+      if (bus_ready && address_slot >= 0) begin
         list_taken[address_slot] = cycle + (hclk ? 2 : 1);
         if (list_select[address_slot] && list_trans[address_slot][1]) data_slot = address_slot;
         else list_resp[address_slot] = RESP_OKAY;
+        if (!list_select[address_slot]) hold_left = list_hold[address_slot];
         address_slot = -1;
       end
     end
 
+    hready_hold = 1'b0;
     bus_idle();
   endtask
 
@@ -517,6 +535,95 @@ module fogbow_tb;
       if (list_resp[i] != RESP_OKAY)
         fail($sformatf("%s: %s of %h ended with %s", what, list_write[i] ? "write" : "read", list_address[i],
                        resp_name(list_resp[i])));
+  endtask
+
+  // GAPS AND CHECKED LISTS
+  localparam int GAP_IDLE  = 0;
+  localparam int GAP_OTHER = 1;
+  localparam int GAP_WAITS = 2;
+
+  task automatic add_gap(input int kind, input int length);
+    case (kind)
+      GAP_IDLE:  repeat (length) list_add(1'b0, ADDR_ID, 32'h0, 3'd2, 2'b00);
+      GAP_OTHER: repeat (length) list_add(1'b1, ADDR_CTRL, 32'h1, 3'd2, 2'b10, 1'b0);
+      default:   if (length > 0) list_add(1'b1, ADDR_CTRL, 32'h1, 3'd2, 2'b10, 1'b0, length);
+    endcase
+  endtask
+
+  function automatic string gap_name(input int kind, input int length);
+    case (kind)
+      GAP_IDLE:  return $sformatf("%0d IDLE cycles", length);
+      GAP_OTHER: return $sformatf("%0d transfers to another slave", length);
+      default:   return $sformatf("another slave with %0d wait states", length);
+    endcase
+  endfunction
+
+  // Expected read data of each list entry, and whether to compare it.
+  logic [31:0] list_want    [LIST_SIZE];
+  logic [31:0] list_mask    [LIST_SIZE];
+  bit          list_checked [LIST_SIZE];
+
+  task automatic add_checked_read(input logic [15:0] address, input logic [31:0] want, input logic [31:0] mask = '1);
+    list_want[list_count]    = want;
+    list_mask[list_count]    = mask;
+    list_checked[list_count] = 1'b1;
+    list_add(1'b0, address);
+  endtask
+
+  task automatic add_unchecked(input bit write, input logic [15:0] address, input logic [31:0] wdata = 32'h0);
+    list_checked[list_count] = 1'b0;
+    list_add(write, address, wdata);
+  endtask
+
+  task automatic add_checked_gap(input int kind, input int length);
+    int first;
+    first = list_count;
+    add_gap(kind, length);
+    for (int i = first; i < list_count; i++) list_checked[i] = 1'b0;
+  endtask
+
+  task automatic run_checked(input string what);
+    run_expecting_okay(what);
+    for (int i = 0; i < list_count; i++)
+      if (list_checked[i] && (list_rdata[i] & list_mask[i]) !== (list_want[i] & list_mask[i]))
+        fail($sformatf("%s: read of %h (transfer %0d) gives %h, expected %h under mask %h", what, list_address[i], i,
+                       list_rdata[i], list_want[i], list_mask[i]));
+  endtask
+
+  // Window words read one at a time, then again back to back and with register
+  // accesses or gaps between them. Consecutive words differ where the window
+  // holds data, so a reply taken from the access before would show.
+  logic [15:0] mixed_address [24];
+  logic [31:0] mixed_value   [24];
+
+  task automatic reread_mixed(input int count, input string what);
+    logic [31:0] diag;
+    diag = 32'h0;
+    for (int i = 0; i < count; i++) begin
+      bus_read(mixed_address[i], mixed_value[i]);
+      wait_cycles(6);
+    end
+    bus_write(ADDR_DIAG_LOAD, diag);
+
+    for (int between = 0; between < 7; between++) begin
+      list_clear();
+      for (int i = 0; i < count; i++) begin
+        add_checked_read(mixed_address[i], mixed_value[i]);
+        case (between)
+          0: ;
+          1: begin
+            diag = 32'(16'(i * 16'h0F0F + 16'h1234));
+            add_unchecked(1'b1, ADDR_DIAG_LOAD, diag);
+          end
+          2: add_checked_read(ADDR_DIAG_LOAD, diag);
+          3: add_checked_read(ADDR_ID, ID_VALUE);
+          4: add_checked_gap(GAP_IDLE, 1 + i % 3);
+          5: add_checked_gap(GAP_OTHER, 1 + i % 3);
+          default: add_checked_gap(GAP_WAITS, i % 4);
+        endcase
+      end
+      run_checked($sformatf("%s, pattern %0d", what, between));
+    end
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -1276,13 +1383,32 @@ module fogbow_tb;
     fork
       send_loose_beats(166);
     join_none
-    bus_write(ADDR_CTRL, 32'h0);
+
+    // Capture is idle in the cycle after ENABLE falls, so the window access that
+    // follows the write is granted.
+    list_clear();
+    add_unchecked(1'b1, ADDR_CTRL, 32'h0);
+    add_checked_read(ADDR_PREAMBLE + 16'h0028, preamble[5][31:0]);
+    add_checked_read(ADDR_PREAMBLE + 16'h002C, preamble[5][63:32]);
+    run_checked("preamble read as ENABLE falls in mid-capture");
     wait_driver();
     wait_granted("disable after a truncated burst");
     check_capture_words(0, 88, 44, "capture of a truncated burst");
     frame_from_case(0, 0);
     check_capture_words(130, 255, 125, "capture words after a truncated burst");
     expect_read(ADDR_EVENTS, 32'h07, 32'h1 << EVENT_WINDOW_DONE, "EVENTS after a truncated burst");
+
+    // WINDOW READS AT THE SHORTEST SPACING
+    // The bank holds one window's sums, so neighbouring words differ. The last
+    // reads leave random capture words in front of the lane operand registers
+    // just before the zero-sample window below.
+    for (int i = 0; i < 24; i++)
+      case (i % 6)
+        0, 1, 3: mixed_address[i] = ADDR_BANK + 16'('h400 * bank_first + 8 * ((5 * i + 2) % 63) + 4 * (i % 2));
+        2:       mixed_address[i] = ADDR_PREAMBLE + 16'(8 * (37 * i % 256) + 4 * (i / 6 % 2));
+        default: mixed_address[i] = ADDR_CAPTURE + 16'('h1000 * (i % 4) + 16 * (7 * i % 88) + 4 * (i / 6));
+      endcase
+    reread_mixed(24, "bank, capture and preamble words");
 
     // ONE BURST A BANK, BACK TO BACK
     // BURSTS of zero counts as one. Each diagonal load is written while the bank
@@ -1770,6 +1896,110 @@ module fogbow_tb;
       end
   endtask
 
+  // TRANSFERS AT EACH SPACING
+  // Two transfers to one address follow each other with nothing between them, or
+  // with one to three cycles of IDLE, of another slave's zero-wait transfers, or
+  // of another slave's wait states. The slave must finish each with its own wait
+  // states and data, whatever the handshake of the transfer before still does.
+  task automatic test_spacing();
+    logic [31:0] power_on [16];
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] mask;
+    logic [15:0] address;
+    logic [15:0] word_address;
+    string       what;
+
+    watchdog_cycles = 40_000;
+    power_up();
+
+    // PREAMBLE FROM POWER-UP
+    // A low-half write only fills the holding register, so the memory reads the
+    // same after it, whatever power-up left there.
+    list_clear();
+    for (int i = 0; i < 16; i++) list_add(1'b0, ADDR_PREAMBLE + 16'(8 * (16 * (i / 2) + 3) + 4 * (i % 2)));
+    run_expecting_okay("preamble at power-up");
+    for (int i = 0; i < 16; i++) power_on[i] = list_rdata[i];
+    list_clear();
+    for (int i = 0; i < 8; i++) begin
+      word_address = ADDR_PREAMBLE + 16'(8 * (16 * i + 3));
+      add_unchecked(1'b1, word_address, $urandom);
+      add_checked_read(word_address, power_on[2 * i]);
+      add_checked_read(word_address + 16'h4, power_on[2 * i + 1]);
+    end
+    run_checked("preamble at power-up after low-half writes");
+
+    // REGISTER WRITE THEN READ
+    for (int kind = 0; kind < 3; kind++)
+      for (int length = 0; length < 4; length++) begin
+        what = $sformatf("register write and read with %s between", gap_name(kind, length));
+        list_clear();
+        for (int index = 0; index < 3; index++) begin
+          case (index)
+            0:       begin address = ADDR_DIAG_LOAD;  mask = 32'hFFFF; end
+            1:       begin address = ADDR_CTRL;       mask = 32'h0001; end
+            default: begin address = ADDR_EVENTS;     mask = 32'h0000; end
+          endcase
+
+          // Every field bit takes both values, and reserved bits read as zero.
+          // EVENTS has nothing pending, so it reads zero after any write.
+          value = $urandom;
+          if (index == 1) value[0] = 1'b0;
+          add_unchecked(1'b1, address, value);
+          add_checked_gap(kind, length);
+          add_checked_read(address, value & mask);
+          add_checked_gap(kind, length);
+          add_unchecked(1'b1, address, ~value);
+          add_checked_read(address, ~value & mask);
+          add_checked_gap(kind, (length + 1) % 4);
+          add_checked_read(address, ~value & mask);
+        end
+        add_unchecked(1'b1, ADDR_CTRL, 32'h0);
+        add_checked_read(ADDR_STATUS, status_bit(STATUS_GRANTED), STATUS_FIELDS);
+        run_checked(what);
+        check(irq == 1'b0, $sformatf("%s: irq is high with no event", what));
+      end
+
+    // PREAMBLE WRITE THEN READ
+    for (int kind = 0; kind < 3; kind++)
+      for (int length = 0; length < 4; length++) begin
+        what = $sformatf("preamble write and read with %s between", gap_name(kind, length));
+        list_clear();
+        for (int word = 0; word < 2; word++) begin
+          word_address = ADDR_PREAMBLE + 16'(8 * (64 * word + 4 * kind + length));
+          low  = $urandom;
+          high = $urandom;
+          add_unchecked(1'b1, word_address, low);
+          add_checked_gap(kind, length);
+          add_unchecked(1'b1, word_address + 16'h4, high);
+          add_checked_gap(kind, length);
+          add_checked_read(word_address, low);
+          add_checked_gap(kind, length);
+          add_checked_read(word_address + 16'h4, high);
+          add_unchecked(1'b1, word_address, ~low);
+          add_checked_gap(kind, length);
+          add_checked_read(word_address, low);
+          add_checked_read(word_address + 16'h4, high);
+          add_unchecked(1'b1, word_address + 16'h4, ~high);
+          add_checked_read(word_address + 16'h4, ~high);
+          add_checked_gap(kind, length);
+          add_checked_read(word_address, ~low);
+        end
+        run_checked(what);
+      end
+
+    // WINDOWS BETWEEN REGISTER ACCESSES
+    for (int i = 0; i < 16; i++)
+      case (i % 4)
+        0:       mixed_address[i] = ADDR_BANK + 16'('h400 * (i / 4 % 2) + 8 * (11 * i % 63) + 4 * (i / 8 % 2));
+        1:       mixed_address[i] = ADDR_BANK + 16'('h400 * (1 - i / 4 % 2) + 8 * (7 * i % 63) + 4 * (i / 8 % 2));
+        2:       mixed_address[i] = ADDR_CAPTURE + 16'('h1000 * (i / 4 % 4) + 16 * (29 * i % 256) + 4 * (i / 4 % 4));
+        default: mixed_address[i] = ADDR_PREAMBLE + 16'(8 * (64 * (i / 4 % 4) + 4 * (i / 4 % 3) + i / 4 % 4) + 4 * (i / 4 % 2));
+      endcase
+    reread_mixed(16, "windows from power-up");
+  endtask
+
   // BUS PROTOCOL AND REGISTERS
 
   task automatic test_bus();
@@ -2154,6 +2384,7 @@ module fogbow_tb;
       "resets":   test_resets();
       "bus":      test_bus();
       "handshake": test_handshake();
+      "spacing":  test_spacing();
       "extreme":  test_case("extreme");
       "extreme_load": test_case("extreme_load");
       "saturate": test_case("saturate");
