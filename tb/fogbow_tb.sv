@@ -1306,6 +1306,17 @@ module fogbow_tb;
     power_up();
     load_preamble(0);
 
+    // DISCARDED CAPTURE
+    // The discarded words and the host reads of them move the lane inputs while
+    // the lanes are idle, before the first window, whose bank is compared with
+    // the model below.
+    bus_write(ADDR_CTRL, 32'h1);
+    frame_random();
+    send_frame(64);
+    bus_write(ADDR_CTRL, 32'h0);
+    wait_granted("disable in mid-capture");
+    check_capture_words(0, 63, 21, "capture words of a discarded window");
+
     // ACCESSES AROUND A FRAME START
     // Word 5 is spoiled and then rewritten just before ENABLE, so a write lost at
     // the change of owner would show in the cross-correlations.
