@@ -43,7 +43,7 @@ The RTL is frozen at commit 8da61b7 (runs/09_make_signoff.rst). From here an RTL
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
-- The RTL at full size with 12 lanes, frozen, and the self-checking testbench with ten runs.
+- The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views, including scan stitching, the clock trees and a routed ECO stage.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass.
 - In the make signoff run: setup and hold in both modes at every corner, port skew, IR drop, power, equivalence, crossings, gate simulation, the rtl check, coverage, bench, structure, placement, grid, parasitics, corners, sdc, constraints, exceptions and macros passed. Of the own scripts, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline and port-skew passed.
@@ -53,7 +53,7 @@ Open:
 - Max slew on 19 register-file read pins, each an entry bit's net to four read ports driven by an INVx1.
 - Clock pin slew at a few pins (signoff's clocks check and `make clock-slew`), from the SRAM clock sources, one leaf buffer that serves distant clock gates, and a spread register-file entry.
 - hclk insertion is 66 ps later than clk at SS, since the ECO's buffer at the clk pin came after the match.
-- Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each had one more test or a longer proof (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent.
+- Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - runs/signoff.csv holds the figures of the make signoff run above, and the record check compares later runs with them.
 - The hand-off views are checked against the block itself (`make views-check`). Pin access through the LEF's cut-outs has not been tried with a router at the chip, and the block's drop share of 1.5% in the integration notes is not yet that of the plan, which still gives the block the whole 3%.
