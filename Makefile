@@ -248,9 +248,10 @@ include tests/netlist/netlist.mk flow/checks/checks.mk
 # SIGN-OFF
 # Everything from a clean checkout: the flow to GDS and the hand-off views, the
 # sign-off command, and the project's own scripts on the final netlist, the
-# final database and its extracted parasitics. Every part runs even when one
-# before it fails, each writes its verdict to $(SIGNOFF_SUMMARY), and the target
-# fails unless the command says SIGNOFF PASS and every own script passes.
+# final database and its extracted parasitics, the command and the own scripts
+# side by side. Every part runs even when another fails, each writes its
+# verdict to $(SIGNOFF_SUMMARY), and the target fails unless the command says
+# SIGNOFF PASS and every own script passes.
 # The sign-off command's figures are compared with runs/signoff.csv by its
 # record check; SIGNOFF_ARGS=--record writes them there instead.
 SIGNOFF_OUT ?= build/signoff/fogbow_iqc
@@ -263,8 +264,7 @@ OWN_CHECKS = reset-x scan-shift msub-dependency netlist-cycles slvt-share outlin
 .PHONY: signoff signoff-command own-checks
 signoff: views
 	@rm -f $(SIGNOFF_SUMMARY)
-	-@$(MAKE) --no-print-directory signoff-command
-	-@$(MAKE) --no-print-directory own-checks
+	-@$(MAKE) --no-print-directory -j 2 -k signoff-command own-checks
 	@echo "SUMMARY of make signoff"; cat $(SIGNOFF_SUMMARY)
 	@! grep -qv "^[a-z-]* PASS:" $(SIGNOFF_SUMMARY)
 
