@@ -162,6 +162,24 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - patches lost as above, no wire missing from the GDS
      - not read
      - Short wire ends in the GDS
+   * - Clock tree by leaf: pin buffer, SRAM branches, gate clusters, scan order, slew repair
+     - global route, repaired
+     - +30.5 / +401.7
+     - 0
+     - +26.7 / +9.1
+     - 0
+     - not routed
+     - 7,733.5
+     - Clock tree, scan order and slew closure
+   * - Same, routed ECO round 1
+     - routed, router clean, first ECO round extracted
+     - +29.1 / +406.7
+     - 0
+     - +9.0 / -9.5
+     - 0
+     - 0
+     - not read
+     - Closure run: make signoff from a clean checkout
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the make signoff run, supply nets hidden, with the solver fence densest in the east
