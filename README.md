@@ -2,13 +2,13 @@
 
 Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G coherent DSP. It captures a training burst on four rails, correlates it with itself and with the known QPSK preamble on 12 multiply-accumulate lanes, accumulates the correlations over bursts, solves the 12x12 normal equations by Cholesky factorization, and loads 48 taps of 12 bits into the neighbouring 4x4 real FIR. It is one flat hard macro, `fogbow_iqc`, in ASAP7 at 1.0 GHz, with four 256x128 capture SRAMs, a 256x64 preamble SRAM and two 128x64 accumulator banks.
 
-![Routed fogbow_iqc](runs/route.png)
+![fogbow_iqc floorplan: capture SRAMs west, preamble SRAM and accumulator banks in the middle, solver fence east, sample and tap pins on the south edge](runs/overview.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout (runs/09_make_signoff.rst) built the design to GDS and ran `signoff run` and every own script. The verdict is SIGNOFF FAIL. Setup and hold are met in both modes at every corner. Routing, DRC and LVS failed because the routed ECO stage saved its database after extraction, which drops the router's patches; the fix is committed but not yet run through sign-off. Max slew on 19 register-file read pins and clock pin slew at a few pins remain, and every miss stands in signoff/pending.
+**Status: not signed off.** The last complete `make signoff` from a clean checkout (run record "make signoff from a clean checkout", commit 04d6a2d) gave SIGNOFF FAIL with setup and hold met everywhere. Its classes of violation were since fixed at their causes in the flow (run records "Short wire ends in the GDS" and "Clock tree, scan order and slew closure"), and a closure run of the new flow from a clean checkout is under way (run record "Closure run: make signoff from a clean checkout"). Its routed ECO has no max slew violation and a clean router, and still leaves clock pin slew over 60 ps on a few register-file leaves. Every miss stands in signoff/pending.
 
 ## Targets
 
-Figures come from the make signoff run of runs/09_make_signoff.rst: flow of commit 04d6a2d, RTL of commit 8da61b7, testbench of commit 4400f64. Commit 5887427 and later change the ECO stage (the database it keeps) and the records only, and have not been run to the end.
+Figures come from the last complete make signoff run (run record "make signoff from a clean checkout"): flow of commit 04d6a2d, RTL of commit 8da61b7, testbench of commit 4400f64. The closure run's figures so far follow the table.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -26,7 +26,7 @@ Figures come from the make signoff run of runs/09_make_signoff.rst: flow of comm
 | Static IR drop per rail | within 3% | 1.10% VDD, 1.21% VSS | met |
 | Max slew, capacitance and fanout (Liberty) | no violation | 19 pins at SS over 320 ps slew, worst 433 ps | open |
 | Routing, DRC, LVS | no marker, no open or short | 13,685 M2 minimum-area markers, 18,352 V1 enclosure markers, 12 M2 wire ends missing from the GDS | open |
-| Placed cells | planned about 50,000, corrected in the plan; ceiling 100,000 | 53,730 synthesized, 53,524 placed, 63,537 in the final layout | see runs/size_and_lanes.rst |
+| Placed cells | planned about 50,000, corrected in the plan; ceiling 100,000 | 53,730 synthesized, 53,524 placed, 63,537 in the final layout | see the run record "Size and lane count" |
 | Outline, 2:1 at 52% starting utilization | | die 231.66 x 117.99 um, core 227.34 x 113.67 um at 51.97% | met, frozen |
 | Mutants caught | 85% of 30, 70% of 20 in control | 80%, 85% | open for all, listed |
 | Coverage of lines and branches | 90% | 97.9% of lines, 97.3% of branches | met |
@@ -34,9 +34,24 @@ Figures come from the make signoff run of runs/09_make_signoff.rst: flow of comm
 
 The block is flat, so its flat timing is its own timing.
 
+The closure run (commit 335f3a7 for the flow up to routing, under way) gives these figures so far, from the project's own stage reports, not from sign-off:
+
+| Figure | 04d6a2d run | Closure run |
+|---|---|---|
+| Hold buffers put in by the clock-tree stage | 7,385 | 3,078 |
+| Cells at global route, without taps and macros | 62,845 | 60,085 |
+| Cell area at global route | 7,875.7 um2 | 7,733.5 um2 |
+| Max slew violations at the end of global route | 34, worst 373 ps | 0 |
+| Setup / hold WNS at SS, first routed ECO round, extracted | +26.7 / -20.0 ps | +29.1 / +9.0 ps |
+| Setup / hold WNS at FF, first routed ECO round, extracted | +377.5 / -18.7 ps | +406.7 / -9.5 ps |
+| Max slew violations, first routed ECO round, extracted | 126 | 0 |
+| Clock sinks over 55 ps at SS, first / second routed ECO round | 63 / 10 | 55 / 9 (worst 204.3 / 109.6 ps) |
+| hclk mean minus clk mean at SS / FF, global route | +10.0 / -0.6 ps, then +66 / +18 ps on the final layout | +11.6 / -12.2 ps |
+| Worst port register off the clk mean at SS, global route | 44.8 ps | 34.0 ps |
+
 ## RTL freeze
 
-The RTL is frozen at commit 8da61b7 (runs/09_make_signoff.rst). From here an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 8da61b7 (run record "make signoff from a clean checkout"). From here an RTL change needs a reason from a report, a review finding or a failing test. None has been made since.
 
 ## What is closed and what is open
 
@@ -44,29 +59,33 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
-- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views, including scan stitching, the clock trees and a routed ECO stage.
-- `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass.
-- In the make signoff run: setup and hold in both modes at every corner, port skew, IR drop, power, equivalence, crossings, gate simulation, the rtl check, coverage, bench, structure, placement, grid, parasitics, corners, sdc, constraints, exceptions and macros passed. Of the own scripts, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline and port-skew passed.
+- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage, and a final stage that rewrites the short wire ends that the GDS reader would drop.
+- `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass. `make port-skew` now also fails when the two trees' mean arrivals are more than 30 ps apart.
+- The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check").
+- CI in about 15 minutes, with the function checks beside the flow (run record "CI time").
+- In the last complete make signoff run: setup and hold in both modes at every corner, port skew, IR drop, power, equivalence, crossings, gate simulation, the rtl check, coverage, bench, structure, placement, grid, parasitics, corners, sdc, constraints, exceptions and macros passed. Of the own scripts, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline and port-skew passed.
 
 Open:
-- Routing, DRC and LVS, from the router's patches lost in the routed ECO stage, and 12 M2 wire ends that the GDS streaming drops. Commit 5887427 keeps the database written before extraction; in a run resumed at the ECO stage its first route kept 114,046 patch rectangles and passed signoff's routing check on its own, and that run has not reached the full sign-off.
-- Max slew on 19 register-file read pins, each an entry bit's net to four read ports driven by an INVx1.
-- Clock pin slew at a few pins (signoff's clocks check and `make clock-slew`), from the SRAM clock sources, one leaf buffer that serves distant clock gates, and a spread register-file entry.
-- hclk insertion is 66 ps later than clk at SS, since the ECO's buffer at the clk pin came after the match.
+- The closure run has not yet reached sign-off. Routing, DRC and LVS failed in the last complete run from the router's patches lost in the routed ECO (kept since 5887427) and from 12 M2 wire ends that the GDS reader dropped (rewritten since the final stage of this session, run record "Short wire ends in the GDS", where lvs and drc then find every wire on the old database). Their pending rows are out, so that the closure run judges them.
+- Max slew: 19 register-file select pins at 433 ps in the last complete run. Global route now repairs slew again on the new routes, and the closure run's routed ECO has no violation; sign-off has not read it yet.
+- Clock pin slew over 60 ps on a few register-file leaves in the solver fence (signoff's clocks check and `make clock-slew`): an entry's flops lie up to 23 x 44 um apart, and a routed leaf of eight flops took 38 fF. The SRAM branches and the capture clock gates, the other causes, are fixed in the clock-tree stage. Not yet tried: clustering each clock gate's leaves by place, or keeping an entry's bits together in placement.
+- The hclk tree was 66 ps after the clk tree at SS in the last complete run. The pin buffer now comes before the match, and the closure run's trees are 11.6 ps apart at SS and 12.2 ps at FF at global route, against the plan's 30 ps.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- runs/signoff.csv holds the figures of the make signoff run above, and the record check compares later runs with them.
-- The hand-off views are checked against the block itself (`make views-check`). Pin access through the LEF's cut-outs has not been tried with a router at the chip, and the block's drop share of 1.5% in the integration notes is not yet that of the plan, which still gives the block the whole 3%.
+- Most of the 3,078 hold buffers left at the clock tree sit on data paths between the ungated tree and gated subtrees, whose arrivals the tree builder balances only coarsely.
+- runs/signoff.csv holds the figures of the last complete make signoff run, and the record check compares later runs with them.
+- Pin access through the LEF's cut-outs has not been tried with a router at the chip.
+- Release 1.0 waits for the closure to end.
 
 ## Use
 
 The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It takes about three hours on 8 threads. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It takes about four hours on 8 threads. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
 
-Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make integration-figures`, `make route-image`, and each own script by its name.
+Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
 
-Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
+Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3, and for the pictures xvfb-run and pngquant (Debian packages xvfb and pngquant).
 
 ## Hand-off views
 
