@@ -4,6 +4,8 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 ![fogbow_iqc floorplan: capture SRAMs west, preamble SRAM and accumulator banks in the middle, solver fence east, sample and tap pins on the south edge](runs/overview.png)
 
+The picture is the final layout of the 04d6a2d run, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
+
 **Status: not signed off.** The last complete `make signoff` from a clean checkout (run record "make signoff from a clean checkout", commit 04d6a2d) gave SIGNOFF FAIL with setup and hold met everywhere. Its classes of violation were since fixed at their causes in the flow (run records "Short wire ends in the GDS" and "Clock tree, scan order and slew closure"), and a closure run of the new flow from a clean checkout is under way (run record "Closure run: make signoff from a clean checkout"). Its routed ECO has no max slew violation and a clean router, and still leaves clock pin slew over 60 ps on a few register-file leaves. Every miss stands in signoff/pending.
 
 ## Targets
