@@ -5,7 +5,7 @@ Closure run: make signoff from a clean checkout
 
 The make signoff run of commit 53cfca7, started early in the session on the earlier flow, repeated the figures of 04d6a2d exactly through detailed routing (7,385 hold buffers at the clock tree, +33.1 ps setup and +17.5 ps hold at SS at global route, router clean after 2,698 s). It was stopped in the routed ECO, once the new clock-tree stage had been judged at global route, to give its threads to this run.
 
-This record holds the stages that have finished. The sign-off part is still running.
+This record holds the stages that have finished. The second round's detailed route had not converged when it was written (123 violations after its 13th iteration, about 14 minutes an iteration on one thread). To see sign-off on the new flow meanwhile, the first round's routed database, which the stage would have kept had it stopped after one round, was taken through the fill and final stages, the views, ``signoff run`` and the own scripts in a second clone at commit be6c9d2 (``make -o build/flow/5_3_eco.odb signoff``, with the earlier stages copied from this run). That look is below. It is not the closure run's verdict.
 
 Stages
 ------
@@ -32,7 +32,7 @@ Stages
      - 2,008 s
      - router clean (0 violations)
    * - routed ECO
-     - running
+     - first round about one hour, second round's detailed route not converged
      - see below
 
 Routed ECO
@@ -52,3 +52,85 @@ The stage's own lines, each on parasitics extracted from the routed wires:
    ELECTRICAL routed ECO round 2, extracted, 0 max slew and 0 max capacitance violations
 
 No max slew violation is left after routing, against 126 in the first round of the 04d6a2d run. The clock sinks over 55 ps are register-file entry leaves in the solver fence, but for one tree buffer input in each round. The worst, a leaf of entry 32's clock gate, was 204.3 ps with 38 fF of routed wire for eight flops spread over 23 x 44 um. The first round split it and eleven others (a copy of the leaf buffer beside it for the farther half of the sinks), and the second round upsized the three drivers still over 60 ps. The leaf of entry 74 that was 109.6 ps before its upsizing is expected to stay over 60 ps.
+
+Sign-off on the first round's database
+--------------------------------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 315 s
+   PASS  lvs          7 of 7 items passed, 320 s
+   PASS  crossings    4 of 4 items passed, 360 s
+   PASS  parasitics   3 of 3 items passed, 416 s
+   PASS  electrical   13 of 13 items passed, 417 s
+   FAIL  slack        40 of 42 items passed, 418 s
+   PASS  corners      11 of 11 items passed, 419 s
+   PASS  exceptions   3 of 3 items passed, 949 s
+   PASS  constrained  19 of 19 items passed, 950 s
+   OPEN  clocks       14 of 16 items passed, 950 s
+   PASS  sdc          21 of 21 items passed, 950 s
+   PASS  bench        15 of 15 items passed, 1411 s
+   PASS  coverage     3 of 3 items passed, 1420 s
+   PASS  power        4 of 4 items passed, 1434 s
+   PASS  macros       15 of 15 items passed, 1461 s
+   PASS  routing      5 of 5 items passed, 1505 s
+
+The checks drc, ir, gatesim, rtl and mutants were still running when this was written. The clocks check fails on 3 of 6,379 register pins (104.43 ps at TT, entry 74's leaf) and slack on hold at FF, both listed in signoff/pending.
+
+The own scripts, side by side with the command:
+
+.. code-block:: text
+
+   reset-x PASS: reset-x: PASS, outputs known 5 cycles after the start, 64 cycles watched after release [9 s]
+   scan-shift PASS: scan-shift: PASS, 6377 scan flops, 15 clk chains of 419 to 420, hclk chain of 90, scan_en window of 9.8 ns at 493 edges [51 s]
+   msub-dependency PASS: msub-dependency: PASS, shortest dependency 5 cycles (lane 1 to lane 0, entry 1 read in cycle 91004), at most 6 required, 5 by design; 1,819 dependent reads checked [24 s]
+   netlist-cycles PASS: netlist-cycles: PASS, window_cycles 43,073 (at most 43,500), solve_cycles 1,550 (at most 2,500) [24 s]
+   slvt-share PASS: slvt-share: PASS, SLVT 15.3% of 60243 placed cells (at most 35%), LVT 51049, SLVT 9194, RVT 0 [5 s]
+   outline PASS: outline: PASS, core 227.340 x 113.670 um (aspect 2.000), die 231.660 x 117.990 um, utilization 51.97% at the floorplan and 56.61% placed [4 s]
+   port-skew PASS: port-skew: PASS at func_SS, func_FF; func_SS: 1204 port registers, worst off the mean clk +43.6 ps (50), hclk +1.6 ps (100), tree gap +18.1 ps (30) [48 s]
+   clock-slew FAIL: clock-slew: FAIL at func_SS, func_TT, func_FF, shift_SS, shift_TT, shift_FF; func_SS: 7 over the limit; 8938 clock pins, worst 109.6 ps at u_solver/u_regfile/gen_entry[74].value[17]$_DFF_P_/CLK (at most 60) [47 s]
+   views-check PASS: views-check: PASS; pins: 1219 LEF pins as in the pin order file and labelled in the GDS, obstructions on M1 to M7 clear of pins; timing_SS: SS: 3596 arcs, worst -0.5 ps apart (limit 2); timing_FF: FF: 3596 arcs, worst -0.3 ps apart (limit 2); sdc_func_SS: func at SS: setup +31.2 ps, hold +12.1 ps; sdc_shift_FF: shift at FF: setup +997.7 ps, hold +6.7 ps; top: two instances linked and placed, pins on track (2438), slow setup +425.7 ps, fast hold +46.4 ps [71 s]
+
+The tree gap on the final layout is +18.1 ps at SS (hclk after clk) and -6.7 ps at FF, against 30 ps, where the 04d6a2d run had +65.7 and +18 ps. The final stage found no short wire end to rewrite (``ENDS 0 short ends rewritten in 0 nets, 0 failed``), since the ECO keeps the database written before extraction.
+
+Worst paths on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack
+     - Setup path
+     - Hold slack
+     - Hold path
+   * - func, SS
+     - +31.2 ps
+     - lane 0's write_flag to the clock gate of register-file entry 63
+     - +12.1 ps
+     - correlator lane 6's sum[22] to result_sums[184]
+   * - func, TT
+     - +283.3 ps
+     - u_rsqrt/write to the clock gate of entry 51
+     - +1.0 ps
+     - entry 20's value[8] to the scan input of entry 31's value[7]
+   * - func, FF
+     - +402.7 ps
+     - high_position[1] to lane 7's now_b[13]
+     - -6.0 ps
+     - the same scan path
+   * - shift, SS / TT / FF
+     - +994.6 / +996.8 / +997.7 ps
+     - the rst_n bound to the reset synchronizer
+     - +12.1 / +1.0 / -6.0 ps
+     - as in func
+
+The hold misses at FF are 8 scan inputs between register-file entries, 28.4 ps in all. The first ECO round's clock splits moved those leaves' arrivals after its hold repair, and the second round repairs hold against the routed tree (32 hold buffers), which is why the stage has two rounds.
