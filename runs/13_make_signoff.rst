@@ -83,8 +83,11 @@ Sign-off on the first round's database
    PASS  power        4 of 4 items passed, 1434 s
    PASS  macros       15 of 15 items passed, 1461 s
    PASS  routing      5 of 5 items passed, 1505 s
+   PASS  gatesim      22 of 22 items passed, 1832 s
+   PASS  ir           2 of 2 items passed, 1850 s
+   PASS  drc          3 of 3 items passed, 1899 s
 
-The checks drc, ir, gatesim, rtl and mutants were still running when this was written. The clocks check fails on 3 of 6,379 register pins (104.43 ps at TT, entry 74's leaf) and slack on hold at FF, both listed in signoff/pending.
+The checks rtl and mutants were still running when this was written. Routing, drc and lvs pass with no marker, where the 04d6a2d run failed all three. The clocks check fails on 3 of 6,379 register pins (104.43 ps at TT, entry 74's leaf) and slack on hold at FF, both listed in signoff/pending.
 
 The own scripts, side by side with the command:
 
