@@ -180,6 +180,15 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0
      - not read
      - Closure run: make signoff from a clean checkout
+   * - Same, first ECO round's database to GDS and sign-off
+     - GDS and views, signoff run
+     - +31.2 / +402.7
+     - 0
+     - +12.1 / -6.0 (8 endpoints)
+     - 0
+     - routing, drc and lvs pass
+     - not read
+     - Closure run: make signoff from a clean checkout
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the make signoff run, supply nets hidden, with the solver fence densest in the east
