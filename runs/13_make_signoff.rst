@@ -86,8 +86,15 @@ Sign-off on the first round's database
    PASS  gatesim      22 of 22 items passed, 1832 s
    PASS  ir           2 of 2 items passed, 1850 s
    PASS  drc          3 of 3 items passed, 1899 s
+   PASS  rtl          7 of 7 items passed, 2008 s
+   OPEN  mutants      1 of 2 items passed, 2068 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fogbow_iqc (not signed off): 25 passed; failed: slack; open: mutants, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The checks rtl and mutants were still running when this was written. Routing, drc and lvs pass with no marker, where the 04d6a2d run failed all three. The clocks check fails on 3 of 6,379 register pins (104.43 ps at TT, entry 74's leaf) and slack on hold at FF, both listed in signoff/pending.
+Routing, drc and lvs pass with no marker, where the 04d6a2d run failed all three, and electrical passes where it had 19 pins over the slew limit. Power at the sustained workload is 54.1 mW (54.0 mW before) and the cell area 7,748.2 um2 (7,930.5 um2 before). The slack check here has no pending row, since the row was written after this clone was made. The clocks check fails on 3 of 6,379 register pins (104.43 ps at TT, entry 74's leaf) and slack on hold at FF, both listed in signoff/pending.
 
 The own scripts, side by side with the command:
 

@@ -64,6 +64,8 @@ Sign-off on the closure run's first-round ECO database (commit be6c9d2, the same
 | make clock-slew | 11 pins over at SS, worst 161.3 ps | 7 pins over at SS, worst 109.6 ps |
 | make port-skew | 45.6 ps; tree gap +65.7 ps at SS (fails since the gap became a limit) | 43.6 ps; tree gap +18.1 ps at SS, -6.7 ps at FF |
 | Placed cells, SLVT share | 63,537, 14.4% | 60,243, 15.3% |
+| Cell area, power at the sustained workload | 7,930.5 um2, 54.0 mW | 7,748.2 um2, 54.1 mW |
+| Verdict | SIGNOFF FAIL: routing, drc, lvs, slack failed; mutants, clocks, electrical open | SIGNOFF FAIL: 25 passed; slack failed; mutants, clocks open |
 
 ## RTL freeze
 
