@@ -5,7 +5,7 @@ Closure run: make signoff from a clean checkout
 
 The make signoff run of commit 53cfca7, started early in the session on the earlier flow, repeated the figures of 04d6a2d exactly through detailed routing (7,385 hold buffers at the clock tree, +33.1 ps setup and +17.5 ps hold at SS at global route, router clean after 2,698 s). It was stopped in the routed ECO, once the new clock-tree stage had been judged at global route, to give its threads to this run.
 
-This record holds the stages that have finished. The second round's detailed route had not converged when it was written (123 violations after its 13th iteration, about 14 minutes an iteration on one thread). To see sign-off on the new flow meanwhile, the first round's routed database, which the stage would have kept had it stopped after one round, was taken through the fill and final stages, the views, ``signoff run`` and the own scripts in a second clone at commit be6c9d2 (``make -o build/flow/5_3_eco.odb signoff``, with the earlier stages copied from this run). That look is below. It is not the closure run's verdict.
+This record holds the stages that have finished. The second round's detailed route had not converged when it was written (123 violations after its 13th iteration, about 14 minutes an iteration on one thread). To see sign-off on the new flow meanwhile, the first round's routed database, which the stage would have kept had it stopped after one round, was taken through the fill and final stages, the views, ``signoff run`` and the own scripts in a second clone at commit be6c9d2 (``make -o build/flow/5_3_eco.odb signoff``, with the earlier stages copied from this run). That look is below. It is not the closure run's verdict. The closure run itself was stopped at the end of the session in its 15th iteration of the second round's detailed route, with 119 violations left, so make signoff did not run on it. Why the second round's route stalls where the first one's converged after 16 iterations was not found. It put in 27 repair buffers and 32 hold buffers and upsized three clock buffers, legalized with every other cell locked.
 
 Stages
 ------

@@ -6,7 +6,7 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the 04d6a2d run, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off.** The last complete `make signoff` from a clean checkout (run record "make signoff from a clean checkout", commit 04d6a2d) gave SIGNOFF FAIL with setup and hold met everywhere. Its classes of violation were since fixed at their causes in the flow (run records "Short wire ends in the GDS" and "Clock tree, scan order and slew closure"), and a closure run of the new flow from a clean checkout is under way (run record "Closure run: make signoff from a clean checkout"), held up in the second round of its routed ECO. Sign-off on the first round's database, taken to GDS and views in a second clone, passes routing, DRC, LVS and electrical, where the 04d6a2d run failed them, and every own script but clock-slew. It misses hold at FF by 6.0 ps on 8 scan inputs, which the second round repairs, and clock pin slew on one register-file leaf (104.4 ps at TT on 3 register pins). Every miss stands in signoff/pending.
+**Status: not signed off.** The last complete `make signoff` from a clean checkout (run record "make signoff from a clean checkout", commit 04d6a2d) gave SIGNOFF FAIL with setup and hold met everywhere. Its classes of violation were since fixed at their causes in the flow (run records "Short wire ends in the GDS" and "Clock tree, scan order and slew closure"), and a closure run of the new flow from a clean checkout (run record "Closure run: make signoff from a clean checkout") was stopped at the end of the session in the second round of its routed ECO, whose detailed route had not converged (119 violations after 15 iterations). Sign-off on the first round's database, taken to GDS and views in a second clone, passes routing, DRC, LVS and electrical, where the 04d6a2d run failed them, and every own script but clock-slew. It misses hold at FF by 6.0 ps on 8 scan inputs, which the second round repairs, and clock pin slew on one register-file leaf (104.4 ps at TT on 3 register pins). Every miss stands in signoff/pending.
 
 ## Targets
 
@@ -84,7 +84,7 @@ Closed:
 - In the last complete make signoff run: setup and hold in both modes at every corner, port skew, IR drop, power, equivalence, crossings, gate simulation, the rtl check, coverage, bench, structure, placement, grid, parasitics, corners, sdc, constraints, exceptions and macros passed. Of the own scripts, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline and port-skew passed.
 
 Open:
-- The closure run has not yet reached sign-off: the second round of its routed ECO had not converged in detailed route when this was written. On the first round's database, lvs passes (every wire in the GDS) and so does electrical (no max slew). Routing (5 of 5) and DRC (3 of 3) pass there too, where the 04d6a2d run failed them from the router's patches lost in the routed ECO (kept since 5887427).
+- The closure run did not reach sign-off: the second round of its routed ECO had not converged in detailed route (119 violations after 15 iterations) when the session ended. On the first round's database, lvs passes (every wire in the GDS) and so does electrical (no max slew). Routing (5 of 5) and DRC (3 of 3) pass there too, where the 04d6a2d run failed them from the router's patches lost in the routed ECO (kept since 5887427).
 - Hold at FF: -6.0 ps on 8 scan inputs between register-file entries on the first round's database. The first round's clock splits moved those leaves' arrivals after its hold repair, and the second round repairs hold against the routed tree.
 - Clock pin slew over 60 ps on a few register-file leaves in the solver fence (signoff's clocks check and `make clock-slew`): an entry's flops lie up to 23 x 44 um apart, and a routed leaf of eight flops took 38 fF. The SRAM branches and the capture clock gates, the other causes, are fixed in the clock-tree stage. Not yet tried: clustering each clock gate's leaves by place, or keeping an entry's bits together in placement.
 - The hclk tree was 66 ps after the clk tree at SS in the last complete run. The pin buffer now comes before the match, and the closure run's trees are 11.6 ps apart at SS and 12.2 ps at FF at global route, against the plan's 30 ps.
