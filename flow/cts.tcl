@@ -96,7 +96,11 @@ proc net_driver {net} {
   return NULL
 }
 
+# The arrivals are brought up to date first: read after an edit of the tree
+# without it, they were stale, and a correlator clock gate went to the root
+# net of clk, 170 ps ahead of the rest.
 proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set latest 0.0
   set paths [$vertex path_iterator rise max]
@@ -231,6 +235,84 @@ set slow_clk [dict get [clock_arrivals clk] slow]
 foreach {pin time} [lrange [lsort -stride 2 -index 1 -real -decreasing $slow_clk] 0 9] {
   puts [format "LATE %6.1f ps %s on %s" $time $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]]
 }
+
+# REGISTER LEAF SPAN
+# A register-file entry's bits sit beside the read gates of their bit, so the
+# eight to ten registers of one leaf spread over up to 20 x 53 um. Under the
+# placement estimate such a leaf read under 45 ps, but routed through the
+# register file it took 80 to 90 um of wire up to M7 and reached 204 ps at SS
+# once extracted. The rule is therefore by place, not by estimated slew: a
+# leaf buffer whose registers span more than 20 um (width plus height) keeps
+# one group of them within 20 um and moves to its centre, and each other group
+# gets a copy of the buffer at its own centre, fed from the same net. The
+# depth of the tree stays the same.
+proc leaf_groups {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_groups [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst group} {
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 1}]]) - [$master getWidth] / 2}]
+  set y [expr {round([tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 2}]])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc tcl::mathfunc::mean {args} {
+  return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+
+set leaf_limit 20000
+set leaf_nets 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![is_scan_flop [$iterm getInst]]} {
+      set sinks {}
+      break
+    }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] < 2} continue
+  set groups [leaf_groups $sinks $leaf_limit]
+  if {[llength $groups] < 2} continue
+  incr leaf_nets
+  set input_net [[$inst findITerm A] getNet]
+  place_at_centre $inst [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] leaf_copy_[incr leaf_copies]]
+    set copy_net [odb::dbNet_create $block leaf_copy_net_$leaf_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
+    place_at_centre $copy $group
+  }
+}
+global_connect
+estimate_parasitics -placement
+puts "LEAF SPAN $leaf_nets register leaves over [expr {$leaf_limit / 1000}] um split, $leaf_copies buffer copies"
 
 # CLOCK NET SLEW
 # The tree builder hangs a lone far sink straight on a branch, such as a

@@ -275,7 +275,9 @@ for {set round 1} {$round <= 2} {incr round} {
   # 10% left 19 register-file select pins over the limit at SS once extracted.
   repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  # A hold margin of 5 ps left -6.0 ps at FF on 8 scan inputs once the
+  # repaired block was routed again, so it is 10 ps, as at global route.
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
   global_connect
 
   # LEGALIZE NEW AND RESIZED CELLS ONLY
@@ -314,7 +316,19 @@ for {set round 1} {$round <= 2} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  # The second round's route once stalled at 119 violations after 15
+  # iterations of about 14 minutes each. It has 24 iterations; if it does not
+  # end clean, the first round's routed database, which did, is kept.
+  detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt \
+    -droute_end_iter [expr {$round == 1 ? 64 : 24}] -verbose 1
+  set report [open $flow_dir/5_3_eco_drc_$round.rpt]
+  set violations [regexp -all -line {violation type} [read $report]]
+  close $report
+  if {$violations && $round > 1} {
+    puts "ECO round $round: the route ended with $violations violations, so the routed database of round [expr {$round - 1}] is kept and the reports below are left out"
+    set kept_previous 1
+    break
+  }
 
   # Extraction drops the router's patches from the database in memory, so the
   # routed database is written before the next extraction and is the one kept.
@@ -322,19 +336,21 @@ for {set round 1} {$round <= 2} {incr round} {
   set routed $flow_dir/5_3_eco_routed.odb
 }
 
-if {$round > 2} {
-  extract_round final
-  report_round "routed ECO after round 2, extracted"
+if {![info exists kept_previous]} {
+  if {$round > 2} {
+    extract_round final
+    report_round "routed ECO after round 2, extracted"
+  }
+
+  # ANTENNAS
+  check_antennas -report_file $flow_dir/5_3_antennas.rpt
+
+  # REPORTS
+  report_clock_arrivals {clk hclk} [port_register_clock_pins]
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-
-# ANTENNAS
-check_antennas -report_file $flow_dir/5_3_antennas.rpt
-
-# REPORTS
-report_clock_arrivals {clk hclk} [port_register_clock_pins]
-report_checks -path_delay max -group_path_count 3 -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 file copy -force $routed $flow_dir/5_3_eco.odb.tmp
 file rename -force $flow_dir/5_3_eco.odb.tmp $flow_dir/5_3_eco.odb
