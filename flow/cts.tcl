@@ -21,6 +21,89 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE SPAN
+# A register-file entry's bits sit beside the read gates of their bit, which
+# gather that bit from all entries, so the 18 registers of one entry's clock
+# gate spread over up to 20 x 53 um of the densest logic of the block. Routed
+# there, a clock net that spans the entry detours up to M7: a leaf of four
+# flops 22 x 23 um apart took 104 um of wire and 109.6 ps at SS, and once the
+# leaves were split by place, the net from the gate's buffer to the leaves
+# took 202.6 ps. A clock gate of at most 32 registers whose registers span more
+# than 20 um (width plus height) therefore gets a copy for each group of its
+# registers within 20 um, placed at the group's centre and fed from the same
+# clock, enable and test enable, so that the ungated tree, which the tree
+# builder clusters within 30 um, spans the entry instead. Larger gates get a
+# subtree of several levels from the tree builder and are left alone.
+proc leaf_groups {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_groups [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst group} {
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 1}]]) - [$master getWidth] / 2}]
+  set y [expr {round([tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 2}]])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc tcl::mathfunc::mean {args} {
+  return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+
+set gate_limit 20000
+set gate_clones 0
+set gates_split 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![is_scan_flop [$iterm getInst]]} {
+      set sinks {}
+      break
+    }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] < 2 || [llength $sinks] > 32} continue
+  set groups [leaf_groups $sinks $gate_limit]
+  if {[llength $groups] < 2} continue
+  incr gates_split
+  place_at_centre $inst [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$inst getMaster] gate_clone_[incr gate_clones]]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set clone_net [odb::dbNet_create $block gate_clone_net_$gate_clones]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $clone_net
+    }
+    place_at_centre $clone $group
+  }
+}
+global_connect
+join_fence
+detailed_placement
+puts "GATE SPAN $gates_split clock gates over [expr {$gate_limit / 1000}] um split, $gate_clones copies"
+
 # CLOCK TREES
 # clk and hclk get trees from their own ports. Dummy loads would be inverters
 # with open outputs, so none are used.
@@ -245,33 +328,8 @@ foreach {pin time} [lrange [lsort -stride 2 -index 1 -real -decreasing $slow_clk
 # leaf buffer whose registers span more than 20 um (width plus height) keeps
 # one group of them within 20 um and moves to its centre, and each other group
 # gets a copy of the buffer at its own centre, fed from the same net. The
-# depth of the tree stays the same.
-proc leaf_groups {sinks limit} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $limit || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [leaf_groups [lrange $sorted $half end] $limit]]
-}
-
-proc place_at_centre {inst group} {
-  set master [$inst getMaster]
-  set x [expr {round([tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 1}]]) - [$master getWidth] / 2}]
-  set y [expr {round([tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 2}]])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc tcl::mathfunc::mean {args} {
-  return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
-}
-
+# depth of the tree stays the same. With the clock gates split first (CLOCK
+# GATE SPAN), this finds the leaves of the larger gates.
 set leaf_limit 20000
 set leaf_nets 0
 set leaf_copies 0
