@@ -189,6 +189,42 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - routing, drc and lvs pass
      - not read
      - Closure run: make signoff from a clean checkout
+   * - Register leaves split by place, ECO hold margin 10 ps
+     - global route, repaired
+     - +26.9 / +398.1
+     - 0
+     - +23.5 / +3.8
+     - 0
+     - not routed
+     - not read
+     - Register-file clock gates and leaves split by place
+   * - Same, routed ECO round 1
+     - routed, router clean, first ECO round extracted
+     - +28.0 / +402.9
+     - 0
+     - +3.4 / -3.8
+     - 0
+     - 0
+     - not read
+     - Register-file clock gates and leaves split by place
+   * - Register-file clock gates split by place
+     - global route, repaired
+     - +12.4 / +395.0
+     - 0
+     - +16.0 / +7.6
+     - 0
+     - not routed
+     - not read
+     - Register-file clock gates and leaves split by place
+   * - Same, routed ECO round 1
+     - routed, router clean, first ECO round extracted
+     - +39.1 / +406.2
+     - 0
+     - +7.5 / -9.7
+     - 0
+     - 0
+     - not read
+     - Register-file clock gates and leaves split by place
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the make signoff run, supply nets hidden, with the solver fence densest in the east
