@@ -225,13 +225,94 @@ proc report_round {label} {
   return [list $worst $slews $caps]
 }
 
+# PORT REGISTER SKEW
+# The port budgets count from the mean arrival of clk at SS, and sign-off holds
+# every port register within 50 ps of it. The estimate at the clock ECO stage
+# ran up to 26 ps short of the extracted arrival on a gated branch: solver lane
+# 0's multiply gate hung on a leaf buffer under a delay buffer, and two of its
+# port registers reached +51.7 ps once routed. A clock gate with a port
+# register more than 45 ps late is therefore moved one level up its tree, to
+# the net that feeds its driving buffer, where that buffer's delay is less than
+# twice the lateness, so that the gate's registers come no more early than they
+# were late. Its registers' hold is repaired in the same round.
+proc late_port_gates {} {
+  set arrivals [dict get [clock_arrivals clk] slow]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set gates {}
+  set over 0
+  foreach pin [port_register_clock_pins] {
+    if {![dict exists $arrivals $pin]} continue
+    set offset [expr {[dict get $arrivals $pin] - $mean}]
+    if {abs($offset) <= 45} continue
+    incr over
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set gate ""
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+      }
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    puts [format "PORT SKEW %s at %+.1f ps from the mean, clock gate %s" $pin $offset \
+      [expr {$gate eq "" ? "none" : [$gate getName]}]]
+    if {$gate ne "" && $offset > 0} {
+      set name [$gate getName]
+      if {![dict exists $gates $name] || [lindex [dict get $gates $name] 1] < $offset} {
+        dict set gates $name [list $gate $offset]
+      }
+    }
+  }
+  return [list $over [dict values $gates]]
+}
+
+proc raise_gate {gate offset} {
+  set clock_pin [$gate findITerm CLK]
+  set driver [net_driver [$clock_pin getNet]]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  set delay [expr {[slow_arrival [$driver getName]] - [slow_arrival [[$buffer findITerm A] getName]]}]
+  if {$delay >= 2 * $offset} {
+    return ""
+  }
+  $clock_pin disconnect
+  $clock_pin connect $input
+  return [format "moved above %s (%.1f ps)" [$buffer getName] $delay]
+}
+
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow } [$path tag]]} {
+      set latest [expr {max($latest, [sta::time_sta_ui [$path arrival]])}]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
 set routed $flow_dir/5_2_route.odb
 for {set round 1} {$round <= 2} {incr round} {
   extract_round $round
   lassign [report_round "routed ECO round $round, extracted"] clock_slew slews caps
   set setup [corner_slack slow max]
   set hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
-  if {$setup >= 0 && $hold >= 0 && $clock_slew <= ($round > 1 ? 60 : $clock_slew_limit) && !$slews && !$caps} {
+  lassign [late_port_gates] port_over late_gates
+  puts "PORT SKEW routed ECO round $round, extracted, $port_over port registers over 45 ps from the clk mean at SS"
+  if {$setup >= 0 && $hold >= 0 && $clock_slew <= ($round > 1 ? 60 : $clock_slew_limit) && !$slews && !$caps
+      && ![llength $late_gates]} {
     puts "ECO round $round: nothing to repair"
     break
   }
@@ -268,6 +349,13 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$change ne ""} {
       puts [format "ECO clock pin %s at %.1f ps: %s" [$iterm getName] $slew $change]
     }
+  }
+
+  foreach entry $late_gates {
+    lassign $entry gate offset
+    set change [raise_gate $gate $offset]
+    puts [format "ECO clock gate %s, port register %+.1f ps late: %s" [$gate getName] $offset \
+      [expr {$change eq "" ? "left, no buffer above it to skip" : $change}]]
   }
 
   # SLEW, CAPACITANCE, SETUP, HOLD
