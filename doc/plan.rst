@@ -36,7 +36,7 @@ A training burst brings 256 beats on each of the four rails XI, XQ, YI and YQ, w
      - fogbow_sram_256x128, fogbow_sram_256x64, fogbow_sram_128x64, fogbow_clock_gate, fogbow_reset_sync
      -
 
-The lane count ``LANES`` is set in ``fogbow_pkg``. It may range from 8 to 16, and 12 is the smallest count that meets the window-cycle bound. The first synthesis at 12 lanes gave 53,247 cells and the first placement 52,567, above the 50,000 first planned, so we keep 12 lanes. With the one-hot read selects, synthesis gives 53,730 cells and placement 53,524, and the routed block holds about 63,500 once the clock trees, hold buffers and slew repair are in (63,537 in the first make signoff run), so we plan for about 60,000 to 65,000 cells in the final layout. The main excess over the first estimate is in the lanes (about 970 cells each) and in the register file's four read ports (about 9,800 cells).
+The lane count ``LANES`` is set in ``fogbow_pkg``. It may range from 8 to 16, and 12 is the smallest count that meets the window-cycle bound. The first synthesis at 12 lanes gave 53,247 cells and the first placement 52,567, above the 50,000 first planned, so we keep 12 lanes. With the one-hot read selects, synthesis gives 53,730 cells and placement 53,524, and the routed block holds about 60,000 to 63,500 once the clock trees, hold buffers and slew repair are in (63,537 in the first make signoff run, 60,626 in the run of ed04eb6, whose clock tree puts in about 3,000 hold buffers against 7,400 in the first), so we plan for about 60,000 to 65,000 cells in the final layout. The main excess over the first estimate is in the lanes (about 970 cells each) and in the register file's four read ports (about 9,800 cells).
 
 Number formats
 --------------

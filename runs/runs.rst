@@ -225,9 +225,18 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0
      - not read
      - Register-file clock gates and leaves split by place
+   * - Same, make signoff from a clean checkout (ed04eb6)
+     - GDS, views, signoff run and own scripts
+     - +40.7 / +397.6
+     - 0
+     - +23.2 / +9.9
+     - 0
+     - routing and lvs pass; drc 1 V1 marker
+     - 7,924.9
+     - make signoff of the split clock gates
 
 .. image:: route.png
-   :alt: Routed fogbow_iqc of the make signoff run, supply nets hidden, with the solver fence densest in the east
+   :alt: Routed fogbow_iqc of the make signoff run of ed04eb6, supply nets hidden, with the solver fence densest in the east
 
 Synthesis and run times
 -----------------------
