@@ -99,7 +99,7 @@ Sign-off
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL fogbow_iqc (not signed off): 24 passed; failed: drc, slack; open: mutants, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The clocks check was open, not failed, only because the old pending row on clock pin slew covered the whole check; its slew items passed (31.2 ps at TT on 6,379 register pins), and the port skew item is listed in signoff/pending since this run. The drc deck ran on 58 of the die's 288 windows, as it does on every run; its one marker lies in the register file. Read on the final database: one of its two V1 is the M2 access via of the clock net ``clknet_leaf_32_clk`` at (204.489, 71.091) um, whose corner the marker joins to a second V1 at (204.508 to 204.526, 71.118 to 71.136) um. Read in the GDS with KLayout, that second via belongs to the layout of the cell that the clock net drives, solver lane 0's multiply gate, an ICGx8DC_ASAP7_75t_L, which carries V1 and M2 inside. The cell's LEF lists the V1 as an obstruction, but the router's rules have no corner-to-corner spacing for two V1 with M2 end-caps (23 nm), so it put the access via diagonally too close. Not yet tried: V1 routing blockages around the cell V1 of the clock gate cells ahead of detailed routing, so that the router keeps its vias away from them.
+The clocks check was open, not failed, only because the old pending row on clock pin slew covered the whole check; its slew items passed (31.2 ps at TT on 6,379 register pins), and the port skew item is listed in signoff/pending since this run. The drc deck ran on 58 of the die's 288 windows, as it does on every run; its one marker lies in the register file. Read on the final database: one of its two V1 is the M2 access via of the clock net ``clknet_leaf_32_clk`` at (204.489, 71.091) um, whose corner the marker joins to a second V1 at (204.508 to 204.526, 71.118 to 71.136) um. Read in the GDS with KLayout, that second via belongs to the layout of the cell that the clock net drives, solver lane 0's multiply gate, an ICGx8DC_ASAP7_75t_L, which carries V1 and M2 inside. The cell's LEF lists the V1 as an obstruction, but the router's rules have no corner-to-corner spacing for two V1 with M2 end-caps (23 nm), so it put the access via diagonally too close. Not yet tried: V1 routing blockages around the cell V1 ahead of detailed routing, so that the router keeps its vias away from them. In the LEF, 33 cells of the library carry V1 inside (every flip-flop, latch and clock gate), so a blockage on each would touch the pin access of the 6,377 scan flops as well.
 
 Worst paths, from signoff's slack check
 ---------------------------------------

@@ -78,7 +78,7 @@ Closed:
 
 Open:
 - Port skew: solver lane 0's multiply gate hangs on a leaf buffer under a delay buffer of the ungated tree, and its two port registers reach +51.7 ps at SS once routed, where the clock ECO stage's placement estimate read +25.5 ps. Commit 81dd8c5 lets the routed ECO, on extracted arrivals, move such a gate one level up its tree (46.5 ps earlier here) and repair its registers' hold in the same round. A make signoff of that commit was under way when this was written; its first ECO round had moved the gate.
-- DRC: one V1.S.2 marker (corner-to-corner spacing of two V1 with M2 end-caps, 23 nm) at (204.50, 71.11) um. One via is the router's access via of a clock net, the other lies inside the layout of the ICGx8DC clock gate that the net drives; the router's rules have no such corner rule. Not yet tried: V1 routing blockages around the clock gate cells' own V1 ahead of detailed routing.
+- DRC: one V1.S.2 marker (corner-to-corner spacing of two V1 with M2 end-caps, 23 nm) at (204.50, 71.11) um. One via is the router's access via of a clock net, the other lies inside the layout of the ICGx8DC clock gate that the net drives; the router's rules have no such corner rule. Not yet tried: V1 routing blockages around the cells' own V1 ahead of detailed routing (every flip-flop, latch and clock gate of the library carries V1 inside).
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it.
 - Release 1.0 waits for the block to be signed off or for every miss to stand after three attempts; port skew and the DRC marker have had one.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
