@@ -70,7 +70,7 @@ Clocks
 
 ``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as a source latency of -50 ps early and +50 ps late on ``hclk``.
 
-The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the make signoff run of commit ed04eb6 (run record "make signoff of the split clock gates"), printed by ``make integration-figures``.
+The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run (run record "Release run: make signoff with the late clock gate raised"), printed by ``make integration-figures``.
 
 .. list-table::
    :header-rows: 1
@@ -80,25 +80,25 @@ The chip balances its own registers against the block's mean insertion delay, th
      - Range over all registers (ps)
      - Range over the port registers (ps)
    * - ``clk``, SS
-     - 333.4
-     - 285.2 to 388.1
-     - 296.2 to 385.2
+     - 333.2
+     - 285.0 to 382.4
+     - 295.4 to 367.2
    * - ``clk``, FF
-     - 204.3
-     - 176.5 to 239.5
-     - 186.2 to 236.3
+     - 204.1
+     - 176.4 to 230.9
+     - 186.3 to 226.9
    * - ``hclk``, SS
-     - 341.1
-     - 339.9 to 342.8
-     - 339.9 to 342.8
+     - 341.2
+     - 339.7 to 343.0
+     - 339.7 to 343.0
    * - ``hclk``, FF
      - 191.1
-     - 190.1 to 192.6
-     - 190.1 to 192.6
+     - 189.8 to 192.8
+     - 189.8 to 192.8
 
-In that run ``hclk`` reaches its registers 7.7 ps after ``clk`` at SS and 13.3 ps before it at FF, within the 30 ps that the plan allows between the two trees. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should deliver the two clocks in phase at the pins, within the 50 ps either way. Two port registers of ``clk`` (solver lane 0, 385.2 ps at SS) lie 51.7 ps after the mean, 1.7 ps outside the block's own 50 ps port skew limit; this is listed as open in the block.
+In that run ``hclk`` reaches its registers 8.0 ps after ``clk`` at SS and 13.0 ps before it at FF, within the 30 ps that the plan allows between the two trees. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should deliver the two clocks in phase at the pins, within the 50 ps either way. Every port register of ``clk`` lies within 37.8 ps of the mean at SS, against the block's own 50 ps.
 
-The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.1 ps at ``clk`` and 11.4 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every clock pin to 60 ps at every corner. In that run the slowest register clock pin was 35.5 ps (``make integration-figures``, both corners) and the slowest pin of the whole tree 56.5 ps at SS (``make clock-slew``).
+The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.1 ps at ``clk`` and 11.4 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every clock pin to 60 ps at every corner. In that run the slowest register clock pin was 35.2 ps (``make integration-figures``, both corners) and the slowest pin of the whole tree 56.2 ps at SS (``make clock-slew``).
 
 Resets
 ------
@@ -152,7 +152,7 @@ Budgets count from the mean clock arrival at the block's registers. Every input 
      - a fifth of the period / 0
      - 5
 
-The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +426.7 ps of setup slack at SS and +42.3 ps of hold slack at FF at the block pins (views of the ed04eb6 run, ``make views-check``).
+The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +430.6 ps of setup slack at SS and +38.4 ps of hold slack at FF at the block pins (views of the release run, ``make views-check``).
 
 Power
 -----
@@ -168,7 +168,7 @@ The static drop from the bumps to any cell is 3% of the supply. We give half of 
 
    * - Level
      - Share
-     - Measured, ed04eb6
+     - Measured, release run
    * - Block, from the M8 feed points to the cells
      - 1.5%
      - 1.10% on VDD, 1.21% on VSS (8.5 mV at 0.7 V)
@@ -178,21 +178,21 @@ The static drop from the bumps to any cell is 3% of the supply. We give half of 
 
 The chip must therefore hold every feed point within 1.5% of the supply (10.5 mV at 0.7 V) while both channels draw their power. The specification's limit for the block's own analysis stays at 3% on each rail, which the block meets with the margin above.
 
-The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 55.2 mW for one channel in the ed04eb6 run, at the typical corner. Of this, 16.0 mW is the assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), whose views carry no power. The clock network took 5.3 mW and leakage 1.1 mW. Two channels draw about 110 mW.
+The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 55.2 mW for one channel in the release run, at the typical corner. Of this, 16.0 mW is the assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), whose views carry no power. The clock network took 5.3 mW and leakage 1.1 mW. Two channels draw about 110 mW.
 
 Cells
 -----
 
-In the ed04eb6 run the block holds 60,626 placed cells: 51,463 LVT, 9,163 SLVT (15.1%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
+In the release run the block holds 60,636 placed cells: 51,473 LVT, 9,163 SLVT (15.1%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
 
 Scan
 ----
 
-The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the ed04eb6 run the ``clk`` chains held 419 or 420 flip-flops (chains 7 and 14 held 420) and the ``hclk`` chain 90, 6,377 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched again once the clock tree is built, clock gate by clock gate and leaf by leaf, so their order changes with every run.
+The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the release run the ``clk`` chains held 419 or 420 flip-flops (chains 7 and 14 held 420) and the ``hclk`` chain 90, 6,377 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched again once the clock tree is built, clock gate by clock gate and leaf by leaf, so their order changes with every run.
 
 The test controller changes ``scan_en`` only within 200 ps after a rising edge of ``clk``, and holds it for a whole test period, so that the next rising edge of either clock comes at least 9.8 ns after the change. Capture runs at the test period as well: ``scan_en`` falls just after the last shift edge, the capture edges follow 10 ns apart, and ``scan_en`` rises just after the last capture edge. Both timing modes hold ``scan_en`` constant, and the flow times it with a multicycle of 10 functional ``clk`` periods from such a launch, which this protocol meets. We chose this over timing ``scan_en`` at the functional period, which would need a 1 ns buffer tree on its more than 6,000 pins. The scan shift testbench applies the protocol with two captures on the final netlist and fails when ``scan_en`` changes on a clock edge or less than 9.8 ns before one.
 
-The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the ed04eb6 run that was every ``clk`` chain except 7 and 14, and the ``hclk`` chain does not invert. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
+The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the release run that was every ``clk`` chain except 7 and 14, and the ``hclk`` chain does not invert. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
 
 Hand-off views
 --------------
@@ -223,4 +223,4 @@ Each timing view is written with one corner loaded, from constraints without the
 
 The SDC files are those that sign-off reads, resolved into plain commands: ``scan_en`` held at 0 or 1, clocks propagated, and the port budgets counted from a register clock pin nearest the mean arrival, named with ``-reference_pin``. They need the block's netlist and serve timing of the block inside the chip's flat analysis.
 
-``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the ed04eb6 run the largest difference was 0.5 ps at SS and 0.3 ps at FF, from the linear reading of the output tables. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").
+``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the release run the largest difference was 0.5 ps at SS and 0.3 ps at FF, from the linear reading of the output tables. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").

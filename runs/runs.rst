@@ -234,9 +234,18 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - routing and lvs pass; drc 1 V1 marker
      - 7,924.9
      - make signoff of the split clock gates
+   * - Routed ECO raises a clock gate with a late port register (release run)
+     - GDS, views, signoff run and own scripts
+     - +42.1 / +401.0
+     - 0
+     - +23.9 / +4.2
+     - 0
+     - routing, drc and lvs pass
+     - 7,925.6
+     - Release run: make signoff with the late clock gate raised
 
 .. image:: route.png
-   :alt: Routed fogbow_iqc of the make signoff run of ed04eb6, supply nets hidden, with the solver fence densest in the east
+   :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east
 
 Synthesis and run times
 -----------------------
