@@ -139,18 +139,22 @@ $(FLOW_DIR)/fogbow_iqc_%.sdc: $(FLOW_DIR)/final.odb flow/handoff_sdc.tcl flow/se
 # The LEF's pin cut-outs are measured against the metal of the GDS.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(FLOW_DIR)/fogbow_iqc.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/abstract_lef.py
+# The block's LEF view is kept out of the DEF's folder: the GDS stream reads
+# every LEF there, and a second MACRO fogbow_iqc would stop it when the GDS is
+# made again in a folder that already holds the views.
+$(FLOW_DIR)/abstract/fogbow_iqc.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/abstract_lef.py
+	mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) flow/abstract_lef.py $(FLOW_DIR)/final.lef $(FLOW_DIR)/final.gds $(TECH_LEF) $@
 
 $(FLOW_DIR)/pins.order: flow/pin_order.py rtl/fogbow_iqc.sv | $(FLOW_DIR)
 	$(PYTHON) flow/pin_order.py rtl/fogbow_iqc.sv $@
 	cmp $@ flow/pins.order
 
-VIEW_FILES = fogbow_iqc.gds:final.gds fogbow_iqc.lef:fogbow_iqc.lef fogbow_iqc.v:final.v \
+VIEW_FILES = fogbow_iqc.gds:final.gds fogbow_iqc.lef:abstract/fogbow_iqc.lef fogbow_iqc.v:final.v \
   fogbow_iqc.spef:final.spef fogbow_iqc_slow.lib:fogbow_iqc_slow.lib fogbow_iqc_fast.lib:fogbow_iqc_fast.lib \
   fogbow_iqc_func.sdc:fogbow_iqc_func.sdc fogbow_iqc_shift.sdc:fogbow_iqc_shift.sdc pins.order:pins.order
 
-views: $(addprefix $(FLOW_DIR)/,final.gds fogbow_iqc.lef fogbow_iqc_slow.lib fogbow_iqc_fast.lib \
+views: $(addprefix $(FLOW_DIR)/,final.gds abstract/fogbow_iqc.lef fogbow_iqc_slow.lib fogbow_iqc_fast.lib \
     fogbow_iqc_func.sdc fogbow_iqc_shift.sdc pins.order)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for pair in $(VIEW_FILES); do ln -f $(FLOW_DIR)/$${pair#*:} $(VIEWS_DIR)/$${pair%%:*}; done

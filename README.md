@@ -79,7 +79,7 @@ Open:
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it.
 - A make signoff from a clean checkout of the release commit, in one run, has not been made; the release run took its stages up to detailed routing from the clean-checkout run of ed04eb6 by their content stamps.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release run, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
-- Running `make final` again in a build folder that already holds the views stops at the GDS: the stream reads the block's own LEF view from the same folder (run record "Release run: make signoff with the late clock gate raised").
+- In release 1.0, running `make final` again in a build folder that already holds the views stops at the GDS, since the stream reads the block's own LEF view from the same folder. Mended on main after the release: the view is written to build/flow/abstract, and the GDS was streamed again beside it from the release run's final database (run record "GDS stream in a folder that holds the views").
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - A routed ECO round that removes only the wires of the nets at changed cells has not been tried: the test of it ran the unchanged stage (run record "Register-file clock gates and leaves split by place").
 - runs/signoff.csv holds the figures of the release run, and the record check compares later runs with them.
