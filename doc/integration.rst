@@ -63,7 +63,7 @@ No orientation that mirrors x is allowed. MY and R180 would reverse the west-to-
      - never
      - no
 
-The south edge abuts nothing but the channel to the neighbour. That channel carries the 1,091 sample and tap nets as straight vertical wires on M5 and M7, the layers of the pins, so the neighbour's pins should lie at the same x and on the same layers. Every pin is a stub of 0.4 um at the die edge, and the LEF leaves a cut-out around it on its layer. Chip cells keep 2.16 um from every edge of the outline, the margin that the block keeps inside it, and no chip wiring on M1 to M7 enters the outline. M8 and M9 pass over the whole block.
+The south edge abuts nothing but the channel to the neighbour. That channel carries the 1,091 sample and tap nets as straight vertical wires on M5 and M7, the layers of the pins, so the neighbour's pins should lie at the same x and on the same layers. Every pin is a stub of 0.4 um at the die edge, and the LEF leaves a cut-out around it on its layer. OpenROAD's router reached every pin of two instances placed this way, each from the die edge straight across the channel (``make views-check``, run record "Pin access at the chip"). Chip cells keep 2.16 um from every edge of the outline, the margin that the block keeps inside it, and no chip wiring on M1 to M7 enters the outline. M8 and M9 pass over the whole block.
 
 Clocks
 ------
@@ -207,7 +207,7 @@ Hand-off views
    * - fogbow_iqc.gds
      - the layout merged with the kit's cell layouts. The seven SRAMs are abstracts only, since the kit has no layout for them, and the chip must merge their layouts.
    * - fogbow_iqc.lef
-     - the abstract: every pin, obstructions on M1 to M7 over the whole outline with a cut-out around each pin on its layer
+     - the abstract: every pin, obstructions on M1 to M7 over the whole outline with a cut-out around each pin on its layer. Each obstruction layer carries DESIGNRULEWIDTH of the layer's minimum width: the block's metal stays the narrow spacing inside an obstruction edge, and the wide spacing where it is wide metal, so that a chip wire may come the narrow spacing to the edge. Read as wide metal without it, no pin could be reached (run record "Pin access at the chip"). The LEF of release 1.0 lacks it.
    * - fogbow_iqc.v
      - the final netlist with scan, without fill and tap cells
    * - fogbow_iqc.spef

@@ -7,21 +7,36 @@ import klayout.db as db
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 
-# {layer: (pitch, spacing)} from the technology LEF.
+# {layer: {"PITCH", "WIDTH", "SPACING", "TABLE"}} from the technology LEF, where
+# TABLE holds the rows (width, spacing) of the layer's SPACINGTABLE, if any.
 def tech_rules(path):
     rules = {}
     layer = None
+    table = None
     for line in open(path):
-        words = line.split("#")[0].replace(";", "").split()
-        if words[:1] == ["LAYER"] and len(words) == 2:
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if words[:1] == ["LAYER"] and len(words) == 2 and not line[:1].isspace():
             layer = words[1]
-            rules.setdefault(layer, {})
-        elif layer and len(words) >= 2 and words[0] in ("PITCH", "SPACING"):
-            rules[layer].setdefault(words[0], float(words[1]))
-        elif words[:1] == ["END"]:
+            rules.setdefault(layer, {"TABLE": []})
+            continue
+        if not layer:
+            continue
+        if words[:1] == ["END"]:
             layer = None
-    return {layer: (values["PITCH"], values["SPACING"]) for layer, values in rules.items()
-            if "PITCH" in values and "SPACING" in values}
+            table = None
+        elif words[:1] == ["SPACINGTABLE"]:
+            table = True
+        elif table and words[:1] == ["WIDTH"] and len(words) >= 3:
+            rules[layer]["TABLE"].append((float(words[1]), float(words[-2] if words[-1] == ";" else words[-1])))
+            if words[-1] == ";":
+                table = None
+        elif not table and len(words) >= 2 and words[0] in ("PITCH", "WIDTH", "SPACING"):
+            try:
+                rules[layer].setdefault(words[0], float(words[1]))
+            except ValueError:
+                pass
+    return {layer: values for layer, values in rules.items()
+            if all(key in values for key in ("PITCH", "WIDTH", "SPACING"))}
 
 
 # The pins of the macro as {layer: [(x0, y0, x1, y1)]}, and its size.
@@ -68,23 +83,54 @@ def main():
     # Whole layers from M1 to M7, less a cut-out around each pin shape so that
     # the chip's router reaches the pins from outside. A cut-out is the pin
     # grown by one track pitch, short of other metal of the block by the
-    # layer's spacing. The implant layers of write_abstract_lef are left out.
+    # spacing that metal needs from a wire of minimum width: the layer's
+    # spacing for narrow metal, and the last row of its spacing table for
+    # metal at or above that row's width. The implant layers of
+    # write_abstract_lef are left out.
+    #
+    # Each layer's obstruction carries DESIGNRULEWIDTH of the layer's minimum
+    # width. Read as wide metal, the whole-layer obstruction would need the
+    # wide spacing (0.072 um on M4 to M7) from a wire in a cut-out, which a
+    # cut-out of one pitch does not give: OpenROAD's router found no access
+    # point on any pin (run record "Pin access at the chip"). With the block's
+    # metal kept a narrow or wide spacing inside each obstruction edge, a chip
+    # wire one narrow spacing off the edge clears every shape of the block.
+    # At the outline the obstruction edge is the block's edge, so no wide
+    # metal other than a pin may lie nearer to it than the wide spacing less
+    # the narrow one.
     lines = ["  OBS"]
     for layer, number in LAYERS.items():
+        rule = rules[layer]
+        narrow = rule["SPACING"]
+        wide_from, wide = (rule["TABLE"][-1] if len(rule["TABLE"]) > 1 else (None, narrow))
+        index = layout.find_layer(number, 0)
         shapes = db.Region([box(rectangle) for rectangle in pins.get(layer, [])])
+        every_pin = shapes
         cut = db.Region()
         if not shapes.is_empty():
-            pitch, spacing = rules[layer]
-            cut = shapes.sized(round(pitch / dbu)) & db.Region(die)
-            index = layout.find_layer(number, 0)
+            cut = shapes.sized(round(rule["PITCH"] / dbu)) & db.Region(die)
             if index is None:
                 sys.exit(f"abstract_lef: no {layer} in {arguments.gds}")
-            metal = db.Region(top.begin_shapes_rec_touching(index, cut.bbox()))
+            metal = db.Region(top.begin_shapes_rec_touching(index, cut.bbox().enlarged(round(wide / dbu))))
             metal.merge()
             other = metal.not_interacting(shapes)
-            cut = (cut - other.sized(round(spacing / dbu))) | shapes
+            keep = other.sized(round(narrow / dbu))
+            if wide_from is not None:
+                half = round(wide_from / dbu / 2)
+                keep |= other.sized(-half).sized(half).sized(round(wide / dbu))
+            cut = (cut - keep) | shapes
+        if wide_from is not None and index is not None:
+            band = db.Region(die) - db.Region(die.enlarged(-round((wide - narrow) / dbu)))
+            metal = db.Region(top.begin_shapes_rec_touching(index, die))
+            metal.merge()
+            half = round(wide_from / dbu / 2)
+            near = (metal.sized(-half).sized(half) - every_pin) & band
+            if not near.is_empty():
+                where = near.bbox()
+                sys.exit(f"abstract_lef: wide {layer} metal at {where.left * dbu:.3f} {where.bottom * dbu:.3f} "
+                         f"lies within {wide - narrow:.3f} um of the outline and belongs to no pin")
         obstruction = (db.Region(die) - cut).decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids)
-        lines.append(f"    LAYER {layer} ;")
+        lines.append(f"    LAYER {layer} DESIGNRULEWIDTH {rule['WIDTH']:.3f} ;")
         for polygon in sorted(obstruction.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom)):
             if not polygon.is_box():
                 sys.exit(f"abstract_lef: an obstruction on {layer} is not a rectangle")

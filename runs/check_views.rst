@@ -92,7 +92,7 @@ The first abstract cut each pin, grown by one track pitch, out of its layer's ob
 What the check leaves out
 -------------------------
 
-- No router was run on the two placed instances, so pin access through the cut-outs is shown only geometrically. OpenROAD's ``pin_access`` on the DEF of the pair stopped with a segmentation fault in its handling of the top's unrouted ports (``TopLayerBTermHandler::stackVias``), before it reached the block pins.
+- No router was run on the two placed instances, so pin access through the cut-outs was shown only geometrically. OpenROAD's ``pin_access`` on the DEF of the pair stopped with a segmentation fault in its handling of the top's unrouted ports (``TopLayerBTermHandler::stackVias``), before it reached the block pins. A later part of the check, with the ports placed, routes the pair; it found that the router could reach no pin of this LEF (run record "Pin access at the chip").
 - The top's slacks take the middle of each view's insertion delay as the mean arrival, so they are estimates. They are not judged, only required to match between the two instances.
 - The SDC part prints the worst slack and does not judge it. At func SS it equals sign-off's +38.8 / +18.4 ps in that run. In shift at FF it reads +7.4 ps of hold, where sign-off found +1.7 ps on its own extraction, and its +997.6 ps of setup is the ``rst_n`` bound.
 - The GDS is checked for its pin labels only. Its SRAMs are empty cells, since the kit has no layout for them.

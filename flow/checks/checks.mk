@@ -52,13 +52,17 @@ clock-slew: | $(CHECKS_DIR)
 # The hand-off set against itself: pins of the LEF, the pin order file and the
 # GDS labels; the Liberty views against the block's netlist and SPEF at each
 # corner, within VIEW_TOLERANCE_PS; the SDC of each mode read in OpenSTA alone;
-# and two instances of the block linked, placed and timed from the views.
+# two instances of the block linked, placed and timed from the views; and the
+# same pair wired by OpenROAD's router, every block pin from the die edge,
+# with no net unrouted and no marker of the router's rule check
+# (ACCESS_THREADS threads).
 # Views written as make views writes them agreed with the netlist to 0.6 ps,
 # which is the linear reading of the clock-to-output tables. A slow view
 # written with the port driver kept was 6.6 ps off on setup and 10.8 ps on
 # clock-to-output, so the limit of 2 ps lies well between the two.
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEW_TOLERANCE_PS ?= 2
+ACCESS_THREADS ?= 4
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 STA ?= sta
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
@@ -74,6 +78,7 @@ views-check: | $(CHECKS_DIR)
 	run sdc_func_SS env CORNER=SS MODE=func $(STA) -no_splash -exit flow/checks/views_sdc.tcl; \
 	run sdc_shift_FF env CORNER=FF MODE=shift $(STA) -no_splash -exit flow/checks/views_sdc.tcl; wait; \
 	run top $(OPENROAD) -exit -no_init -threads 1 flow/checks/views_top.tcl; \
-	run pins $(PYTHON_KLAYOUT) flow/checks/views_pins.py $(VIEWS_DIR) $(CHECKS_DIR)/views_check_pins.txt; wait; \
-	$(PYTHON) flow/checks/summary.py views_check $(CHECKS_DIR) pins timing_SS timing_FF sdc_func_SS sdc_shift_FF top \
+	run pins $(PYTHON_KLAYOUT) flow/checks/views_pins.py $(VIEWS_DIR) $(CHECKS_DIR)/views_check_pins.txt; \
+	run access $(OPENROAD) -exit -no_init -threads $(ACCESS_THREADS) flow/checks/pin_access.tcl; wait; \
+	$(PYTHON) flow/checks/summary.py views_check $(CHECKS_DIR) pins timing_SS timing_FF sdc_func_SS sdc_shift_FF top access \
 	  --every-text --seconds $$(( $$(date +%s) - start ))

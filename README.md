@@ -83,7 +83,7 @@ Open:
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - A routed ECO round that removes only the wires of the nets at changed cells has not been tried: the test of it ran the unchanged stage (run record "Register-file clock gates and leaves split by place").
 - runs/signoff.csv holds the figures of the release run, and the record check compares later runs with them.
-- Pin access through the LEF's cut-outs has not been tried with a router at the chip.
+- Release 1.0's LEF view cannot be routed to by OpenROAD's router (DRT-0073, no access point on any pin): its obstructions read as wide metal, which needs 0.072 um from a wire, and the pin cut-outs give 0.048 to 0.064 um. Mended on main after the release: each obstruction layer carries DESIGNRULEWIDTH of its minimum width, cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge (run record "Pin access at the chip").
 
 ## Use
 
@@ -97,4 +97,4 @@ Tools the project needs, as installed on the build machine: the `signoff` comman
 
 ## Hand-off views
 
-`make views` writes what the chip takes into build/flow/views, all from one final database: the GDS merged with the kit's cell layouts, the LEF abstract (pins, and obstructions on M1 to M7 with a cut-out around each pin), the final netlist with scan, its SPEF, Liberty views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a plain SDC for each mode (func and shift) and the pin order file. The seven SRAMs are abstracts only: the kit has no layout for its fakeram macros, so they are empty cells in the GDS and the chip must merge their layouts. `make views-check` checks the set against itself (pins, Liberty against the netlist and SPEF within 2 ps, the SDC files read in plain OpenSTA, two instances linked, placed and timed), and `make signoff` runs it; the run record "Hand-off views check" shows it on the views of the 04d6a2d run and on three bad inputs, and it passed on the views of the ed04eb6 run and of the release run. Placement, clocks, resets, power and scan for the chip are in the integration notes.
+`make views` writes what the chip takes into build/flow/views, all from one final database: the GDS merged with the kit's cell layouts, the LEF abstract (pins, and obstructions on M1 to M7 with a cut-out around each pin and, on main after release 1.0, DESIGNRULEWIDTH of the layer's minimum width), the final netlist with scan, its SPEF, Liberty views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a plain SDC for each mode (func and shift) and the pin order file. The seven SRAMs are abstracts only: the kit has no layout for its fakeram macros, so they are empty cells in the GDS and the chip must merge their layouts. `make views-check` checks the set against itself (pins, Liberty against the netlist and SPEF within 2 ps, the SDC files read in plain OpenSTA, two instances linked, placed and timed, and on main after release 1.0 the same pair routed by OpenROAD's router with every block pin wired from the die edge), and `make signoff` runs it; the run record "Hand-off views check" shows it on the views of the 04d6a2d run and on three bad inputs, and it passed on the views of the ed04eb6 run and of the release run, which had no routing part. The routing part fails on the release run's LEF and passes on the LEF that main writes from the same database (run record "Pin access at the chip"). Placement, clocks, resets, power and scan for the chip are in the integration notes.
