@@ -70,7 +70,7 @@ Clocks
 
 ``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as a source latency of -50 ps early and +50 ps late on ``hclk``.
 
-The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run (run record "Release run: make signoff with the late clock gate raised"), printed by ``make integration-figures``.
+The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run of 1.0.1 (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), printed by ``make integration-figures``; the release run of 1.0 and the earlier one of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised") printed the same. "The release run" below means that run.
 
 .. list-table::
    :header-rows: 1
@@ -223,4 +223,4 @@ Each timing view is written with one corner loaded, from constraints without the
 
 The SDC files are those that sign-off reads, resolved into plain commands: ``scan_en`` held at 0 or 1, clocks propagated, and the port budgets counted from a register clock pin nearest the mean arrival, named with ``-reference_pin``. They need the block's netlist and serve timing of the block inside the chip's flat analysis.
 
-``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the release run the largest difference was 0.5 ps at SS and 0.3 ps at FF, from the linear reading of the output tables. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").
+``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the release run the largest difference was 0.5 ps at SS and 0.3 ps at FF, from the linear reading of the output tables, and OpenROAD's router reached every pin of two instances from the die edge. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").

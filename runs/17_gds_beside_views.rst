@@ -20,4 +20,4 @@ In a scratch folder with the release run's final.odb, final.def, final.lef and f
      ERROR: RuntimeError: Duplicate MACRO name: fogbow_iqc (inside MACRO) (line=8, cell=, file=fogbow_iqc.lef) in Layout.read
      make: *** [Makefile:115: .../final.gds] Error 1
 
-The release commit itself keeps the weakness; the fix is on main after it.
+Release 1.0 (commit f04084a) keeps the weakness; release 1.0.1 (commit 34b28bf) carries the fix.

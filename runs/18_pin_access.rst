@@ -44,5 +44,5 @@ The check is now a part of ``make views-check`` (part ``access``), which ``make 
 What stays open
 ---------------
 
-- Release 1.0 ships the LEF view without DESIGNRULEWIDTH, which OpenROAD's router cannot connect to. The fix is on main after the release.
+- Release 1.0 ships the LEF view without DESIGNRULEWIDTH, which OpenROAD's router cannot connect to. Release 1.0.1 (commit 34b28bf) carries the fix; its release run passed this check (run record "Release runs from clean checkouts: 1.0 and 1.0.1").
 - The chip wires of this check are straight stubs and short runs along the channels; no chip logic, power grid or the neighbour blocks were in the way. The router's own check is the only one run on the routed pair; no sign-off deck ran on it, since the block is an abstract in it.

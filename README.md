@@ -4,19 +4,19 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 ![fogbow_iqc floorplan: capture SRAMs west, preamble SRAM and accumulator banks in the middle, solver fence east, sample and tap pins on the south edge](runs/overview.png)
 
-The picture is the final layout of the release run, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
+The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Release 1.0 is commit f04084a, with one miss listed.** The release run (run record "Release run: make signoff with the late clock gate raised") passes every check of `signoff run` but one, and every own script. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass. The one miss:
+**Status: not signed off. Release 1.0.1 is commit 34b28bf (tag v1.0.1), with one miss listed.** Its release run, a `make signoff` from a clean checkout in one run (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), passes every check of `signoff run` but one, and every own script. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass. The one miss:
 
 - mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%). The six survivors have had three attempts each and stand in signoff/pending with their causes (run record "Surviving mutants: one more attempt each").
 
-Verdicts of the release run: `signoff run` SIGNOFF OPEN (27 passed; open: mutants), and `signoff run --release` SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open.
+Verdicts of the release run of 1.0.1: `signoff run` SIGNOFF OPEN (27 passed; open: mutants), and `signoff run --release` SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open.
 
-How the release run was made: its stages up to detailed routing are those of the make signoff run of commit ed04eb6 from a clean checkout (run record "make signoff of the split clock gates"), taken over by the project's content stamps, since the two commits differ in no file that those stages read; the routed ECO, the final stages, the views, `signoff run` and the own scripts ran on the flow of the release commit. A single make signoff from a clean checkout of f04084a has not been run.
+Release 1.0 (commit f04084a, tag v1.0) is the same layout, made again from a clean checkout in one run with the same verdicts (`signoff run --release` SIGNOFF FAIL, 28 passed; failed: mutants), but its LEF view cannot be reached by OpenROAD's router at the chip (run record "Pin access at the chip"). Take 1.0.1: its views differ from 1.0's only in that LEF.
 
 ## Targets
 
-Figures come from the release run: flow of commits ed04eb6 (to detailed routing) and 81dd8c5 (routed ECO onward; f04084a differs from it only in records and signoff/pending), RTL of commit 8da61b7.
+Figures come from the release run of 1.0.1 (commit 34b28bf, RTL of commit 8da61b7, run record "Release runs from clean checkouts: 1.0 and 1.0.1"). It reproduced, check for check and figure for figure, the earlier release run of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised"), whose record lists the worst paths and the figures in full.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Figures come from the release run: flow of commits ed04eb6 (to detailed routing)
 
 The block is flat, so its flat timing is its own timing.
 
-How the closure went, run against run (run records "make signoff from a clean checkout", "Closure run: make signoff from a clean checkout", "make signoff of the split clock gates" and "Release run: make signoff with the late clock gate raised"):
+How the closure went, run against run (run records "make signoff from a clean checkout", "Closure run: make signoff from a clean checkout", "make signoff of the split clock gates" and "Release runs from clean checkouts: 1.0 and 1.0.1"):
 
 | Figure | 04d6a2d | Closure run, first-round database (be6c9d2) | ed04eb6 | Release run |
 |---|---|---|---|---|
@@ -70,20 +70,20 @@ Closed:
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds that raises a clock gate with a late port register and keeps the first round's database when the second's route does not end clean, and a final stage that rewrites the short wire ends that the GDS reader would drop.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts in about 2 h 15 min on 8 threads, and fails unless all pass. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
-- The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in the release run it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run are listed with their sizes and checksums in its record.
+- The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
+- Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
+- From release 1.0.1, `make final` runs again in a build folder that already holds the views: the block's LEF view is written to build/flow/abstract, away from the DEF that the GDS stream reads (run record "GDS stream in a folder that holds the views"). In 1.0 it stopped at the GDS.
 - CI in about 15 minutes, with the function checks beside the flow (run record "CI time").
-- In the release run, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check).
-- The integration notes give the release run's figures: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains.
+- A make signoff from a clean checkout in one run of each release commit, 1.0 (f04084a) and 1.0.1 (34b28bf), with the same results (run record "Release runs from clean checkouts: 1.0 and 1.0.1").
+- In the release runs, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check).
+- The integration notes give the release run's figures: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains. Both release runs and the earlier release run of 81dd8c5 printed the same figures.
 
 Open:
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it.
-- A make signoff from a clean checkout of the release commit, in one run, has not been made; the release run took its stages up to detailed routing from the clean-checkout run of ed04eb6 by their content stamps.
-- The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release run, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
-- In release 1.0, running `make final` again in a build folder that already holds the views stops at the GDS, since the stream reads the block's own LEF view from the same folder. Mended on main after the release: the view is written to build/flow/abstract, and the GDS was streamed again beside it from the release run's final database (run record "GDS stream in a folder that holds the views").
+- The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - A routed ECO round that removes only the wires of the nets at changed cells has not been tried: the test of it ran the unchanged stage (run record "Register-file clock gates and leaves split by place").
-- runs/signoff.csv holds the figures of the release run, and the record check compares later runs with them.
-- Release 1.0's LEF view cannot be routed to by OpenROAD's router (DRT-0073, no access point on any pin): its obstructions read as wide metal, which needs 0.072 um from a wire, and the pin cut-outs give 0.048 to 0.064 um. Mended on main after the release: each obstruction layer carries DESIGNRULEWIDTH of its minimum width, cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge (run record "Pin access at the chip").
+- runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
 
@@ -97,4 +97,4 @@ Tools the project needs, as installed on the build machine: the `signoff` comman
 
 ## Hand-off views
 
-`make views` writes what the chip takes into build/flow/views, all from one final database: the GDS merged with the kit's cell layouts, the LEF abstract (pins, and obstructions on M1 to M7 with a cut-out around each pin and, on main after release 1.0, DESIGNRULEWIDTH of the layer's minimum width), the final netlist with scan, its SPEF, Liberty views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a plain SDC for each mode (func and shift) and the pin order file. The seven SRAMs are abstracts only: the kit has no layout for its fakeram macros, so they are empty cells in the GDS and the chip must merge their layouts. `make views-check` checks the set against itself (pins, Liberty against the netlist and SPEF within 2 ps, the SDC files read in plain OpenSTA, two instances linked, placed and timed, and on main after release 1.0 the same pair routed by OpenROAD's router with every block pin wired from the die edge), and `make signoff` runs it; the run record "Hand-off views check" shows it on the views of the 04d6a2d run and on three bad inputs, and it passed on the views of the ed04eb6 run and of the release run, which had no routing part. The routing part fails on the release run's LEF and passes on the LEF that main writes from the same database (run record "Pin access at the chip"). Placement, clocks, resets, power and scan for the chip are in the integration notes.
+`make views` writes what the chip takes into build/flow/views, all from one final database: the GDS merged with the kit's cell layouts, the LEF abstract (pins, and obstructions on M1 to M7 with a cut-out around each pin and, from release 1.0.1, DESIGNRULEWIDTH of the layer's minimum width), the final netlist with scan, its SPEF, Liberty views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a plain SDC for each mode (func and shift) and the pin order file. The seven SRAMs are abstracts only: the kit has no layout for its fakeram macros, so they are empty cells in the GDS and the chip must merge their layouts. `make views-check` checks the set against itself (pins, Liberty against the netlist and SPEF within 2 ps, the SDC files read in plain OpenSTA, two instances linked, placed and timed, and from release 1.0.1 the same pair routed by OpenROAD's router with every block pin wired from the die edge), and `make signoff` runs it; the run record "Hand-off views check" shows it on the views of the 04d6a2d run and on three bad inputs, and it passed on the views of the ed04eb6 run and of both release runs. The routing part fails on the LEF of release 1.0 and passes on that of 1.0.1, written from the same database (run record "Pin access at the chip"). Placement, clocks, resets, power and scan for the chip are in the integration notes.
