@@ -89,7 +89,7 @@ Open:
 
 The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run signoff/fogbow_iqc.toml`, and the own scripts on the final netlist, database and SPEF (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check). It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, and 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side. `SIGNOFF_ARGS=--record` writes runs/signoff.csv.
 
 Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
 
