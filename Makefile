@@ -247,7 +247,7 @@ signoff/fogbow_iqc.sources.toml: $(FLOW_DIR)/2_5_pdn.odb flow/power_sources.tcl
 	SOURCES=$@ $(OPENROAD) -exit -no_init flow/power_sources.tcl
 
 # OWN SIGN-OFF SCRIPTS
-include tests/netlist/netlist.mk flow/checks/checks.mk tests/faults/faults.mk
+include tests/netlist/netlist.mk flow/checks/checks.mk tests/faults/faults.mk eco/eco.mk
 
 # SIGN-OFF
 # Everything from a clean checkout: the flow to GDS and the hand-off views, the
