@@ -183,7 +183,7 @@ A pending bit protects only an entry whose producer has issued, so the lanes als
 - lane 0's row chains of a column wait until lane 1 has scaled the column before;
 - in the solves, a lane reads the other lane's ``y_k`` or ``w_k`` only after that lane has finished step ``k``.
 
-The schedule does not depend on the data. A loaded solve takes 1,551 cycles from the edge that samples ``solve_start`` to the edge that raises ``tap_load``: 56 to load, 525 to factor and 242 for each output rail.
+The schedule does not depend on the data. A loaded solve takes 1,550 cycles from the edge that samples ``solve_start``, which is the bank swap, to the edge that raises ``tap_load``: 56 to load, 525 to factor, 242 for each output rail, and one in which the tap output registers the solver's commit into ``tap_load``. The bench measured 1,550 in the release run of 1.1 (commit eeef690, run record "Release run of 1.1").
 
 Failure
 ~~~~~~~
@@ -213,7 +213,7 @@ Cycle budgets
    * - Solve total, bound 2,500
      - about 1,800
 
-``window_cycles`` counts the clk cycles from the edge that samples the last beat of a window to the edge that writes its last bank word. ``solve_cycles`` counts from the bank swap, which is the edge after the last bank write of the full bank, to the edge that raises ``tap_load``. The bench measures both at the ports. The window-done event is set on the edge after the last bank write, and the irq register samples it on the next hclk edge, so ``irq`` rises 2 or 3 clk cycles after the last bank write. The bench takes the last bank write as 2 cycles before ``irq`` rises for ``window_cycles`` and the swap as 2 cycles before it for ``solve_cycles``. The bench counts cycles in its own processes, so each figure may differ from the count inside the design by one or two cycles either way (the workload reads 1,550 against the 1,551 of the schedule). The margins against the bounds, 427 and 950 cycles, are far larger.
+``window_cycles`` counts the clk cycles from the edge that samples the last beat of a window to the edge that writes its last bank word. ``solve_cycles`` counts from the bank swap, which is the edge after the last bank write of the full bank, to the edge that raises ``tap_load``. The bench measures both at the ports. The window-done event is set on the edge after the last bank write, and the irq register samples it on the next hclk edge, so ``irq`` rises 2 or 3 clk cycles after the last bank write. The bench takes the last bank write as 2 cycles before ``irq`` rises for ``window_cycles``. For ``solve_cycles`` it counts from 2 cycles before ``irq`` rises for the window-done event of the bank's last window, which it takes as the swap, to the cycle in which it sees ``tap_load`` high. The bench counts cycles in its own processes, so each figure may differ from the count inside the design by one or two cycles either way (the workload reads 1,550, the count of the schedule). The margins against the bounds, 427 and 950 cycles, are far larger.
 
 Clocks, resets and modes
 ------------------------
