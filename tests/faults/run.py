@@ -19,6 +19,8 @@ VERILATOR_FLAGS = [
     "--x-initial", "unique", "--x-assign", "unique", "--output-groups", "4",
     "--output-split-cfuncs", "1000",
 ]
+SOURCE = ROOT
+PREFIX = ""
 FAILED_LINE = re.compile(r"%Error: (\S+): Assertion failed in (\S+?):? ")
 
 
@@ -37,7 +39,9 @@ def read_header(patch):
 
 
 def build(source, work, log):
-    files = json.loads((source / "design.json").read_text())["files"]
+    # A source copy's design.json names its files under the copy's folder.
+    files = [name[len(PREFIX):] if PREFIX and name.startswith(PREFIX) else name
+             for name in json.loads((source / "design.json").read_text())["files"]]
     command = ["verilator", *VERILATOR_FLAGS, "--Mdir", str(work / "obj"), "-Itb", "-Irtl", "-I.",
                "tb/cells/icg_cells.sv", *sorted(str(p.relative_to(source)) for p in (source / "macros").glob("*.sv")),
                *files, "tb/fogbow_tb.sv"]
@@ -58,10 +62,10 @@ def plant(patch, build_root):
     for name in COPIED:
         target = source / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        if (ROOT / name).is_dir():
-            shutil.copytree(ROOT / name, target)
+        if (SOURCE / name).is_dir():
+            shutil.copytree(SOURCE / name, target)
         else:
-            shutil.copy2(ROOT / name, target)
+            shutil.copy2(SOURCE / name, target)
 
     applied = subprocess.run(["patch", "-p1", "-s", "-d", str(source), "-i", str(patch)],
                              capture_output=True, text=True)
@@ -99,7 +103,13 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "faults")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--source", type=Path, help="a patched copy of the sources, in place of the repository's")
     args = parser.parse_args()
+
+    global SOURCE, PREFIX
+    if args.source:
+        SOURCE = args.source.resolve()
+        PREFIX = str(args.source).rstrip("/") + "/"
 
     patches = args.patches or sorted((ROOT / "tests" / "faults").glob("*/*.patch"))
     if not patches:

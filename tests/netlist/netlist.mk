@@ -12,6 +12,7 @@ BUILD_JOBS ?= $(or $(THREADS),8)
 CELL_FLAVOURS = L SL R
 
 NETLIST_BENCH = tb/fogbow_tb.sv tests/netlist/netlist_bench.sv
+NETLIST_PLUSARGS ?=
 NETLIST_TOOLS = tests/netlist/verilog_netlist.py tests/netlist/probe_paths.py tests/netlist/verilate.sh
 
 .PHONY: reset-x scan-shift msub-dependency netlist-cycles netlist-checks FORCE
@@ -87,7 +88,7 @@ $(NETLIST_DIR)/bench/netlist_bench: $(NETLIST_DIR)/bench.inputs $(NETLIST_DIR)/c
 # The run always ends with a log and its exit status, for the checks to judge.
 $(NETLIST_DIR)/workload.log: $(NETLIST_DIR)/bench/netlist_bench
 	@start=$$(date +%s); \
-	timeout $(SIM_TIMEOUT) $< +test=workload > $@.tmp 2>&1; echo $$? > $(NETLIST_DIR)/workload.status; \
+	timeout $(SIM_TIMEOUT) $< +test=workload $(NETLIST_PLUSARGS) > $@.tmp 2>&1; echo $$? > $(NETLIST_DIR)/workload.status; \
 	mv $@.tmp $@; echo $$(( $$(date +%s) - start )) > $(NETLIST_DIR)/workload.seconds
 
 msub-dependency: $(NETLIST_DIR)/workload.log
