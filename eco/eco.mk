@@ -24,11 +24,11 @@ eco-source:
 # The frozen recipe of the Makefile, on the copy's RTL.
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) flow/rtl_files.py))
 
-# The sub-make runs every time and resynthesizes only when its content stamp changes.
+# The sub-make runs every time and resynthesizes only when its content stamp
+# changes. It reads this file too, where the rules below stay out of its way.
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
 $(ECO_FLOW)/1_synth.v: eco-source
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" $(ECO_FLOW)/1_synth.v
-endif
 
 eco-synth: $(ECO_FLOW)/1_synth.v
 
@@ -101,6 +101,8 @@ eco-views: $(addprefix $(ECO_FLOW)/,final.gds abstract/fogbow_iqc.lef fogbow_iqc
 	rm -rf $(ECO_VIEWS_DIR) && mkdir -p $(ECO_VIEWS_DIR)
 	for pair in $(VIEW_FILES); do ln -f $(ECO_FLOW)/$${pair#*:} $(ECO_VIEWS_DIR)/$${pair%%:*}; done
 	ls -l $(ECO_VIEWS_DIR)
+
+endif
 
 # ASSERTION FAULTS OF THE ECO
 # The patches under eco/faults plant a fault in the patched copy, and the

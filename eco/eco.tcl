@@ -408,44 +408,72 @@ puts "ECO repair: [llength $new_cells] cells added in all, [dict size $touched] 
 # Nets that kept their wires stay as they are, and the router routes the rest.
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $flow_dir/eco_antennas.rpt
+write_db $flow_dir/eco_routed.odb
 
 # FILL
 # The released fill cells go back where no new cell stands, under their own
-# names, and the gaps around the new cells get fill of their own.
-set occupied {}
+# names. Each one that a new cell covers leaves the rest of its sites to new
+# fill of its threshold voltage. The detailed placer's own fill step cannot
+# serve here, since it takes fill already placed for free sites.
+set new_boxes {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    lappend occupied [$inst getBBox]
+  if {![dict exists $start_cells [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 set restored 0
 set dropped {}
+set added_fill 0
 foreach filler $fillers {
   lassign $filler name master x y orient
-  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
-  $cell setOrient $orient
-  $cell setLocation $x $y
-  set box [$cell getBBox]
-  set overlap 0
-  foreach other $occupied {
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-      set overlap 1
-      break
+  set cell [$db findMaster $master]
+  set x_end [expr {$x + [$cell getWidth]}]
+  set y_end [expr {$y + [$cell getHeight]}]
+  set covers {}
+  foreach box $new_boxes {
+    lassign $box left bottom right top
+    if {$x < $right && $left < $x_end && $y < $top && $bottom < $y_end} {
+      lappend covers [list $left $right]
     }
   }
-  if {$overlap} {
-    odb::dbInst_destroy $cell
-    lappend dropped $name
+  if {![llength $covers]} {
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
     continue
   }
-  $cell setPlacementStatus PLACED
-  incr restored
+  lappend dropped $name
+
+  # Free stretches of the covered fill cell, filled from the left.
+  regexp {_ASAP7_75t_(\w+)$} $master -> vt
+  set wide [$db findMaster FILLER_ASAP7_75t_$vt]
+  set narrow [$db findMaster FILLERxp5_ASAP7_75t_$vt]
+  set position $x
+  foreach cover [lsort -integer -index 0 $covers] {
+    lassign $cover left right
+    lappend stretches [list $position [expr {min($left, $x_end)}]]
+    set position [expr {max($position, $right)}]
+  }
+  lappend stretches [list $position $x_end]
+  foreach stretch $stretches {
+    lassign $stretch from to
+    while {$from < $to} {
+      set piece [expr {$to - $from >= [$wide getWidth] ? $wide : $narrow}]
+      set inst [odb::dbInst_create $block $piece ECO_FILLER_[incr added_fill]]
+      $inst setOrient $orient
+      $inst setLocation $from $y
+      $inst setPlacementStatus PLACED
+      set from [expr {$from + [$piece getWidth]}]
+    }
+  }
+  unset stretches
 }
-filler_placement -prefix ECO_FILLER_ $fill_masters
 global_connect
 check_placement -verbose
-puts "FILL $restored released fill cells kept, [llength $dropped] under new cells removed"
+puts "FILL $restored released fill cells kept, [llength $dropped] under new cells removed, $added_fill added around them"
 
 # SHORT WIRE ENDS
 source [file join [file dirname [info script]] .. flow wire_ends.tcl]
