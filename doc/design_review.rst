@@ -143,3 +143,38 @@ Second review
      - minor
      - The limit is applied at SS (plan, Timing budgets), and a measurement at every clock-tree pin in each corner and mode joins make signoff.
      - The clock slew measurement of the final layout.
+
+Review of the SATURATED change
+------------------------------
+
+The late change of release 1.2 (EVENTS bit 5, SATURATED, and IRQ_ENABLE bit 5) was reviewed the same way before its bench and layout work, from the requirements, the plan, the change and its RTL patch. The reviewer worked seven cases by hand: a clamp in the last result set of a window at a swap, a clamp while EVENTS is written, both resets between a clamp and the read, BURSTS of 0 and 255 and a restart from idle, the first window of a bank, a result set with an absent half, and irq with the enable written before, after and in the cycle of the event. The logic came out right in all seven. The findings are about what ships with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - The RTL patch alone left the released bench and interface text behind: the bench reads bits 31:5 of EVENTS and IRQ_ENABLE as reserved, so its walking one on IRQ_ENABLE, the EVENTS polls of the saturating case and the random register traffic fail on the patched RTL, and the interface document gives neither the bit nor when it sets.
+     - serious
+     - The ECO patches the interface document (Registers, and the event text) and the bench with the RTL, and the bench holds bits 5:0 of both registers to its own model of them.
+     - The patched bench, all eleven runs, in signoff's bench check of the ECO configuration.
+   * - DR-25
+     - The change text called the event a one-cycle pulse, but it is high after every bank write that clamps. In the saturating case three consecutive words clamp, so it stays high for three cycles. A check written from the text would miscount.
+     - minor
+     - The interface text says that SATURATED follows each clamping bank write with the delay of WINDOW_DONE. No RTL change.
+     - The design assertions a_saturated_on_clamp and a_saturated_only_on_clamp check it at every bank write, and each fires on a planted fault (make eco-assertion-faults).
+   * - DR-26
+     - Firmware of 1.1 that writes ones to reserved bits (IRQ_ENABLE = 0xFFFFFFFF) and clears EVENTS with 0x1F enables SATURATED and never clears it, so irq stays high after the first clamp.
+     - minor
+     - The integration notes ask firmware to write reserved bits as zero and to clear the events that it reads.
+     - None beyond the bench's irq rule over all 64 masks: this is a firmware rule.
+   * - DR-27
+     - A write of BURSTS at the interrupt comes too late. With the clamp in the last set of a bank, SATURATED sets on the edge at which the swap copies BURSTS into the next bank, so the next bank runs with the old count and may clamp again.
+     - minor
+     - The integration notes give the retraining sequence: clear ENABLE, wait for GRANTED, write BURSTS, clear SATURATED, then set ENABLE, since enabling from idle starts a new bank with the new count.
+     - Re-enable after a partly filled bank (DR-21) shows the restart with fresh working registers.

@@ -37,6 +37,7 @@ global_route -start_incremental
 # same value, and each new net by its own name.
 set touched {}
 set new_cells {}
+set released_nets {}
 
 # The layout keeps the brackets of bus bits escaped in flattened names.
 proc db_name {name} {
@@ -105,6 +106,7 @@ proc eco_register {name master sibling data output} {
 proc eco_reconnect {name pin reference} {
   set iterm [[[ord::get_db_block] findInst [db_name $name]] findITerm $pin]
   dict set ::touched [[$iterm getNet] getName] 1
+  lappend ::released_nets [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [eco_net $reference]
 }
@@ -113,43 +115,32 @@ source $::env(ECO_EDITS)
 global_connect
 
 # DEAD LOGIC
-# Released cells whose outputs no longer reach anything are removed, repeatedly,
-# since removing one can leave its drivers without loads.
+# A reconnected pin can leave its old net without loads. The cells that then
+# drive nothing are removed, back through their inputs, and nothing else.
 set removed {}
-set sweeping 1
-while {$sweeping} {
-  set sweeping 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
-    if {[regexp {^(TAPCELL|ICG|TIE)} [$master getName]]} continue
-    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-    if {![llength $outputs]} continue
-    set used 0
-    foreach iterm $outputs {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
-        set used 1
-      }
+set frontier $released_nets
+while {[llength $frontier]} {
+  set net [$block findNet [lindex $frontier 0]]
+  set frontier [lrange $frontier 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength [$net getITerms]] != [llength $drivers] || [llength $drivers] != 1} continue
+  set inst [lindex $drivers 0]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [regexp {^(TAPCELL|ICG|TIE)} [$master getName]]} continue
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  if {[llength $outputs] != 1} continue
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+      dict set touched [$input getName] 1
+      lappend frontier [$input getName]
     }
-    if {$used} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
-    lappend removed [$inst getName]
-    foreach iterm $outputs {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-    set sweeping 1
   }
+  lappend removed [$inst getName]
+  dict unset touched [$net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
 }
 foreach name [dict keys $touched] {
   if {[$block findNet $name] eq "NULL"} {
