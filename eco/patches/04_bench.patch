@@ -22,23 +22,27 @@
    logic [67:0]  bank_expected   [SLOTS * 63];
    logic [15:0]  taps_expected   [SLOTS * 48];
    logic [35:0]  corr_expected   [SLOTS * 126];
-+  logic [4:0]   saturated_expected [SLOTS * MAX_WINDOWS];
++  logic [7:0]   saturated_expected [SLOTS * MAX_WINDOWS];
  
    // Held in variables rather than constants, so that the simulator keeps
    // loops over them as loops instead of unrolling them at every call.
-@@ -205,6 +211,11 @@
+@@ -205,6 +211,15 @@
      return int'(param(slot, 7));
    endfunction
  
-+  // The model's window clamps some correlation as it is added into its bank
++  // Result sets of the model's window whose add clamps a correlation
++  function automatic int clamping_sets(input int slot, input int window);
++    return int'(saturated_expected[slot * MAX_WINDOWS + window][3:0]);
++  endfunction
++
 +  function automatic bit window_saturates(input int slot, input int window);
-+    return saturated_expected[slot * MAX_WINDOWS + window][0];
++    return clamping_sets(slot, window) != 0;
 +  endfunction
 +
    function automatic logic [63:0] expected_word(input int slot, input int word);
      return bank_expected[slot * 63 + word][63:0];
    endfunction
-@@ -220,6 +231,8 @@
+@@ -220,6 +235,8 @@
    task automatic load_case(input int slot, input string name);
      string folder;
      int    stored;
@@ -47,7 +51,7 @@
  
      folder = {cases_root, "/", name, "/"};
      case_name[slot] = name;
-@@ -230,6 +243,7 @@
+@@ -230,6 +247,7 @@
      for (int i = 0; i < bank_words; i++) bank_expected[slot * 63 + i] = '1;
      for (int i = 0; i < tap_count; i++) taps_expected[slot * 48 + i] = '1;
      for (int i = 0; i < 126; i++) corr_expected[slot * 126 + i] = '1;
@@ -55,7 +59,7 @@
  
      $readmemh({folder, "params.hex"}, params, slot * 8, slot * 8 + 7);
      for (int i = 0; i < 8; i++)
-@@ -245,12 +259,19 @@
+@@ -245,12 +263,19 @@
        finish_bench();
        return;
      end
@@ -75,18 +79,18 @@
  
      for (int i = 0; i < 256; i++)
        if (preamble[slot * 256 + i][67:64] != 4'h0) begin
-@@ -282,10 +303,19 @@
+@@ -282,10 +307,19 @@
          finish_bench();
          return;
        end
 +    clamping = 0;
 +    for (int i = 0; i < windows; i++)
-+      if (saturated_expected[slot * MAX_WINDOWS + i][4:1] != 4'h0) begin
-+        fail($sformatf("%ssaturated.hex is missing or short, or holds more than 0 or 1", folder));
++      if (saturated_expected[slot * MAX_WINDOWS + i][7:4] != 4'h0) begin
++        fail($sformatf("%ssaturated.hex is missing or short, or holds more than one hex digit a line", folder));
 +        finish_bench();
 +        return;
 +      end else begin
-+        clamping += int'(saturated_expected[slot * MAX_WINDOWS + i][0]);
++        clamping += int'(window_saturates(slot, i));
 +      end
  
 -    $display("CASE %s: windows %0d, bursts %0d, diagonal load %0d, outcome %0d, column %0d, exponent %0d, solves %0d, stored %0d",
@@ -97,7 +101,7 @@
    endtask
  
    // BUS MASTER
-@@ -946,7 +976,7 @@
+@@ -946,7 +980,7 @@
    longint       taps_moved_first;           // first change since the last load, or -1
  
    // Register contents as the bench's own transfers leave them
@@ -106,7 +110,7 @@
    bit          model_enable_known;
    logic        model_ctrl;
    bit          model_ctrl_known;
-@@ -954,15 +984,15 @@
+@@ -954,15 +988,15 @@
    bit          model_bursts_known;
    logic [15:0] model_diag;
    bit          model_diag_known;
@@ -126,7 +130,7 @@
      model_enable_known = 1'b1;
      model_ctrl         = 1'b0;
      model_ctrl_known   = 1'b1;
-@@ -970,16 +1000,16 @@
+@@ -970,16 +1004,16 @@
      model_bursts_known = 1'b1;
      model_diag         = 16'h0;
      model_diag_known   = 1'b1;
@@ -147,7 +151,7 @@
        if (model_events_known[i] && !model_events[i]) begin
          model_events_known[i] = 1'b0;
          model_events_since[i] = cycle;
-@@ -1007,14 +1037,14 @@
+@@ -1007,14 +1041,14 @@
          model_ctrl_known = 1'b1;
        end
        14'h3:
@@ -164,7 +168,7 @@
          model_enable_known = 1'b1;
        end
        14'h5: begin
-@@ -1114,8 +1144,8 @@
+@@ -1114,8 +1148,8 @@
          end
        end
        14'h3: begin
@@ -175,7 +179,7 @@
            if (model_events_known[i] && model_events_since[i] < phase_taken)
              check(data[i] == model_events[i], $sformatf("hrdata rule: %s gives EVENTS %h, bit %0d is %b since cycle %0d",
                                                          where, data, i, model_events[i], model_events_since[i]));
-@@ -1127,10 +1157,10 @@
+@@ -1127,10 +1161,10 @@
          end
        end
        14'h4: begin
@@ -189,7 +193,7 @@
          model_enable_known = 1'b1;
        end
        14'h5: begin
-@@ -1298,11 +1328,11 @@
+@@ -1298,11 +1332,11 @@
    longint irq_expected_since;
  
    task automatic irq_rules();
@@ -205,7 +209,7 @@
      if (|(enabled & model_events & model_events_known) && model_enable_known) want = 1;
      else if (&(disabled | (model_events_known & ~model_events))) want = 0;
      else want = -1;
-@@ -1423,8 +1453,8 @@
+@@ -1423,8 +1457,8 @@
        expect_read(ADDR_SOLVE_INFO, 32'h1F, param(slot, 5), $sformatf("%s: SOLVE_INFO exponent", what));
      end
      bus_read(ADDR_IRQ_ENABLE, enables);
@@ -216,7 +220,7 @@
      bus_write(ADDR_EVENTS, 32'h1 << EVENT_SOLVE_DONE | 32'h1 << EVENT_SOLVE_FAIL);
    endtask
  
-@@ -1435,8 +1465,8 @@
+@@ -1435,8 +1469,8 @@
      bus_read(ADDR_EVENTS, events);
      bus_read(ADDR_IRQ_ENABLE, enables);
      wait_cycles(6);
@@ -227,7 +231,7 @@
    endtask
  
    // CHECKS OF RESULTS
-@@ -1596,8 +1626,8 @@
+@@ -1596,8 +1630,8 @@
      check(list_rdata[1][0] == 1'b0, $sformatf("%s: CTRL reads %h", what, list_rdata[1]));
      check((list_rdata[2] & STATUS_FIELDS) == 32'h1 << STATUS_GRANTED,
            $sformatf("%s: STATUS reads %h, expected only GRANTED", what, list_rdata[2]));
@@ -238,7 +242,7 @@
      check(list_rdata[5][7:0] == 8'd1, $sformatf("%s: BURSTS reads %h", what, list_rdata[5]));
      check(list_rdata[6][15:0] == 16'h0, $sformatf("%s: DIAG_LOAD reads %h", what, list_rdata[6]));
      check(list_rdata[7][15:0] == 16'h0, $sformatf("%s: SHORT_FRAMES reads %h", what, list_rdata[7]));
-@@ -1610,7 +1640,7 @@
+@@ -1610,7 +1644,7 @@
      check(tap_data == '0, $sformatf("%s: tap_data is not zero", what));
    endtask
  
@@ -247,7 +251,7 @@
      list_clear();
      list_add(1'b1, ADDR_BURSTS, 32'(bursts));
      list_add(1'b1, ADDR_DIAG_LOAD, 32'(diag_load));
-@@ -1640,6 +1670,63 @@
+@@ -1640,6 +1674,112 @@
                         list_write[i] ? "write" : "read", list_address[i], resp_name(list_resp[i])));
    endtask
  
@@ -272,12 +276,61 @@
 +                                                       what, events, last, want));
 +  endtask
 +
++  // In a window with two or more clamping result sets, SATURATED is cleared as
++  // soon as it is seen and must be set again by a later set no later than the
++  // window's WINDOW_DONE. A read-back after the clear may already show the next
++  // set's clamp, so it is taken as set again.
++  task automatic check_saturated_again(input int slot, input int window, input longint start, input string what);
++    logic [31:0] events;
++    longint      seen;
++    string       read_back;
++
++    // FIRST CLAMPING SET
++    forever begin
++      bus_read(ADDR_EVENTS, events);
++      if (events[EVENT_SATURATED] || events[EVENT_WINDOW_DONE]) break;
++      if (cycle - start > 60_000) begin
++        fail($sformatf("%s: no SATURATED for window %0d after %0d cycles", what, window, cycle - start));
++        return;
++      end
++      wait_cycles(8);
++    end
++    if (events[EVENT_WINDOW_DONE]) begin
++      fail($sformatf("%s: EVENTS reads %h in window %0d before SATURATED was cleared, the model gives %0d clamping sets",
++                     what, events, window, clamping_sets(slot, window)));
++      return;
++    end
++    seen = cycle;
++
++    // CLEAR AND SET AGAIN
++    bus_write(ADDR_EVENTS, 32'h1 << EVENT_SATURATED);
++    read_back = "";
++    forever begin
++      bus_read(ADDR_EVENTS, events);
++      if (read_back == "") read_back = events[EVENT_SATURATED] ? "set" : "clear";
++      if (events[EVENT_SATURATED]) break;
++      if (events[EVENT_WINDOW_DONE]) begin
++        fail($sformatf("%s: EVENTS reads %h at WINDOW_DONE of window %0d with SATURATED not set again, the model gives %0d clamping sets",
++                       what, events, window, clamping_sets(slot, window)));
++        return;
++      end
++      if (cycle - start > 60_000) begin
++        fail($sformatf("%s: SATURATED not set again in window %0d after %0d cycles", what, window, cycle - start));
++        return;
++      end
++      wait_cycles(8);
++    end
++    $display("SATURATED window %0d: %0d clamping sets, seen set by cycle %0d, read back %s after a write of 1, set again by cycle %0d",
++             window, clamping_sets(slot, window), seen, read_back, cycle);
++  endtask
++
 +  // Polls for WINDOW_DONE and holds SATURATED to the model. A set SATURATED is
 +  // cleared before the next frame is sent, so that each window is judged alone.
 +  task automatic check_window_saturated(input int slot, input int window, input string what);
 +    logic [31:0] events;
 +    longint      start;
 +    start = cycle;
++    if (clamping_sets(slot, window) >= 2) check_saturated_again(slot, window, start, what);
 +    forever begin
 +      bus_read(ADDR_EVENTS, events);
 +      if (events[EVENT_WINDOW_DONE]) break;
@@ -311,7 +364,7 @@
    // WORKLOAD
  
    // Lane count whose sweep schedule fits the measured window.
-@@ -1709,6 +1796,7 @@
+@@ -1709,6 +1849,7 @@
        if (window > 0) begin
          wait_irq_rises(window, 50_000, "window-done interrupt");
          window_cycles[window - 1] += irq_rise_cycles[window - 1] - 2;
@@ -319,7 +372,7 @@
          bus_write(ADDR_EVENTS, 32'h1 << EVENT_WINDOW_DONE);
          wait_cycles(8);
          check(irq == 1'b0, "irq stays high after WINDOW_DONE is cleared");
-@@ -1735,7 +1823,8 @@
+@@ -1735,7 +1876,8 @@
      hold_tap_data();
      check_tap_registers(taps_loaded, "TAPS after the solve");
      expect_read(ADDR_SOLVE_INFO, 32'h1F, param(0, 5), "SOLVE_INFO exponent");
@@ -329,7 +382,7 @@
      expect_read(ADDR_STATUS, status_bit(STATUS_ACTIVE_BANK) | 32'hFF00, 32'(!bank) << STATUS_ACTIVE_BANK,
                  "STATUS after the swap");
  
-@@ -1835,7 +1924,7 @@
+@@ -1835,7 +1977,7 @@
      join_none
      wait_cycles(200);
      expect_read(ADDR_SHORT_FRAMES, 32'hFFFF, 32'd1, "SHORT_FRAMES after a short frame");
@@ -338,7 +391,7 @@
      expect_read(ADDR_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_CORRELATING) | 32'hFF00,
                  status_bit(STATUS_BUSY) | status_bit(STATUS_CORRELATING), "STATUS during the sweep");
      check(irq == 1'b1, "irq low with DROPPED_FRAME pending and enabled");
-@@ -1843,16 +1932,16 @@
+@@ -1843,16 +1985,16 @@
      // Frames are dropped on every cycle, so the clear meets a set.
      falls = irq_falls;
      bus_write(ADDR_EVENTS, 32'h1 << EVENT_DROPPED_FRAME | 32'h1 << EVENT_SHORT_FRAME);
@@ -358,7 +411,7 @@
      expect_read(ADDR_STATUS, status_bit(STATUS_ACTIVE_BANK) | 32'hFF00, 32'h1 << 8 | 32'(bank_first) << STATUS_ACTIVE_BANK,
                  "STATUS after one window of two");
      check(tap_loads == 0, "tap_load pulsed without a swap");
-@@ -1883,7 +1972,7 @@
+@@ -1883,7 +2025,7 @@
      check_capture_words(0, 88, 44, "capture of a truncated burst");
      frame_from_case(0, 0);
      check_capture_words(130, 255, 125, "capture words after a truncated burst");
@@ -367,7 +420,7 @@
  
      // WINDOW READS AT THE SHORTEST SPACING
      // The bank holds one window's sums, so neighbouring words differ. The last
-@@ -1901,8 +1990,8 @@
+@@ -1901,8 +2043,8 @@
      // BURSTS of zero counts as one. Each diagonal load is written while the bank
      // before it runs, so a write that acted at once would change a solve. The
      // zero-sample window lands on the sums of the first window and must replace them.
@@ -378,7 +431,7 @@
      bus_write(ADDR_CTRL, 32'h1);
      read_status(status);
      check((status & 32'hFF00) == 32'h0, $sformatf("WINDOWS reads %0d after ENABLE from idle", status[15:8]));
-@@ -2034,8 +2123,8 @@
+@@ -2034,8 +2176,8 @@
      list_add(1'b1, ADDR_IRQ_ENABLE, 32'(enables));
      bus_run();
      wait_hresetn_pulse();
@@ -389,7 +442,7 @@
      wait_cycles(8);
      check(irq_rises == rises + 2, $sformatf("irq rose %0d times over two hresetn pulses, expected 2", irq_rises - rises));
      bus_write(ADDR_EVENTS, 32'h1 << EVENT_SHORT_FRAME);
-@@ -2114,7 +2203,7 @@
+@@ -2114,7 +2256,7 @@
      write_known_words();
  
      // FIRST TRANSFER AFTER HRESETN
@@ -398,7 +451,7 @@
      pulse_hresetn(4);
      list_clear();
      list_add(1'b1, ADDR_DIAG_LOAD, 32'h1234);
-@@ -2125,7 +2214,7 @@
+@@ -2125,7 +2267,7 @@
      run_expecting_okay("first transfers after hresetn");
      check(list_rdata[1][15:0] == 16'h1234, $sformatf("DIAG_LOAD reads %h after the first write after hresetn", list_rdata[1]));
      check(list_rdata[2][7:0] == 8'h33, $sformatf("BURSTS reads %h after hresetn alone", list_rdata[2]));
@@ -407,7 +460,7 @@
      check(list_rdata[4] == ID_VALUE, $sformatf("ID reads %h after hresetn", list_rdata[4]));
  
      // HRESETN WITH AN EVENT PENDING
-@@ -2171,13 +2260,13 @@
+@@ -2171,13 +2313,13 @@
        check(list_rdata[0] == known_words[3][31:0], $sformatf("preamble word 3 reads %h after hresetn", list_rdata[0]));
        check(list_rdata[1][7:0] == 8'(offset + 2) || list_rdata[1][7:0] == 8'h33,
              $sformatf("BURSTS reads %h after hresetn in a write", list_rdata[1]));
@@ -423,7 +476,7 @@
      wait_cycles(8);
      check(irq == 1'b0, "irq high after the events are cleared");
  
-@@ -2510,7 +2599,7 @@
+@@ -2510,7 +2652,7 @@
        list_add(1'b0, ADDR_BURSTS);
        list_add(1'b0, ADDR_DIAG_LOAD);
        run_expecting_okay("walking one");
@@ -432,7 +485,7 @@
        check(list_rdata[4][7:0] == pattern[7:0], $sformatf("BURSTS reads %h after %h", list_rdata[4], pattern));
        check(list_rdata[5][15:0] == pattern[15:0], $sformatf("DIAG_LOAD reads %h after %h", list_rdata[5], pattern));
      end
-@@ -2571,10 +2660,10 @@
+@@ -2571,10 +2713,10 @@
      not_taken_with_hready_low();
      expect_read(ADDR_CTRL, 32'h1, 32'h0, "CTRL after a transfer with hready low");
      list_clear();
@@ -445,7 +498,7 @@
      bus_write(ADDR_IRQ_ENABLE, 32'h0);
  
      // PIPELINED MIX
-@@ -2643,7 +2732,7 @@
+@@ -2643,7 +2785,7 @@
        bus_write(ADDR_CTRL, 32'h0);
        wait_granted("disable after a frame start");
      end
@@ -454,7 +507,7 @@
      expect_read(ADDR_SHORT_FRAMES, 32'hFFFF, 32'h0, "SHORT_FRAMES after frame starts from idle");
  
      // EVENTS, INTERRUPT MASK AND A SWEEP NOT GRANTED
-@@ -2656,18 +2745,18 @@
+@@ -2656,18 +2798,18 @@
      send_frame(5);
      expect_read(ADDR_STATUS, STATUS_FIELDS, status_bit(STATUS_BUSY) | status_bit(STATUS_CORRELATING),
                  "STATUS during a sweep");
@@ -478,7 +531,7 @@
      check_irq("irq with one event");
      bus_write(ADDR_CTRL, 32'h0);
      expect_read(ADDR_STATUS, STATUS_FIELDS, status_bit(STATUS_BUSY) | status_bit(STATUS_CORRELATING),
-@@ -2691,24 +2780,24 @@
+@@ -2691,24 +2833,24 @@
      falls = irq_falls;
      for (int i = 0; i < 4; i++) begin
        bus_write(ADDR_EVENTS, 32'h1 << EVENT_SHORT_FRAME);
@@ -507,7 +560,7 @@
      expect_read(ADDR_STATUS, STATUS_FIELDS, status_bit(STATUS_GRANTED), "STATUS");
      expect_read(ADDR_ID, '1, ID_VALUE, "ID");
    endtask
-@@ -2789,6 +2878,7 @@
+@@ -2789,6 +2931,7 @@
        end
        frame_from_case(0, window);
        send_frame(256);
