@@ -188,12 +188,18 @@ class Flat:
 # SIMULATION
 # Registers, macros, clock gates and input ports take random words keyed by
 # name, so that both netlists see the same values wherever names match.
-def simulate(flat, library, functions, seed, renamed=None):
+def simulate(flat, library, functions, seed, renamed=None, bias="even"):
     renamed = renamed or {}
     values = {"const0": 0, "const1": MASK}
 
     def keyed(key):
-        return random.Random(f"{seed}:{key}").getrandbits(PATTERNS)
+        source = random.Random(f"{seed}:{key}")
+        words = [source.getrandbits(PATTERNS) for _ in range(1 if bias == "even" else 3)]
+        if bias == "low":
+            return words[0] & words[1] & words[2]
+        if bias == "high":
+            return words[0] | words[1] | words[2]
+        return words[0]
 
     for port, (direction, net) in flat.ports.items():
         if direction == "input":
@@ -232,6 +238,18 @@ def simulate(flat, library, functions, seed, renamed=None):
     return values
 
 
+# Inputs that are one with probability 1/2, 1/8 and 7/8 in turn, so that a
+# decode that is rare under even odds (an address compare, an all-idle term)
+# still takes both values and is told apart from other rare nets.
+def signatures(flat, library, functions, renamed=None):
+    runs = [simulate(flat, library, functions, 1, renamed, bias) for bias in ("even", "low", "high")]
+    return {net: tuple(run[net] for run in runs) for net in runs[0]}
+
+
+def constant(value):
+    return all(part == 0 for part in value) or all(part == MASK for part in value)
+
+
 # A register keeps its name, but synthesis may give it another suffix.
 def register_key(name):
     return re.sub(r"\$_\w+_$", "", name)
@@ -263,8 +281,8 @@ def main():
         unknown = sorted({cell for cell, _ in flat.cells.values() if cell not in library and not cell.startswith("fake")})
         if unknown:
             raise SystemExit(f"cells without a Liberty view: {', '.join(unknown)}")
-    old_values = simulate(old, library, functions, 1)
-    new_values = simulate(new, library, functions, 1)
+    old_values = signatures(old, library, functions)
+    new_values = signatures(new, library, functions)
 
     # REGISTERS
     def registers(flat):
@@ -289,7 +307,7 @@ def main():
             if len(candidates) == 1:
                 renamed[key] = candidates[0]
     if renamed:
-        new_values = simulate(new, library, functions, 1, renamed)
+        new_values = signatures(new, library, functions, renamed)
         new_registers = {renamed.get(key, key): name for key, name in new_registers.items()}
 
     # OLD NETS BY VALUE
@@ -359,6 +377,7 @@ def main():
     # Walked back from each changed or added register's D pin until a value
     # that the released netlist already has.
     lines = []
+    sources = []
     made = {}
     counter = [0]
 
@@ -381,7 +400,7 @@ def main():
         if driver and register_key(driver[0]) in added:
             made[net] = ("new", f"{register_key(driver[0])}.QN")
             return made[net]
-        if value in by_value and value not in (0, MASK) and net not in reached:
+        if value in by_value and not constant(value) and net not in reached:
             made[net] = released(value, module)
             return made[net]
         if driver is None:
@@ -393,6 +412,7 @@ def main():
         instance = f"{module}eco_cell_{counter[0]}"
         output = f"{module}eco_net_{counter[0]}"
         made[net] = ("new", output)
+        sources.append(f"{output} {net.replace('|', '/').lstrip('/')}")
         connections = [f"{pin} {{new {output}}}"]
         for input_pin, input_net in sorted(pins.items()):
             if input_pin == pin or library[cell][input_pin][0] == "output":
@@ -444,6 +464,8 @@ def main():
         for key in changed:
             handle.write(f"  changed {old_registers[key]}\n")
         handle.write(f"cells copied from the changed netlist: {counter[0]}\n")
+        for line in sources:
+            handle.write(f"  net {line}\n")
     print(open(args.report).read(), end="")
 
 
