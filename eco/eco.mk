@@ -111,3 +111,11 @@ endif
 eco-assertion-faults: eco-source
 	$(PYTHON) tests/faults/run.py --source $(ECO_SRC) --build $(ECO_DIR)/faults --jobs 3 \
 	  --report $(ECO_DIR)/faults/report.txt $(sort $(wildcard eco/faults/*.patch))
+
+# A picture of the ECO's layout for the run records: the new cells and the
+# nets that they touch, highlighted over the placement.
+.PHONY: eco-image
+eco-image:
+	@test -f $(ECO_FLOW)/final.odb || { echo "eco-image: no ECO database"; exit 1; }
+	FLOW_DIR=$(ECO_FLOW) IMAGE=$(ECO_FLOW)/eco_full.png xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit eco/eco_image.tcl
+	pngquant --force 32 --output $(ECO_FLOW)/eco.png $(ECO_FLOW)/eco_full.png
