@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from verilog_netlist import NetlistError, parse  # noqa: E402
 
 PATTERNS = 4096
+SUPPORT_LIMIT = 24
 MASK = (1 << PATTERNS) - 1
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fake)")
 
@@ -328,7 +329,7 @@ def main():
             if not ports:
                 continue
             reference = ("port", ports[0])
-        by_value.setdefault(value, []).append(reference)
+        by_value.setdefault(value, []).append((reference, net))
 
     added = sorted(set(new_registers) - set(old_registers))
     removed = sorted(set(old_registers) - set(new_registers))
@@ -373,6 +374,165 @@ def main():
     if removed or sinks_changed:
         raise SystemExit(f"not an additive change: removed registers {removed}, changed macro pins or ports {sinks_changed}")
 
+    # PROOF OF A MATCH
+    # Equal values on random inputs are only a hint. A match is taken when both
+    # nets depend on the same registers and ports, at most SUPPORT_LIMIT of
+    # them, and agree on every combination of them, or when ABC proves a wider
+    # pair equal. Otherwise the cell is copied from the changed netlist.
+    port_keys = {flat_id: {net: f"port:{port}" for port, (direction, net) in flat.ports.items() if direction == "input"}
+                 for flat_id, flat in (("old", old), ("new", new))}
+
+    def leaf_key(flat_id, flat, net):
+        if net.startswith("const"):
+            return net
+        driver = flat.driver.get(net)
+        if driver is None:
+            return port_keys[flat_id].get(net, f"undriven:{net}")
+        name, pin = driver
+        cell = flat.cells[name][0]
+        if SEQUENTIAL.match(cell) or cell not in functions:
+            key = register_key(name)
+            if flat_id == "new":
+                key = renamed.get(key, key)
+            return f"{key}:{pin}"
+        return None
+
+    support_cache = {}
+
+    def support(flat_id, flat, net):
+        if (flat_id, net) in support_cache:
+            return support_cache[(flat_id, net)]
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack and len(found) <= SUPPORT_LIMIT + 1:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = leaf_key(flat_id, flat, current)
+            if key is not None:
+                if not key.startswith("const"):
+                    found.add(key)
+                continue
+            name, pin = flat.driver[current]
+            cell, pins = flat.cells[name]
+            stack.extend(pins[i] for i in functions[cell][pin][0] if pins.get(i) is not None)
+        support_cache[(flat_id, net)] = found
+        return found
+
+    def exhaustive(flat_id, flat, net, order):
+        width = 1 << len(order)
+        mask = (1 << width) - 1
+        leaves = {}
+        for index, key in enumerate(order):
+            block = 1 << index
+            pattern = 0
+            for start in range(block, width, 2 * block):
+                pattern |= ((1 << block) - 1) << start
+            leaves[key] = pattern
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = leaf_key(flat_id, flat, current)
+            if key is not None:
+                values[current] = mask if key == "const1" else leaves.get(key, 0)
+                stack.pop()
+                continue
+            name, pin = flat.driver[current]
+            cell, pins = flat.cells[name]
+            inputs, function = functions[cell][pin]
+            missing = [pins[i] for i in inputs if pins.get(i) is not None and pins[i] not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values[current] = function({i: values.get(pins.get(i), 0) for i in inputs}) & mask
+            stack.pop()
+        return values[net]
+
+    proofs = {"exhaustive": 0, "abc": 0, "rejected": 0}
+
+    # Wider cones go to ABC's combinational equivalence check, written as BLIF
+    # with one input for each register output or port.
+    tables = {}
+
+    def table(cell, pin):
+        if (cell, pin) not in tables:
+            inputs, function = functions[cell][pin]
+            rows = []
+            for combination in range(1 << len(inputs)):
+                bits = {name: (combination >> index) & 1 for index, name in enumerate(inputs)}
+                if function(bits) & 1:
+                    rows.append("".join(str(bits[name]) for name in inputs) + " 1")
+            tables[(cell, pin)] = (inputs, rows)
+        return tables[(cell, pin)]
+
+    def cone_blif(flat_id, flat, net, path, inputs):
+        names = {}
+        gates = []
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in names:
+                continue
+            key = leaf_key(flat_id, flat, current)
+            if key is not None:
+                names[current] = key
+                continue
+            names[current] = f"n{len(names)}"
+            name, pin = flat.driver[current]
+            cell, pins = flat.cells[name]
+            cell_inputs, rows = table(cell, pin)
+            gates.append((current, [pins.get(i, "const0") for i in cell_inputs], rows))
+            stack.extend(pins.get(i, "const0") for i in cell_inputs)
+        signal = lambda item: {"const0": "zero", "const1": "one"}.get(names[item], names[item]).replace(" ", "_")
+        lines = [".model cone", ".inputs " + " ".join(sorted(inputs)), ".outputs out", ".names zero", ".names one", "1"]
+        for output, gate_inputs, rows in gates:
+            lines.append(".names " + " ".join(signal(item) for item in gate_inputs) + " " + signal(output))
+            lines.extend(rows)
+        lines += [f".names {signal(net)} out", "1 1", ".end"]
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return {names[item] for item in names if leaf_key(flat_id, flat, item) not in (None, "const0", "const1")}
+
+    def abc_equal(new_net, old_net):
+        import subprocess
+        import tempfile
+        with tempfile.TemporaryDirectory() as folder:
+            leaves = cone_blif("new", new, new_net, f"{folder}/new.blif", set()) | cone_blif("old", old, old_net, f"{folder}/old.blif", set())
+            cone_blif("new", new, new_net, f"{folder}/new.blif", leaves)
+            cone_blif("old", old, old_net, f"{folder}/old.blif", leaves)
+            result = subprocess.run(["yosys-abc", "-c", f"cec {folder}/new.blif {folder}/old.blif"],
+                                    capture_output=True, text=True, timeout=300)
+            if "Networks are equivalent" in result.stdout:
+                return True
+            if "NOT EQUIVALENT" in result.stdout or "Input pattern" in result.stdout:
+                return False
+            raise SystemExit(f"ABC gave no verdict on {new_net} against {old_net}:\n{result.stdout[-400:]}")
+
+    def proved_equal(new_net, old_net):
+        new_support = support("new", new, new_net)
+        old_support = support("old", old, old_net)
+        if len(new_support) > SUPPORT_LIMIT or len(old_support) > SUPPORT_LIMIT:
+            if abc_equal(new_net, old_net):
+                proofs["abc"] += 1
+                return True
+            proofs["rejected"] += 1
+            return False
+        if new_support != old_support:
+            proofs["rejected"] += 1
+            return False
+        order = sorted(new_support)
+        if exhaustive("new", new, new_net, order) == exhaustive("old", old, old_net, order):
+            proofs["exhaustive"] += 1
+            return True
+        proofs["rejected"] += 1
+        return False
+
     # CONES
     # Walked back from each changed or added register's D pin until a value
     # that the released netlist already has.
@@ -381,14 +541,15 @@ def main():
     made = {}
     counter = [0]
 
-    # Of several released nets with the value, one in the same module is taken.
-    def released(value, module):
-        candidates = by_value[value]
-        for reference in candidates:
-            if reference[0] == "pin" and reference[1].startswith(module):
+    # Of several released nets with the value, one in the same module is tried
+    # first, and a candidate is taken only once it is proved equal.
+    def released(net, value, module):
+        candidates = sorted(by_value[value], key=lambda entry: (
+            not (entry[0][0] == "pin" and entry[0][1].startswith(module)), entry[0][0] != "port"))
+        for reference, old_net in candidates:
+            if proved_equal(net, old_net):
                 return reference
-        ports = [reference for reference in candidates if reference[0] == "port"]
-        return (ports or candidates)[0]
+        return None
 
     def reference_of(net, module=""):
         if net in made:
@@ -401,8 +562,10 @@ def main():
             made[net] = ("new", f"{register_key(driver[0])}.QN")
             return made[net]
         if value in by_value and not constant(value) and net not in reached:
-            made[net] = released(value, module)
-            return made[net]
+            reference = released(net, value, module)
+            if reference:
+                made[net] = reference
+                return made[net]
         if driver is None:
             raise SystemExit(f"net {net} has no driver and no match")
         name, pin = driver
@@ -464,6 +627,8 @@ def main():
         for key in changed:
             handle.write(f"  changed {old_registers[key]}\n")
         handle.write(f"cells copied from the changed netlist: {counter[0]}\n")
+        handle.write(f"released nets taken: {proofs['exhaustive']} proved on every combination of their inputs, "
+                     f"{proofs['abc']} by ABC's cec; {proofs['rejected']} candidates of equal random values rejected\n")
         for line in sources:
             handle.write(f"  net {line}\n")
     print(open(args.report).read(), end="")
