@@ -3,6 +3,15 @@ Fogbow-IQC integration notes
 
 ``fogbow_iqc`` is a flat hard macro in ASAP7. The chip places it twice, once for each receive channel, with its south edge against the datapath neighbour that takes the sample bus out and the tap bus in. These notes give what the chip needs to place, clock, power and test the block. The ports themselves are specified in the interface document, and the block's own budgets in the plan.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one event to release 1.1, made as an ECO on the released layout. EVENTS bit 5, SATURATED, is set when an addition into the active bank clamps a correlation to the largest or smallest 32-bit value, and IRQ_ENABLE bit 5 enables it onto ``irq`` (interface, Registers). The ports, the other registers, the timing of the other events and the cycle counts are those of 1.1.
+
+Firmware should write reserved register bits as zero and clear only the events that it has read. A driver of 1.1 that writes ones to IRQ_ENABLE and clears EVENTS with 0x1F would leave SATURATED set, and ``irq`` high, after the first clamp. To train again after SATURATED, firmware clears ENABLE, waits for GRANTED, writes a smaller BURSTS, clears SATURATED and sets ENABLE, since enabling from idle starts a new bank with the new count. A write of BURSTS at the interrupt alone comes too late: with a clamp in the last set of a bank, the swap copies the old count into the next bank in the cycle that sets SATURATED. SATURATED read at SOLVE_DONE or SOLVE_FAIL belongs to the bank just solved when firmware cleared it at the previous swap.
+
+The outline, the pins and the pin order file are those of 1.1. The ECO adds five scan flip-flops, one each to the ``clk`` chains 2, 3, 4, 8 and 9, so those chains hold one more flip-flop and their inversion parity changes (see Scan). The views that change, and why, are listed in the run record of the release.
+
 Outline
 -------
 
@@ -192,7 +201,7 @@ The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and 
 
 The test controller changes ``scan_en`` only within 200 ps after a rising edge of ``clk``, and holds it for a whole test period, so that the next rising edge of either clock comes at least 9.8 ns after the change. Capture runs at the test period as well: ``scan_en`` falls just after the last shift edge, the capture edges follow 10 ns apart, and ``scan_en`` rises just after the last capture edge. Both timing modes hold ``scan_en`` constant, and the flow times it with a multicycle of 10 functional ``clk`` periods from such a launch, which this protocol meets. We chose this over timing ``scan_en`` at the functional period, which would need a 1 ns buffer tree on its more than 6,000 pins. The scan shift testbench applies the protocol with two captures on the final netlist and fails when ``scan_en`` changes on a clock edge or less than 9.8 ns before one.
 
-The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the release run that was every ``clk`` chain except 7 and 14, and the ``hclk`` chain does not invert. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
+The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the release run that was every ``clk`` chain except 7 and 14, and the ``hclk`` chain does not invert. Release 1.2 inserts one flip-flop into each of chains 2, 3, 4, 8 and 9, which then hold 420 and no longer invert, so its ``clk`` chains hold 419 (inverting) or 420 (chains 2, 3, 4, 7, 8, 9 and 14) flip-flops, 6,382 in all with the ``hclk`` chain. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
 
 Hand-off views
 --------------

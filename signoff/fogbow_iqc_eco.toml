@@ -84,8 +84,8 @@ except = ["u_accumulator/ev_saturated$_SDFF_PP0_", "u_accumulator/write_clamp[0]
           "u_regs/events[5]$_SDFF_PP0_", "u_regs/irq_enable[5]$_SDFF_PP0_",
           "u_regs._1020_", "u_regs._1021_", "u_regs._1022_", "u_regs._1023_", "u_regs._1024_",
           "u_regs._1028_", "u_regs._1354_", "u_regs._1355_", "u_regs._1356_", "u_regs._1357_",
-          "u_regs._1358_", "u_regs._1360_", "u_regs._1361_", "u_regs._1362_", "u_regs._1363_",
-          "u_regs._1365_", "u_regs._1366_"]
+          "u_regs._1358_", "u_regs._1359_", "u_regs._1360_", "u_regs._1361_", "u_regs._1362_",
+          "u_regs._1363_", "u_regs._1365_", "u_regs._1366_"]
 reason = "the SATURATED event adds five registers on the released clock nets, and the old next-state logic of two registers that it changes is swept"
 
 # ECO TARGETS
