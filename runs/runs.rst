@@ -270,6 +270,24 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - routing, drc and lvs pass
      - 7,925.6
      - Release run of 1.1
+   * - Functional ECO of 1.2 on 1.1's final database, nets matched by random values (the second of two runs)
+     - ECO stage, views, signoff run of the ECO configuration
+     - +41.5 / +401.0
+     - 0
+     - +19.0 / +0.7
+     - 0
+     - routing, drc and lvs pass; equiv fails on one register
+     - 7,929.6
+     - Functional ECO: the SATURATED event
+   * - Functional ECO of 1.2, matches proved
+     - ECO stage, views, signoff run of the ECO configuration (OPEN: mutants)
+     - +41.4 / +401.0
+     - 0
+     - +19.0 / +0.7
+     - 0
+     - routing, drc and lvs pass
+     - 7,930.8
+     - Functional ECO: the SATURATED event
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east
