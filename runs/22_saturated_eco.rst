@@ -80,6 +80,49 @@ eco/eco.tcl reads 1.1's final database and its extracted parasitics, takes out t
 
 The router met 556 violations after its first pass over the touched nets and none after its last. The worst hold path is a new scan link, from ``u_regs/host_addr[4]`` through two released wire buffers to the SI pin of ``u_regs/events[5]``, with 58 ps between the two clock arrivals at FF: +0.7 ps. The repair did not see it, because the touched nets' estimates gave it more margin than extraction did. It is met, with little to spare.
 
+Sign-off of the ECO configuration
+---------------------------------
+
+``signoff run signoff/fogbow_iqc_eco.toml -j 6`` on the ECO of the proved patch (its configuration pointed at that build folder, the same netlists and start database), without ``--record``, so that the record check compared its figures with the rows of runs/signoff.csv that the run before it had written with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 224 s
+           note: placement: frozen.except allows 18 changes
+           note: clock_tree: frozen.except allows 5 changes
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  rtl          7 of 7 items passed, 2292 s
+   PASS  gatesim      22 of 22 items passed, 2354 s
+   OPEN  mutants      1 of 2 items passed, 2400 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN fogbow_iqc-eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - [frozen] figure
+     - Target
+     - ECO
+   * - cells_added
+     - at most 230
+     - 55
+   * - cells_removed
+     -
+     - 18
+   * - cells_resized
+     -
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - at most 690
+     - 182
+
+The mutants check drew the same mutants as for the released design and left the same survivors (2, 10, 12, 15, 17 and 29; control 97, 103 and 105). Hold at FF is +0.7 ps against 1.1's +4.2 ps, on the new scan link above; every other timing figure is within 0.7 ps of 1.1's. The own scripts (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check) all passed on the ECO of the second random-value run, the one before the proved patch; on the proved patch only slvt-share and reset-x were run before the release run.
+
 What was not done
 -----------------
 

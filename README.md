@@ -6,7 +6,7 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Release 1.2 is commit 9053683 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run, a `make signoff` from a clean checkout in one run (run record "Release run of 1.2"), rebuilds release 1.1 to GDS, applies the ECO to 1.1's final database, writes both sets of views and runs `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), with the own scripts on both final netlists and databases. Both pass every check but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
+**Status: not signed off. Release 1.2 is commit 9053683: release 1.1 with a SATURATED event added as an ECO on its layout.** Its `make signoff` rebuilds release 1.1 to GDS, applies the ECO to 1.1's final database, writes both sets of views and runs `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), with the own scripts on both final netlists and databases. The release run of 1.1 passed every check of the command but mutants (run record "Release run of 1.1"), and so did the ECO configuration on the ECO of 1.1's final database (run record "Functional ECO: the SATURATED event"): `signoff run` SIGNOFF OPEN with 29 passed, open: mutants. Setup and hold are met in both modes at every corner, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
 - mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%). The six survivors have had three attempts each from the ports (run record "Surviving mutants: one more attempt each") and a fourth in 1.1, assertions in every unit of the RTL (run record "Design assertions"). Four of the six (2, 15, 17 and 29) fire a design assertion in the RTL bench, but the command simulates each mutant as a Yosys netlist of the RTL read without assertions, so the figure is unchanged. The ECO's draw has the same survivors. They stand in signoff/pending.
 
@@ -60,7 +60,7 @@ How the closure went, run against run (run records "make signoff from a clean ch
 
 ## The ECO of release 1.2
 
-The ECO configuration has the same limits as the released design, and its own targets for the ECO. Figures come from the release run of 1.2 (commit 9053683, run record "Release run of 1.2"); where the ECO's layout differs from 1.1's, the table gives both.
+The ECO configuration has the same limits as the released design, and its own targets for the ECO. Figures come from the ECO of the proved netlist patch on 1.1's final database and its `signoff run` (run record "Functional ECO: the SATURATED event"); where the ECO's layout differs from 1.1's, the table gives both.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
