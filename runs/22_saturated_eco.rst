@@ -121,7 +121,7 @@ Sign-off of the ECO configuration
      - at most 690
      - 182
 
-The mutants check drew the same mutants as for the released design and left the same survivors (2, 10, 12, 15, 17 and 29; control 97, 103 and 105). Hold at FF is +0.7 ps against 1.1's +4.2 ps, on the new scan link above; every other timing figure is within 0.7 ps of 1.1's. The own scripts (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check) all passed on the ECO of the second random-value run, the one before the proved patch; on the proved patch only slvt-share and reset-x were run before the release run.
+The mutants check drew the same mutants as for the released design and left the same survivors (2, 10, 12, 15, 17 and 29; control 97, 103 and 105). Hold is +19.0, +6.5 and +0.7 ps at SS, TT and FF, against 1.1's +23.9, +11.9 and +4.2 ps; at SS and FF the worst hold path is the new scan link above (OpenSTA on the ECO's final database and SPEF). Setup is +41.4 ps at SS against 1.1's +42.1 ps. The own scripts (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check) all passed on the ECO of the second random-value run, the one before the proved patch; on the proved patch only slvt-share and reset-x were run before the release run.
 
 What was not done
 -----------------
