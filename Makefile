@@ -285,12 +285,12 @@ signoff: | $(FLOW_DIR)
 
 # One run of the sign-off command: configuration, output folder, summary label.
 define signoff_run
-	@set -o pipefail; signoff run $(1) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_DIR)/$(3).log; status=$$$$?; \
-	verdict=$$$$(grep -o "^SIGNOFF [A-Z]*" $(FLOW_DIR)/$(3).log | tail -1); \
-	result=$$$${verdict#SIGNOFF }; \
-	echo "$(3) $$$${result:-FAIL}: $$$$(grep "^SIGNOFF" $(FLOW_DIR)/$(3).log | tail -1) (exit $$$$status)" \
+	@set -o pipefail; signoff run $(1) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_DIR)/$(3).log; status=$$?; \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(FLOW_DIR)/$(3).log | tail -1); \
+	result=$${verdict#SIGNOFF }; \
+	echo "$(3) $${result:-FAIL}: $$(grep "^SIGNOFF" $(FLOW_DIR)/$(3).log | tail -1) (exit $$status)" \
 	  >> $(SIGNOFF_SUMMARY); \
-	[ "$$$$result" = PASS ]
+	[ "$$result" = PASS ]
 endef
 
 signoff-command: views

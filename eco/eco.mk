@@ -48,6 +48,9 @@ $(ECO_FLOW)/eco_edits.tcl: $(ECO_FLOW)/eco_edits.inputs
 	$(PYTHON) eco/netlist_patch.py --old $(FLOW_DIR)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
 	  --liberty $(ECO_LIBERTY) --edits $@ --report $(ECO_FLOW)/eco_patch.txt
 
+# The final stage writes the SPEF beside its database.
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+
 ECO_STAGE_INPUTS = eco/eco.tcl flow/setup.tcl flow/wire_ends.tcl constraints/flow.sdc $(ECO_FLOW)/eco_edits.tcl \
   $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 $(ECO_FLOW)/final.inputs: $(ECO_STAGE_INPUTS) FORCE
