@@ -6,9 +6,11 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Release 1.2 is commit 9053683: release 1.1 with a SATURATED event added as an ECO on its layout.** Its `make signoff` rebuilds release 1.1 to GDS, applies the ECO to 1.1's final database, writes both sets of views and runs `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), with the own scripts on both final netlists and databases. The release run of 1.1 passed every check of the command but mutants (run record "Release run of 1.1"), and so did the ECO configuration on the ECO of 1.1's final database (run record "Functional ECO: the SATURATED event"): `signoff run` SIGNOFF OPEN with 29 passed, open: mutants. Setup and hold are met in both modes at every corner, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
+**Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") rebuilt release 1.1 to GDS from a clean checkout, applied the ECO to 1.1's final database, wrote both sets of views and ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), with the own scripts on both final netlists and databases. It took two invocations of `make signoff` in one clone: the first, on 9053683, stopped at the sign-off command on a fault of its Makefile recipe, and the second, on 730c7c6, reused the first's flow by its content stamps and ran the ECO and everything after it. A `make signoff` of 730c7c6 in one run has not been made. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
 - mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%). The six survivors have had three attempts each from the ports (run record "Surviving mutants: one more attempt each") and a fourth in 1.1, assertions in every unit of the RTL (run record "Design assertions"). Four of the six (2, 15, 17 and 29) fire a design assertion in the RTL bench, but the command simulates each mutant as a Yosys netlist of the RTL read without assertions, so the figure is unchanged. The ECO's draw has the same survivors. They stand in signoff/pending.
+
+Verdicts of the release run of 1.2: `signoff run` SIGNOFF OPEN on both configurations (28 passed for 1.1, 29 for the ECO; open: mutants), and `signoff run --release` SIGNOFF FAIL on 1.1 (28 passed; failed: mutants) (the ECO configuration's --release run had not ended when this was written), since the release bars allow nothing open. Of the own scripts, all pass on both layouts but assertion-faults of 1.1, which fails on the three fault patches that copy mutants 10, 12 and 103 (130 of 133 patches fire their assertion; listed in signoff/pending); the ECO's three fault patches fire theirs.
 
 Release 1.2 (EVENTS bit 5, SATURATED, and IRQ_ENABLE bit 5; interface, Registers) is an ECO, as the requirements ask of a late change: the frozen RTL, bench, model and scripts stay as they are, so that `make` still rebuilds release 1.1, and the change is four patches under eco/patches that `make eco-source` applies to a copy. eco/eco.tcl patches 1.1's final database from the resynthesized copy: 55 cells added against a target of at most 230, 0 moved (target 0), 0 resized, 18 dead cells removed and 182 nets routed again against a bound of 690 (run record "Functional ECO: the SATURATED event"). The ECO's targets and its [frozen] table stand in its configuration, and runs/eco.png shows its new cells beside runs/route.png of 1.1.
 
@@ -16,7 +18,7 @@ Release 1.1 is commit eeef690 (tag v1.1). It has the layout of release 1.0.1 (co
 
 ## Targets
 
-Figures come from the release run of 1.1 (commit eeef690, run record "Release run of 1.1"), whose databases are the same bytes as those of the release run of 1.0.1 (commit 34b28bf, RTL logic of commit 8da61b7, run record "Release runs from clean checkouts: 1.0 and 1.0.1"). That run reproduced, check for check and figure for figure, the earlier release run of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised"), whose record lists the worst paths and the figures in full.
+Figures come from the release run of 1.1 (commit eeef690, run record "Release run of 1.1"). The release run of 1.2 rebuilt the same databases, byte for byte, and printed the same figures for 1.1 (run record "Release run of 1.2"). Those of 1.1 are the same bytes as those of the release run of 1.0.1 (commit 34b28bf, RTL logic of commit 8da61b7, run record "Release runs from clean checkouts: 1.0 and 1.0.1"). That run reproduced, check for check and figure for figure, the earlier release run of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised"), whose record lists the worst paths and the figures in full.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -60,7 +62,7 @@ How the closure went, run against run (run records "make signoff from a clean ch
 
 ## The ECO of release 1.2
 
-The ECO configuration has the same limits as the released design, and its own targets for the ECO. Figures come from the ECO of the proved netlist patch on 1.1's final database and its `signoff run` (run record "Functional ECO: the SATURATED event"); where the ECO's layout differs from 1.1's, the table gives both.
+The ECO configuration has the same limits as the released design, and its own targets for the ECO. Figures come from the release run of 1.2 (commit 730c7c6, run record "Release run of 1.2"), which repeated those of the ECO run on the development build (run record "Functional ECO: the SATURATED event"); where the ECO's layout differs from 1.1's, the table gives both.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -102,6 +104,7 @@ Closed:
 - The integration notes give the release run's figures: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains. The release runs of 1.0 and 1.0.1 and the earlier release run of 81dd8c5 printed the same figures. `make integration-figures` was not run on 1.1, whose final database is the same bytes as that of 1.0.1.
 
 Open:
+- A `make signoff` of release 1.2 (730c7c6) in one run from a clean checkout: its release run took two invocations in one clone, the first on 9053683, whose Makefile stopped both runs of the sign-off command and the ECO (run record "Release run of 1.2").
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts from the ports, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it. The fourth attempt, in 1.1, is the design assertions: the changes of 2, 15, 17 and 29 fire one in the RTL bench, but the command reads the RTL for its mutants with `--ignore-assertions` and `chformal -remove`, so no mutant run carries an assertion (run record "Design assertions").
 - `make assertion-faults` fails on three of its 133 patches, the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
 - The ECO's worst hold is +0.7 ps at FF, on a new scan link that its repair, which reads estimated parasitics for the touched nets, did not see. A repair round on extracted parasitics was not written. The patched model's tests run only by hand (`cd build/eco/src && python3 -m unittest discover -s model`), since CI runs the frozen model's.
@@ -124,3 +127,5 @@ Tools the project needs, as installed on the build machine: the `signoff` comman
 ## Hand-off views
 
 `make views` writes what the chip takes into build/flow/views, all from one final database: the GDS merged with the kit's cell layouts, the LEF abstract (pins, and obstructions on M1 to M7 with a cut-out around each pin and, from release 1.0.1, DESIGNRULEWIDTH of the layer's minimum width), the final netlist with scan, its SPEF, Liberty views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a plain SDC for each mode (func and shift) and the pin order file. The seven SRAMs are abstracts only: the kit has no layout for its fakeram macros, so they are empty cells in the GDS and the chip must merge their layouts. `make views-check` checks the set against itself (pins, Liberty against the netlist and SPEF within 2 ps, the SDC files read in plain OpenSTA, two instances linked, placed and timed, and from release 1.0.1 the same pair routed by OpenROAD's router with every block pin wired from the die edge), and `make signoff` runs it; the run record "Hand-off views check" shows it on the views of the 04d6a2d run and on three bad inputs, and it passed on the views of the ed04eb6 run and of both release runs. The routing part fails on the LEF of release 1.0 and passes on that of 1.0.1, written from the same database (run record "Pin access at the chip"). Placement, clocks, resets, power and scan for the chip are in the integration notes.
+
+`make eco-views` writes the same set for release 1.2 from the ECO's final database into build/eco/flow/views. Its LEF, func SDC and pin order file are those of 1.1, and the GDS, netlist, SPEF, both Liberty views and the shift SDC change; the integration notes say why, and the run record "Release run of 1.2" lists the checksums.
