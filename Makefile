@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 # line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function eco-bench views integration-figures
+.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function eco-bench eco-model-test views integration-figures
 all: place
 
 $(FLOW_DIR):
@@ -234,7 +234,7 @@ eco-bench: eco-source
 # The flow keeps THREADS (the sign-off flow's 8), and signoff gets the other
 # cores of the machine. Every part runs even when another fails.
 CI_CORES ?= $(shell nproc)
-CI_PARTS = model-test check-cases function eco-bench place check-floorplan early
+CI_PARTS = model-test check-cases function eco-model-test eco-bench place check-floorplan early
 
 ci:
 	@start=$$(date +%s); \

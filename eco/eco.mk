@@ -20,6 +20,17 @@ eco-source:
 	mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_DIR)/src.new
 
+# MODEL AND VECTORS OF THE COPY
+# As model-test and check-cases do for the frozen model: the patched model's
+# unit tests, and the patched vectors (saturated.hex among them) against what
+# the patched model writes.
+.PHONY: eco-model-test
+eco-model-test: eco-source
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s model
+	rm -rf $(ECO_DIR)/cases
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --output $(abspath $(ECO_DIR))/cases
+	diff -r -x README.rst $(ECO_SRC)/tests/cases $(ECO_DIR)/cases
+
 # SYNTHESIS
 # The frozen recipe of the Makefile, on the copy's RTL.
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) flow/rtl_files.py))
