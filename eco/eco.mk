@@ -133,3 +133,15 @@ eco-image:
 	@test -f $(ECO_FLOW)/final.odb || { echo "eco-image: no ECO database"; exit 1; }
 	FLOW_DIR=$(ECO_FLOW) IMAGE=$(ECO_FLOW)/eco_full.png xvfb-run -a $(OPENROAD) -no_init -no_settings -gui -exit eco/eco_image.tcl
 	pngquant --force 32 --output $(ECO_FLOW)/eco.png $(ECO_FLOW)/eco_full.png
+
+# WORST PATHS THROUGH THE NEW LOGIC
+# A report for the run records, not a check: eco/new_paths.tcl on the ECO's
+# final database and SPEF in func mode, at SS and FF, for the cells that the
+# ECO stage names on its "ECO cell" lines.
+.PHONY: eco-new-paths
+eco-new-paths: $(ECO_FLOW)/final.odb
+	grep "^ECO cell" $(ECO_FLOW)/eco.log | awk '{print $$3}' > $(ECO_FLOW)/new_cells.txt
+	set -o pipefail; for corner in SS FF; do \
+	  CORNER=$$corner ODB=$(ECO_FLOW)/final.odb SPEF=$(ECO_FLOW)/final.spef NEW_CELLS=$(ECO_FLOW)/new_cells.txt \
+	    $(OPENROAD) -exit -no_init -threads 1 eco/new_paths.tcl 2>&1 | grep "^NEW_PATHS" || exit 1; \
+	done | tee $(ECO_FLOW)/new_paths.txt
