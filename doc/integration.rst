@@ -10,7 +10,7 @@ Release 1.2 adds one event to release 1.1, made as an ECO on the released layout
 
 Firmware should write reserved register bits as zero and clear only the events that it has read. A driver of 1.1 that writes ones to IRQ_ENABLE and clears EVENTS with 0x1F would leave SATURATED set, and ``irq`` high, after the first clamp. To train again after SATURATED, firmware clears ENABLE, waits for GRANTED, writes a smaller BURSTS, clears SATURATED and sets ENABLE, since enabling from idle starts a new bank with the new count. A write of BURSTS at the interrupt alone comes too late: with a clamp in the last set of a bank, the swap copies the old count into the next bank in the cycle that sets SATURATED. SATURATED read at SOLVE_DONE or SOLVE_FAIL belongs to the bank just solved when firmware cleared it at the previous swap.
 
-The outline, the pins and the pin order file are those of 1.1. The ECO adds five scan flip-flops, one each to the ``clk`` chains 2, 3, 4, 8 and 9, so those chains hold one more flip-flop and their inversion parity changes (see Scan). Of the hand-off views, the LEF, the func SDC and the pin order file are the same bytes as those of 1.1. The netlist, the SPEF and the GDS carry the ECO's cells and wires. Both Liberty views are written again from the ECO's layout: the area grows from 14,672.160 to 14,677.295 um2, and 4,290 lines of the slow view differ in pin loads and arc values. The shift SDC changes because the five new registers move the mean clock arrival in shift mode, so its port budgets count from another register near the mean (``u_solver/pending[78]`` in place of ``u_solver/candidate[15]``). The run record of the release lists the checksums.
+The outline, the pins and the pin order file are those of 1.1. The ECO adds five scan flip-flops, one each to the ``clk`` chains 2, 3, 4, 8 and 9, so those chains hold one more flip-flop and their inversion parity changes (see Scan). Of the hand-off views, the LEF, the func SDC and the pin order file are the same bytes as those of 1.1. The netlist, the SPEF and the GDS carry the ECO's cells and wires. Both Liberty views are written again from the ECO's layout: the area grows from 14,672.160 to 14,677.295 um2, and 4,290 lines of the slow view differ in pin loads and arc values. The shift SDC changes because the five new registers move the mean clock arrival in shift mode, so its port budgets count from another register near the mean (``u_solver/pending[78]`` in place of ``u_solver/candidate[15]``). The run record of the release lists the checksums. Inside the block, the ECO's thinnest hold margin is +0.7 ps at FF, on a new scan link (``u_regs/host_addr[4]`` to the scan input of ``u_regs/events[5]``), against +4.2 ps in 1.1 (run record "Release run of 1.2", worst paths through the new logic). The Liberty views do not show paths inside the block, so a chip that times the block flat, with its own parasitics, should look at that path first.
 
 Outline
 -------

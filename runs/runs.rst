@@ -288,8 +288,17 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - routing, drc and lvs pass
      - 7,930.8
      - Functional ECO: the SATURATED event
-   * - Release 1.2 (730c7c6), two invocations in one clean clone; 1.1's flow again, the functional ECO on its final database
+   * - Release 1.2 (730c7c6), first release run: two invocations in one clean clone; 1.1's flow again, the functional ECO on its final database
      - GDS, views, signoff run and own scripts on both configurations (OPEN: mutants)
+     - +41.4 / +401.0 (1.1: +42.1 / +401.0)
+     - 0
+     - +19.0 / +0.7 (1.1: +23.9 / +4.2)
+     - 0
+     - routing, drc and lvs pass on both
+     - 7,930.8 (1.1: 7,925.6)
+     - Release run of 1.2
+   * - Release 1.2 (730c7c6), one make signoff in a fresh clone on a new machine, and --release on both configurations
+     - GDS, views, own scripts on both layouts; signoff run on 1.1 (OPEN: mutants), on the ECO stopped by the out-of-memory killer and run again (OPEN: mutants); --release FAIL on both (mutants)
      - +41.4 / +401.0 (1.1: +42.1 / +401.0)
      - 0
      - +19.0 / +0.7 (1.1: +23.9 / +4.2)

@@ -6,11 +6,11 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") rebuilt release 1.1 to GDS from a clean checkout, applied the ECO to 1.1's final database, wrote both sets of views and ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), with the own scripts on both final netlists and databases. It took two invocations of `make signoff` in one clone: the first, on 9053683, stopped at the sign-off command on a fault of its Makefile recipe, and the second, on 730c7c6, reused the first's flow by its content stamps and ran the ECO and everything after it. A `make signoff` of 730c7c6 in one run has not been made. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
+**Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
 - mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%). The six survivors have had three attempts each from the ports (run record "Surviving mutants: one more attempt each") and a fourth in 1.1, assertions in every unit of the RTL (run record "Design assertions"). Four of the six (2, 15, 17 and 29) fire a design assertion in the RTL bench, but the command simulates each mutant as a Yosys netlist of the RTL read without assertions, so the figure is unchanged. The ECO's draw has the same survivors. They stand in signoff/pending.
 
-Verdicts of the release run of 1.2: `signoff run` SIGNOFF OPEN on both configurations (28 passed for 1.1, 29 for the ECO; open: mutants), and `signoff run --release` SIGNOFF FAIL on 1.1 (28 passed; failed: mutants) (the ECO configuration's --release run had not ended when this was written), since the release bars allow nothing open. Of the own scripts, all pass on both layouts but assertion-faults of 1.1, which fails on the three fault patches that copy mutants 10, 12 and 103 (130 of 133 patches fire their assertion; listed in signoff/pending); the ECO's three fault patches fire theirs.
+Verdicts of the release run of 1.2: `signoff run` SIGNOFF OPEN on 1.1 within make (28 passed; open: mutants) and SIGNOFF OPEN (29 passed; open: mutants) on the ECO configuration in its repeated run; `signoff run --release` SIGNOFF FAIL on both (28 passed for 1.1, 29 for the ECO; failed: mutants), since the release bars allow nothing open. Of the own scripts, all pass on both layouts but assertion-faults of 1.1, which fails on the three fault patches that copy mutants 10, 12 and 103 (130 of 133 patches fire their assertion; listed in signoff/pending); the ECO's three fault patches fire theirs.
 
 Release 1.2 (EVENTS bit 5, SATURATED, and IRQ_ENABLE bit 5; interface, Registers) is an ECO, as the requirements ask of a late change: the frozen RTL, bench, model and scripts stay as they are, so that `make` still rebuilds release 1.1, and the change is four patches under eco/patches that `make eco-source` applies to a copy. eco/eco.tcl patches 1.1's final database from the resynthesized copy: 55 cells added against a target of at most 230, 0 moved (target 0), 0 resized, 18 dead cells removed and 182 nets routed again against a bound of 690 (run record "Functional ECO: the SATURATED event"). The ECO's targets and its [frozen] table stand in its configuration, and runs/eco.png shows its new cells beside runs/route.png of 1.1.
 
@@ -18,7 +18,7 @@ Release 1.1 is commit eeef690 (tag v1.1). It has the layout of release 1.0.1 (co
 
 ## Targets
 
-Figures come from the release run of 1.1 (commit eeef690, run record "Release run of 1.1"). The release run of 1.2 rebuilt the same databases, byte for byte, and printed the same figures for 1.1 (run record "Release run of 1.2"). Those of 1.1 are the same bytes as those of the release run of 1.0.1 (commit 34b28bf, RTL logic of commit 8da61b7, run record "Release runs from clean checkouts: 1.0 and 1.0.1"). That run reproduced, check for check and figure for figure, the earlier release run of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised"), whose record lists the worst paths and the figures in full.
+Figures come from the release run of 1.1 (commit eeef690, run record "Release run of 1.1"). The first release run of 1.2 rebuilt the same databases, byte for byte, and printed the same figures for 1.1; its one-run release run, on another machine, printed the same figures and wrote the same views (run record "Release run of 1.2"). Those of 1.1 are the same bytes as those of the release run of 1.0.1 (commit 34b28bf, RTL logic of commit 8da61b7, run record "Release runs from clean checkouts: 1.0 and 1.0.1"). That run reproduced, check for check and figure for figure, the earlier release run of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised"), whose record lists the worst paths and the figures in full.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -99,15 +99,16 @@ Closed:
 - The bench checks its outputs in every cycle where the interface specification says what they show (AHB-Lite responses and wait states, hclk-edge outputs, every OKAY read, irq, tap_data and tap_load), each rule seen to fail on a planted fault.
 - The synthesized netlist of 1.1 is that of the RTL freeze apart from source attributes (`make frozen-netlist`, seen to fail on a changed netlist).
 - Release 1.2's functional ECO, a SATURATED event: the change in the interface document, the model and its vectors, the RTL with two design assertions and three fault patches (`make eco-assertion-faults`, 3 of 3 fire), and the bench, as patches under eco/patches on a copy of the frozen sources; the review of the change (doc/design_review.rst, DR-24 to DR-27); eco/netlist_patch.py, which proves every released net that it reuses; the ECO stage eco/eco.tcl and its views (`make eco`, `make eco-views`); and the ECO's configuration, signoff/fogbow_iqc_eco.toml, with its [frozen] table and targets, all met (run record "Functional ECO: the SATURATED event").
+- CI runs the patched model's unit tests and checks the patched vectors, saturated.hex among them, against what the patched model writes (`make eco-model-test`, seen to fail on a patch whose saturate window 32 reads 3 clamping sets for 4). Until 1.2's release commit they ran only by hand.
 - `make signoff` builds release 1.1 and the ECO on it, and runs the sign-off command on both configurations and the own scripts on both final netlists and databases (frozen-netlist on 1.1's synthesis, assertion-faults on 1.1's RTL and eco-assertion-faults on the ECO's).
 - The plan's solve cycle count is the measured 1,550, counted from the edge that samples solve_start, the bank swap, to the edge that raises tap_load, with the tap output's one-cycle register in its parts.
 - The integration notes give the release run's figures: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains. The release runs of 1.0 and 1.0.1 and the earlier release run of 81dd8c5 printed the same figures. `make integration-figures` was not run on 1.1, whose final database is the same bytes as that of 1.0.1.
 
 Open:
-- A `make signoff` of release 1.2 (730c7c6) in one run from a clean checkout: its release run took two invocations in one clone, the first on 9053683, whose Makefile stopped both runs of the sign-off command and the ECO (run record "Release run of 1.2").
+- A `make signoff` of release 1.2 (730c7c6) in which both runs of the command end within the one invocation: in the release run, make's run on the ECO configuration was stopped by the out-of-memory killer, with four runs of the command on the machine, and was run again by hand in the same clone (run record "Release run of 1.2"). Run alone, `make signoff` runs two at once.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts from the ports, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it. The fourth attempt, in 1.1, is the design assertions: the changes of 2, 15, 17 and 29 fire one in the RTL bench, but the command reads the RTL for its mutants with `--ignore-assertions` and `chformal -remove`, so no mutant run carries an assertion (run record "Design assertions").
 - `make assertion-faults` fails on three of its 133 patches, the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
-- The ECO's worst hold is +0.7 ps at FF, on a new scan link that its repair, which reads estimated parasitics for the touched nets, did not see. A repair round on extracted parasitics was not written. The patched model's tests run only by hand (`cd build/eco/src && python3 -m unittest discover -s model`), since CI runs the frozen model's.
+- The ECO's worst hold is +0.7 ps at FF, on a new scan link that its repair, which reads estimated parasitics for the touched nets, did not see. A repair round on extracted parasitics was not written.
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
@@ -116,11 +117,11 @@ Open:
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, runs `signoff run --only lock,design,bench` on the ECO's configuration and patched copy (`make eco-bench`), builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
+The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the patched model's tests and checks its vectors (`make eco-model-test`), runs `signoff run --only lock,design,bench` on the ECO's configuration and patched copy (`make eco-bench`), builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views of release 1.1, the ECO's patched copy, its synthesis, the ECO stage on 1.1's final database and the ECO's views, `signoff run` on signoff/fogbow_iqc.toml and on signoff/fogbow_iqc_eco.toml, and the own scripts on both (frozen-netlist on 1.1's synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on each final netlist, the ECO's with its patched bench; slvt-share, outline, port-skew, clock-slew and views-check on each final database, SPEF and views; assertion-faults on 1.1's RTL and eco-assertion-faults on the ECO's). The summary lines of the ECO's parts start with eco-. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, and 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views of release 1.1, the ECO's patched copy, its synthesis, the ECO stage on 1.1's final database and the ECO's views, `signoff run` on signoff/fogbow_iqc.toml and on signoff/fogbow_iqc_eco.toml, and the own scripts on both (frozen-netlist on 1.1's synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on each final netlist, the ECO's with its patched bench; slvt-share, outline, port-skew, clock-slew and views-check on each final database, SPEF and views; assertion-faults on 1.1's RTL and eco-assertion-faults on the ECO's). The summary lines of the ECO's parts start with eco-. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end, and 4 h 16 min for 1.1 and the ECO in the release run of 1.2, on a machine whose detailed router took 31% longer, with two more runs of the command beside it. One run of the command was seen to hold 7.3 GB, and four at once with the own scripts ran out of the machine's 48 GB. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
 
-Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make eco-source`, `make eco-synth`, `make eco` (the functional ECO's final database in build/eco/flow), `make eco-views`, `make eco-image`, `make eco-assertion-faults`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
+Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make eco-source`, `make eco-synth`, `make eco` (the functional ECO's final database in build/eco/flow), `make eco-views`, `make eco-image`, `make eco-assertion-faults`, `make eco-model-test`, `make eco-new-paths` (worst paths through the ECO's new cells, a report), `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3, and for the pictures xvfb-run and pngquant (Debian packages xvfb and pngquant).
 
