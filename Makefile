@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 # line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function eco-bench eco-model-test views integration-figures
+.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views integration-figures
 all: place
 
 $(FLOW_DIR):
@@ -224,17 +224,13 @@ bench:
 function:
 	signoff run signoff/fogbow_iqc.toml --only $(FUNCTION_CHECKS) --out build/signoff/function $(SIGNOFF_CORES)
 
-# The ECO's configuration on its patched copy of the sources.
-eco-bench: eco-source
-	signoff run signoff/fogbow_iqc_eco.toml --only lock,design,bench --out build/signoff/eco_bench $(SIGNOFF_CORES)
-
 # CI
 # The function checks need no flow and run beside it, as do the place report,
 # the floorplan check and the early run, which all read the placed database.
 # The flow keeps THREADS (the sign-off flow's 8), and signoff gets the other
 # cores of the machine. Every part runs even when another fails.
 CI_CORES ?= $(shell nproc)
-CI_PARTS = model-test check-cases function eco-model-test eco-bench place check-floorplan early
+CI_PARTS = model-test check-cases function place check-floorplan early
 
 ci:
 	@start=$$(date +%s); \
@@ -251,35 +247,28 @@ signoff/fogbow_iqc.sources.toml: $(FLOW_DIR)/2_5_pdn.odb flow/power_sources.tcl
 	SOURCES=$@ $(OPENROAD) -exit -no_init flow/power_sources.tcl
 
 # OWN SIGN-OFF SCRIPTS
-include tests/netlist/netlist.mk flow/checks/checks.mk tests/faults/faults.mk eco/eco.mk
+include tests/netlist/netlist.mk flow/checks/checks.mk tests/faults/faults.mk
 
 # SIGN-OFF
-# Everything from a clean checkout: the flow of the released design to GDS and
-# its hand-off views, the ECO on its final database with views of its own, the
-# sign-off command on both configurations, and the project's own scripts on
-# both final netlists, databases and extracted parasitics. The parts run side
-# by side, and every part runs even when another fails. Each writes its
-# verdict to $(SIGNOFF_SUMMARY), and the target fails unless both runs of the
-# command say SIGNOFF PASS and every own script passes.
+# Everything from a clean checkout: the flow to GDS and the hand-off views, the
+# sign-off command, and the project's own scripts on the final netlist,
+# database and extracted parasitics. The parts run side by side, and every
+# part runs even when another fails. Each writes its verdict to
+# $(SIGNOFF_SUMMARY), and the target fails unless the command says SIGNOFF PASS
+# and every own script passes.
 # The sign-off command's figures are compared with runs/signoff.csv by its
 # record check; SIGNOFF_ARGS=--record writes them there instead.
 SIGNOFF_OUT ?= build/signoff/fogbow_iqc
-ECO_SIGNOFF_OUT ?= build/signoff/fogbow_iqc_eco
 SIGNOFF_SUMMARY = $(FLOW_DIR)/signoff_summary.txt
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef CHECKS_DIR=$(FLOW_DIR)/checks_final
 FINAL_NETLIST_CHECKS = NETLIST=$(FLOW_DIR)/final.v ODB=$(FLOW_DIR)/final.odb NETLIST_DIR=$(FLOW_DIR)/netlist_final
-ECO_FINAL_CHECKS = ODB=$(ECO_FLOW)/final.odb SPEF=$(ECO_FLOW)/final.spef CHECKS_DIR=$(ECO_FLOW)/checks_final \
-  VIEWS_DIR=$(ECO_FLOW)/views
-ECO_FINAL_NETLIST_CHECKS = NETLIST=$(ECO_FLOW)/final.v ODB=$(ECO_FLOW)/final.odb NETLIST_DIR=$(ECO_FLOW)/netlist_final \
-  NETLIST_BENCH="$(ECO_SRC)/tb/fogbow_tb.sv tests/netlist/netlist_bench.sv" NETLIST_PLUSARGS=+cases=$(ECO_SRC)/tests/cases
 OWN_CHECKS = frozen-netlist reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew views-check assertion-faults
-ECO_OWN_CHECKS = reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew views-check eco-assertion-faults
 
-.PHONY: signoff signoff-command eco-signoff-command own-checks eco-own-checks
+.PHONY: signoff signoff-command own-checks
 signoff: | $(FLOW_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
-	-@$(MAKE) --no-print-directory -j 4 -k signoff-command eco-signoff-command own-checks eco-own-checks
+	-@$(MAKE) --no-print-directory -j 2 -k signoff-command own-checks
 	@echo "SUMMARY of make signoff"; cat $(SIGNOFF_SUMMARY)
 	@! grep -qv "^[a-z-]* PASS:" $(SIGNOFF_SUMMARY)
 
@@ -296,10 +285,7 @@ endef
 signoff-command: views
 	$(call signoff_run,signoff/fogbow_iqc.toml,$(SIGNOFF_OUT),signoff-run)
 
-eco-signoff-command: eco-views
-	$(call signoff_run,signoff/fogbow_iqc_eco.toml,$(ECO_SIGNOFF_OUT),eco-signoff-run)
-
-# The own scripts of the released design, then those of the ECO.
+# The own scripts.
 own-checks: views
 	@for check in $(OWN_CHECKS); do \
 	  case $$check in reset-x|scan-shift|msub-dependency|netlist-cycles) vars="$(FINAL_NETLIST_CHECKS)";; \
@@ -307,13 +293,4 @@ own-checks: views
 	  if $(MAKE) --no-print-directory $$check $$vars > $(FLOW_DIR)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  line=$$(grep -E "^$$check: (PASS|FAIL)" $(FLOW_DIR)/own_$$check.log | tail -1); \
 	  echo "$$check $$result: $${line:-$$(tail -1 $(FLOW_DIR)/own_$$check.log)}" >> $(SIGNOFF_SUMMARY); \
-	done
-
-eco-own-checks: eco-views | own-checks
-	@for check in $(ECO_OWN_CHECKS); do \
-	  case $$check in reset-x|scan-shift|msub-dependency|netlist-cycles) vars='$(ECO_FINAL_NETLIST_CHECKS)';; \
-	    *) vars='$(ECO_FINAL_CHECKS)';; esac; \
-	  if eval $(MAKE) --no-print-directory $$check $$vars > $(ECO_FLOW)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  label=$${check#eco-}; line=$$(grep -E "^$$label: (PASS|FAIL)" $(ECO_FLOW)/own_$$check.log | tail -1); \
-	  echo "eco-$$label $$result: $${line:-$$(tail -1 $(ECO_FLOW)/own_$$check.log)}" >> $(SIGNOFF_SUMMARY); \
 	done

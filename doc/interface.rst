@@ -155,12 +155,12 @@ Registers
      - EVENTS
      - RW1C
      - 0
-     - [0] WINDOW_DONE, [1] SOLVE_DONE, [2] SOLVE_FAIL, [3] SHORT_FRAME, [4] DROPPED_FRAME
+     - [0] WINDOW_DONE, [1] SOLVE_DONE, [2] SOLVE_FAIL, [3] SHORT_FRAME, [4] DROPPED_FRAME, [5] SATURATED
    * - 0x0010
      - IRQ_ENABLE
      - RW
      - 0
-     - [4:0], one bit for each event
+     - [5:0], one bit for each event
    * - 0x0014
      - BURSTS
      - RW
@@ -195,6 +195,8 @@ Registers
 BUSY is high while a window is captured or swept, bank writes are pending, a solve runs or the tap bus is loading. GRANTED is high when ENABLE is low and BUSY is low, so STATUS reads 0x20 after reset. ACTIVE_BANK is 0 after reset and toggles only at a swap, and enabling from idle restarts the active bank without toggling it. CORRELATING is high from the cycle after beat 255 is written until the last result set of the window is taken, and a frame start is dropped over that whole time. WINDOWS counts the windows added into the active bank, and saturates at 255. Reserved bits read as zero.
 
 An event bit is set by its event and cleared by writing 1 to it. SOLVE_DONE is set only by a solve that loads the taps, and SOLVE_FAIL only by one that stops. When a set and a clear of one bit fall in the same cycle, the bit stays set. irq is the OR of the events enabled in IRQ_ENABLE, registered on hclk.
+
+SATURATED is set when a result set of a later window is added into the active bank and one of the correlations that it writes is clamped to the largest or smallest 32-bit value. The first window of a bank writes its sums instead of adding them, so it never clamps. SATURATED follows the bank write that clamped with the same delay as WINDOW_DONE follows the last bank write of the window. A clamp in the last result set of a window therefore sets SATURATED in the same cycle as WINDOW_DONE, and a clamp in an earlier set sets it earlier. The solve of that bank then runs on clamped correlations, and firmware can lower BURSTS and train again.
 
 BURSTS and DIAG_LOAD are copied into the bank's working registers when a bank starts, so a write takes effect at the next bank, and never half way through a bank or a solve. The swap copies the full bank's working diagonal load into the solver, which holds it until the solve ends.
 

@@ -12,6 +12,7 @@ TAPS_PER_RAIL = 12
 MATRIX_ENTRIES = 78
 CORRELATIONS = MATRIX_ENTRIES + RAILS * TAPS_PER_RAIL
 BANK_WORDS = CORRELATIONS // 2
+LANES = 12
 PREAMBLE_SYMBOL = 32
 
 LANE_SUM_BITS = 27
@@ -138,6 +139,23 @@ def accumulate(bank, sums):
             events["bank_saturate_negative"] += 1
         result.append(saturate(total, BANK_BITS))
     return result
+
+
+def result_sets():
+    """Return (base, count) of each result set in the order the sweeps deliver them."""
+    sets = [(base, LANES) for base in range(0, CORRELATIONS - LANES + 1, LANES)]
+    leftover = CORRELATIONS % LANES
+    if leftover:
+        sets.append((CORRELATIONS - leftover, leftover))
+    return sets
+
+
+def clamped_sets(bank, sums):
+    """Count the result sets of a window whose add into the bank clamps a correlation. A fresh bank never clamps."""
+    if bank is None:
+        return 0
+    clamped = [saturate(entry + value, BANK_BITS) != entry + value for entry, value in zip(bank, sums)]
+    return sum(any(clamped[base:base + count]) for base, count in result_sets())
 
 
 def bank_words(bank):
@@ -373,6 +391,7 @@ class RunResult:
     def __init__(self):
         self.solves = []
         self.last_bank = None
+        self.saturated = []              # clamping result sets of each window sent
         self.taps = [0] * (RAILS * TAPS_PER_RAIL)
         self.failed_column = 0
 
@@ -384,7 +403,9 @@ def run(window_sums, windows, bursts, diag_load):
     bank = None
     count = 0
     for window in range(windows):
-        bank = accumulate(bank, window_sums[window % len(window_sums)])
+        sums = window_sums[window % len(window_sums)]
+        result.saturated.append(clamped_sets(bank, sums))
+        bank = accumulate(bank, sums)
         count += 1
         if count < per_bank:
             continue

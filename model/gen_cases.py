@@ -322,6 +322,7 @@ def write_case(case, output):
         "bank.hex": hex_lines(model.bank_words(result.last_bank), 16),
         "taps.hex": hex_lines((model.to_unsigned(value, model.TAP_BITS) for value in result.taps), 3),
         "corr.hex": hex_lines((model.to_unsigned(value, 32) for value in case.sums[0]), 8),
+        "saturated.hex": hex_lines(result.saturated, 1),
     }
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as handle:

@@ -1,6 +1,7 @@
 import filecmp
 import os
 import random
+import re
 import tempfile
 import unittest
 
@@ -10,9 +11,10 @@ import gen_cases
 ONE = model.ONE
 TOP = (1 << 17) - 1
 BOTTOM = -(1 << 17)
-CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["workload", "single", "zero", "zero_load", "extreme", "saturate"]
-CASE_FILES = ["params.hex", "preamble.hex", "beats.hex", "bank.hex", "taps.hex", "corr.hex"]
+CASE_FILES = ["params.hex", "preamble.hex", "beats.hex", "bank.hex", "taps.hex", "corr.hex", "saturated.hex"]
 
 
 def silent_window():
@@ -98,6 +100,45 @@ class SaturationTest(unittest.TestCase):
     def test_bank_leaves_saturation(self):
         bank = model.accumulate([(1 << 31) - 10], [20])
         self.assertEqual(model.accumulate(bank, [-(1 << 26)]), [(1 << 31) - 1 - (1 << 26)])
+
+    def test_result_sets_follow_sweeps(self):
+        sets = model.result_sets()
+        self.assertEqual(sets, [(base, 12) for base in range(0, 120, 12)] + [(120, 6)])
+        covered = [index for base, count in sets for index in range(base, base + count)]
+        self.assertEqual(covered, list(range(model.CORRELATIONS)))
+
+    def test_lanes_match_package(self):
+        package = os.path.join(ROOT, "rtl", "fogbow_pkg.sv")
+        with open(package) as handle:
+            lanes = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read())
+        self.assertIsNotNone(lanes)
+        self.assertEqual(model.LANES, int(lanes.group(1)))
+
+    def test_clamped_sets(self):
+        top = (1 << 31) - 1
+        quiet = [0] * model.CORRELATIONS
+
+        def clamping(*indices, value=top):
+            bank = list(quiet)
+            sums = list(quiet)
+            for index in indices:
+                bank[index] = value
+                sums[index] = 1 if value > 0 else -1
+            return model.clamped_sets(bank, sums)
+
+        self.assertEqual(model.clamped_sets(None, [1 << 26] * model.CORRELATIONS), 0)
+        self.assertEqual(model.clamped_sets(quiet, quiet), 0)
+        self.assertEqual(clamping(0, 11), 1)
+        self.assertEqual(clamping(11, 12), 2)
+        self.assertEqual(clamping(119, 120), 2)
+        self.assertEqual(clamping(125), 1)
+        self.assertEqual(clamping(5, 40, value=-top - 1), 2)
+        self.assertEqual(model.clamped_sets([top] * model.CORRELATIONS, [-5] * model.CORRELATIONS), 0)
+
+    def test_run_counts_every_window(self):
+        large = [(1 << 30) + 1] * model.CORRELATIONS
+        result = model.run([large], 5, 3, 0)
+        self.assertEqual(result.saturated, [0, 11, 11, 0, 11])
 
     def test_msub_saturates_after_subtraction(self):
         self.assertEqual(model.msub(131000, -1000, ONE), TOP)
@@ -334,6 +375,20 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(taps, result.taps)
                 corr = [model.to_signed(value, 32) for value in read_hex(os.path.join(folder, "corr.hex"))]
                 self.assertEqual(corr, sums[0])
+                self.assertEqual(read_hex(os.path.join(folder, "saturated.hex")), result.saturated)
+
+    def test_saturated_windows(self):
+        cases = {case.name: case for case in gen_cases.build_cases()}
+        for name, case in cases.items():
+            with self.subTest(case=name):
+                case.run()
+                counts = case.result.saturated
+                clamped = case.counts.get("bank_saturate_positive", 0) + case.counts.get("bank_saturate_negative", 0)
+                self.assertEqual(len(counts), case.windows)
+                self.assertEqual(any(counts), clamped > 0)
+                self.assertEqual(counts[0], 0)
+        self.assertEqual(cases["saturate"].result.saturated, [0] * 32 + [4])
+        self.assertEqual(cases["workload"].result.saturated, [0, 0])
 
     def test_generator_reproduces_cases(self):
         with tempfile.TemporaryDirectory() as scratch:

@@ -19,6 +19,7 @@ module fogbow_accumulator
   output logic                           active_bank,
   output logic [7:0]                     window_count,
   output logic                           ev_window_done,
+  output logic                           ev_saturated,
 
   input  logic                           solve_busy,
   output logic                           solve_start,
@@ -156,12 +157,19 @@ module fogbow_accumulator
     return entry;
   endfunction
 
+  function automatic logic entry_clamps(logic [HALF_BITS-1:0] old, logic [LANE_SUM_BITS-1:0] window_sum, logic first);
+    logic signed [HALF_BITS:0] total;
+    total = $signed({old[HALF_BITS-1], old}) + (HALF_BITS+1)'($signed(window_sum));
+    return !first && (total[HALF_BITS] != total[HALF_BITS-1]);
+  endfunction
+
   // WRITE STAGE
   logic        first_window;
   logic        write_last;
   logic [6:0]  write_word;
   logic [63:0] write_data;
   logic [63:0] write_mask;
+  logic [1:0]  write_clamp;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -177,6 +185,8 @@ module fogbow_accumulator
     write_data[31:0] <= entry_update(add_old[31:0], add_low_sum, first_window);
     write_data[63:32] <= entry_update(add_old[63:32], add_high_sum, first_window);
     write_mask <= {{32{add_high_present}}, {32{add_low_present}}};
+    write_clamp[0] <= add_low_present & entry_clamps(add_old[31:0], add_low_sum, first_window);
+    write_clamp[1] <= add_high_present & entry_clamps(add_old[63:32], add_high_sum, first_window);
   end
 
   // BANKS
@@ -242,8 +252,10 @@ module fogbow_accumulator
       swap_pending <= 1'b0;
       count_reached <= 1'b0;
       ev_window_done <= 1'b0;
+      ev_saturated <= 1'b0;
     end else begin
       ev_window_done <= window_end;
+      ev_saturated <= write_valid & (|write_clamp);
       if (window_end) begin
         swap_pending <= 1'b1;
         count_reached <= next_count >= working_bursts;
@@ -331,6 +343,25 @@ module fogbow_accumulator
        : 32'($signed($past(add_old[31:0])) + $signed($past(add_low_sum)))))
     else $error("later window did not add with saturation");
 
+  // Fogbow-IQC interface, Registers (SATURATED)
+  a_saturated_on_clamp: assert property (@(posedge clk) disable iff (reset)
+    write_valid && window_count != 8'd0 && (
+      write_mask[0] && (34'sd0 + $signed($past(add_old[31:0])) + $signed($past(add_low_sum)) > 34'sd2147483647
+                     || 34'sd0 + $signed($past(add_old[31:0])) + $signed($past(add_low_sum)) < -34'sd2147483648)
+      || write_mask[32] && (34'sd0 + $signed($past(add_old[63:32])) + $signed($past(add_high_sum)) > 34'sd2147483647
+                         || 34'sd0 + $signed($past(add_old[63:32])) + $signed($past(add_high_sum)) < -34'sd2147483648))
+    |=> ev_saturated)
+    else $error("clamping bank add did not raise SATURATED");
+
+  a_saturated_only_on_clamp: assert property (@(posedge clk) disable iff (reset)
+    !(write_valid && window_count != 8'd0 && (
+        write_mask[0] && (34'sd0 + $signed($past(add_old[31:0])) + $signed($past(add_low_sum)) > 34'sd2147483647
+                       || 34'sd0 + $signed($past(add_old[31:0])) + $signed($past(add_low_sum)) < -34'sd2147483648)
+        || write_mask[32] && (34'sd0 + $signed($past(add_old[63:32])) + $signed($past(add_high_sum)) > 34'sd2147483647
+                           || 34'sd0 + $signed($past(add_old[63:32])) + $signed($past(add_high_sum)) < -34'sd2147483648)))
+    |=> !ev_saturated)
+    else $error("SATURATED raised without a clamping bank add");
+
   a_swap_at_window_end: assert property (@(posedge clk) disable iff (reset)
     solve_start |-> !solve_busy && !result_valid && !issuing && !read_valid && !add_valid && !write_valid
       && window_count != 8'd0 && window_count >= working_bursts)
@@ -362,7 +393,7 @@ module fogbow_accumulator
   // Fogbow-IQC plan, Clocks, resets and modes
   a_reset_idle: assert property (@(posedge clk)
     $past(reset) |-> !issuing && !read_valid && !add_valid && !write_valid && !swap_pending
-      && !active_bank && window_count == 8'd0 && !ev_window_done && !host_done)
+      && !active_bank && window_count == 8'd0 && !ev_window_done && !ev_saturated && !host_done)
     else $error("accumulator not idle in reset");
 
 endmodule

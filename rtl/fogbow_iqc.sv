@@ -94,6 +94,7 @@ module fogbow_iqc
   logic [4:0]                  solve_exponent;
   logic [3:0]                  fail_column;
   logic                        ev_window_done;
+  logic                        ev_saturated;
   logic                        ev_solve_fail;
   logic                        ev_short_frame;
   logic                        ev_dropped_frame;
@@ -139,6 +140,7 @@ module fogbow_iqc
     .solve_exponent      (solve_exponent),
     .fail_column         (fail_column),
     .ev_window_done      (ev_window_done),
+    .ev_saturated        (ev_saturated),
     .ev_solve_done       (tap_load),
     .ev_solve_fail       (ev_solve_fail),
     .ev_short_frame      (ev_short_frame),
@@ -251,6 +253,7 @@ module fogbow_iqc
     .active_bank     (active_bank),
     .window_count    (window_count),
     .ev_window_done  (ev_window_done),
+    .ev_saturated    (ev_saturated),
     .solve_busy      (solve_busy),
     .solve_start     (solve_start),
     .solve_diag_load (solve_diag_load),

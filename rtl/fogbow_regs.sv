@@ -36,6 +36,7 @@ module fogbow_regs
   input  logic                ev_solve_fail,
   input  logic                ev_short_frame,
   input  logic                ev_dropped_frame,
+  input  logic                ev_saturated,
 
   output logic [13:0]         host_addr,
   output logic                host_write,
@@ -117,12 +118,12 @@ module fogbow_regs
   logic        busy;
   logic        granted;
 
-  logic [4:0]  events;
-  logic [4:0]  event_set;
-  logic [4:0]  event_clear;
-  logic [4:0]  events_next;
-  logic [4:0]  irq_enable;
-  logic [4:0]  irq_enable_next;
+  logic [5:0]  events;
+  logic [5:0]  event_set;
+  logic [5:0]  event_clear;
+  logic [5:0]  events_next;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_enable_next;
   logic        irq_enable_clock;
   logic        bursts_clock;
   logic        diag_load_clock;
@@ -388,15 +389,15 @@ module fogbow_regs
     if (reset) begin
       irq_enable <= '0;
     end else begin
-      irq_enable <= access_wdata[4:0];
+      irq_enable <= access_wdata[5:0];
     end
   end
 
   // EVENTS
-  assign event_set = {ev_dropped_frame, ev_short_frame, ev_solve_fail, ev_solve_done, ev_window_done};
-  assign event_clear = write_events ? access_wdata[4:0] : 5'd0;
+  assign event_set = {ev_saturated, ev_dropped_frame, ev_short_frame, ev_solve_fail, ev_solve_done, ev_window_done};
+  assign event_clear = write_events ? access_wdata[5:0] : 6'd0;
   assign events_next = (events & ~event_clear) | event_set;
-  assign irq_enable_next = write_irq_enable ? access_wdata[4:0] : irq_enable;
+  assign irq_enable_next = write_irq_enable ? access_wdata[5:0] : irq_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -460,8 +461,8 @@ module fogbow_regs
         ADDRESS_ID:             read_data = IDENTIFICATION;
         ADDRESS_CTRL:           read_data[0] = enable;
         ADDRESS_STATUS:         read_data = {16'd0, window_count, 2'd0, granted, active_bank, solve_busy, correlate_busy, capture_busy, busy};
-        ADDRESS_EVENTS:         read_data[4:0] = events;
-        ADDRESS_IRQ_ENABLE:     read_data[4:0] = irq_enable;
+        ADDRESS_EVENTS:         read_data[5:0] = events;
+        ADDRESS_IRQ_ENABLE:     read_data[5:0] = irq_enable;
         ADDRESS_BURSTS:         read_data[7:0] = burst_count;
         ADDRESS_DIAG_LOAD:      read_data[15:0] = diag_load;
         ADDRESS_SHORT_FRAMES:   read_data[15:0] = short_frames;
@@ -554,7 +555,7 @@ module fogbow_regs
     else $error("DROPPED_FRAMES clocked without a dropped frame");
 
   a_event_set_wins: assert property (@(posedge clk) disable iff (reset)
-    $past(!reset, 3) |-> ($past({ev_dropped_frame, ev_short_frame, ev_solve_fail, ev_solve_done, ev_window_done}) & ~events) == 5'd0)
+    $past(!reset, 3) |-> ($past({ev_saturated, ev_dropped_frame, ev_short_frame, ev_solve_fail, ev_solve_done, ev_window_done}) & ~events) == 6'd0)
     else $error("event bit not set by its event");
 
   // Fogbow-IQC plan, Clocks, resets and modes
@@ -564,7 +565,7 @@ module fogbow_regs
     else $error("clock gate closed while its registers reset");
 
   a_reset_values: assert property (@(posedge clk)
-    $past(reset) |-> !enable && !bank_restart && !irq_source && events == 5'd0 && irq_enable == 5'd0
+    $past(reset) |-> !enable && !bank_restart && !irq_source && events == 6'd0 && irq_enable == 6'd0
                      && burst_count == 8'd1 && diag_load == 16'd0 && short_frames == 16'd0 && dropped_frames == 16'd0)
     else $error("control register not at its reset value");
 

@@ -6,6 +6,8 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
+**Main after release 1.2.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. The synthesized netlist of main equals the one that release 1.2's ECO synthesized from its patched copy (`make frozen-netlist`, reference renewed). On main, `signoff run --only lock,design,bench` passes 15 of 15 bench items (window 43,073 and solve 1,550 cycles). No layout of main has been signed off yet, and the figures below are those of releases 1.1 and 1.2.
+
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
 - mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%). The six survivors have had three attempts each from the ports (run record "Surviving mutants: one more attempt each") and a fourth in 1.1, assertions in every unit of the RTL (run record "Design assertions"). Four of the six (2, 15, 17 and 29) fire a design assertion in the RTL bench, but the command simulates each mutant as a Yosys netlist of the RTL read without assertions, so the figure is unchanged. The ECO's draw has the same survivors. They stand in signoff/pending.
@@ -117,11 +119,11 @@ Open:
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, runs the patched model's tests and checks its vectors (`make eco-model-test`), runs `signoff run --only lock,design,bench` on the ECO's configuration and patched copy (`make eco-bench`), builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
+The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views of release 1.1, the ECO's patched copy, its synthesis, the ECO stage on 1.1's final database and the ECO's views, `signoff run` on signoff/fogbow_iqc.toml and on signoff/fogbow_iqc_eco.toml, and the own scripts on both (frozen-netlist on 1.1's synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on each final netlist, the ECO's with its patched bench; slvt-share, outline, port-skew, clock-slew and views-check on each final database, SPEF and views; assertion-faults on 1.1's RTL and eco-assertion-faults on the ECO's). The summary lines of the ECO's parts start with eco-. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end, and 4 h 16 min for 1.1 and the ECO in the release run of 1.2, on a machine whose detailed router took 31% longer, with two more runs of the command beside it. One run of the command was seen to hold 7.3 GB, and four at once with the own scripts ran out of the machine's 48 GB. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run` on signoff/fogbow_iqc.toml, and the own scripts (frozen-netlist on the synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on the final netlist; slvt-share, outline, port-skew, clock-slew and views-check on the final database, SPEF and views; assertion-faults on the RTL). Release 1.2's make signoff, which also built the ECO, runs from its tag. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end, and 4 h 16 min for 1.1 and the ECO in the release run of 1.2, on a machine whose detailed router took 31% longer, with two more runs of the command beside it. One run of the command was seen to hold 7.3 GB, and four at once with the own scripts ran out of the machine's 48 GB. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
 
-Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed ECO), `make final`, `make views`, `make eco-source`, `make eco-synth`, `make eco` (the functional ECO's final database in build/eco/flow), `make eco-views`, `make eco-image`, `make eco-assertion-faults`, `make eco-model-test`, `make eco-new-paths` (worst paths through the ECO's new cells, a report), `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
+Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed repair stage), `make final`, `make views`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3, and for the pictures xvfb-run and pngquant (Debian packages xvfb and pngquant).
 
