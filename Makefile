@@ -247,7 +247,7 @@ signoff/fogbow_iqc.sources.toml: $(FLOW_DIR)/2_5_pdn.odb flow/power_sources.tcl
 	SOURCES=$@ $(OPENROAD) -exit -no_init flow/power_sources.tcl
 
 # OWN SIGN-OFF SCRIPTS
-include tests/netlist/netlist.mk flow/checks/checks.mk tests/faults/faults.mk
+include tests/netlist/netlist.mk flow/checks/checks.mk tests/faults/faults.mk flow/analysis/analysis.mk
 
 # SIGN-OFF
 # Everything from a clean checkout: the flow to GDS and the hand-off views, the
@@ -263,7 +263,7 @@ SIGNOFF_SUMMARY = $(FLOW_DIR)/signoff_summary.txt
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef CHECKS_DIR=$(FLOW_DIR)/checks_final
 FINAL_NETLIST_CHECKS = NETLIST=$(FLOW_DIR)/final.v ODB=$(FLOW_DIR)/final.odb NETLIST_DIR=$(FLOW_DIR)/netlist_final
-OWN_CHECKS = frozen-netlist reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew views-check assertion-faults
+OWN_CHECKS = frozen-netlist reset-x scan-shift msub-dependency netlist-cycles slvt-share outline port-skew clock-slew hold-buffers views-check assertion-faults
 
 .PHONY: signoff signoff-command own-checks
 signoff: | $(FLOW_DIR)

@@ -70,3 +70,16 @@ output_ns = [0.0, 0.45]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "every transfer is a single word, so the byte lane bits and the NONSEQ/SEQ bit of AHB-Lite carry nothing the slave uses"
+
+# POWER AND AREA RECOVERY
+# Both bounds are 5% under release 1.2's sign-off figures at the sustained
+# workload (55.19 mW, of which 16.0 mW is the specification's SRAM load, and
+# 7,929.6 um2 of standard cells). The hold buffer bound of 1,200 is held by
+# make hold-buffers, since the command has no such figure.
+[[goal]]
+figure = "power_mw"
+max = 52.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7530

@@ -48,6 +48,38 @@ port-skew: | $(CHECKS_DIR)
 clock-slew: | $(CHECKS_DIR)
 	$(call sessions,clock_slew,func_SS func_TT func_FF shift_SS shift_TT shift_FF)
 
+# HOLD BUFFERS
+# The hold<N> buffers of the final layout against HOLD_BUFFER_LIMIT, each
+# counted against the stage that put it in, from 4_cts.odb to final.odb.
+HOLD_BUFFER_LIMIT ?= 1200
+
+.PHONY: hold-buffers hold-analysis
+hold-buffers: CHECK_ENV += FLOW_DIR=$(FLOW_DIR) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)
+hold-buffers: | $(CHECKS_DIR)
+	$(call sessions,hold_buffers)
+
+# The clock relation of each hold buffer's path in the final layout, with the
+# worst path through every buffer searched at SS and FF side by side, then one
+# report from both. This is a report, not a check.
+HOLD_ANALYSIS_TIMEOUT ?= 3600
+hold-analysis: ODB = $(FLOW_DIR)/final.odb
+hold-analysis: SPEF = $(FLOW_DIR)/final.spef
+hold-analysis: | $(CHECKS_DIR)
+	@start=$$(date +%s); rm -f $(CHECKS_DIR)/hold_analysis.txt $(CHECKS_DIR)/hold_paths_*.status; \
+	for corner in SS FF; do \
+	  ( $(CHECK_ENV) FLOW_DIR=$(FLOW_DIR) STEP=paths MODE=func CORNER=$$corner timeout $(HOLD_ANALYSIS_TIMEOUT) \
+	      $(OPENROAD) -exit -no_init -threads 2 flow/analysis/hold_paths.tcl > $(CHECKS_DIR)/hold_paths_$$corner.log 2>&1; \
+	    echo $$? > $(CHECKS_DIR)/hold_paths_$$corner.status ) & \
+	done; wait; \
+	for corner in SS FF; do \
+	  if [ "$$(cat $(CHECKS_DIR)/hold_paths_$$corner.status)" != 0 ]; then \
+	    echo "hold-analysis: the $$corner session failed: $$(tail -1 $(CHECKS_DIR)/hold_paths_$$corner.log)"; exit 1; fi; \
+	done; \
+	$(CHECK_ENV) FLOW_DIR=$(FLOW_DIR) STEP=report timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -threads 2 \
+	  flow/analysis/hold_paths.tcl > $(CHECKS_DIR)/hold_analysis.log 2>&1 \
+	  || { echo "hold-analysis: the report failed: $$(tail -1 $(CHECKS_DIR)/hold_analysis.log)"; exit 1; }; \
+	echo "hold-analysis: $(CHECKS_DIR)/hold_analysis.txt [$$(( $$(date +%s) - start )) s]"
+
 # VIEWS
 # The hand-off set against itself: pins of the LEF, the pin order file and the
 # GDS labels; the Liberty views against the block's netlist and SPEF at each
