@@ -217,14 +217,15 @@ module fogbow_accumulator
     end
 
     fogbow_sram_128x64 u_sram (
-      .clk        (clk),
-      .read       (bank_read),
-      .read_addr  (bank_read_addr),
-      .read_data  (bank_data[bank]),
-      .write      (write_valid & is_active),
-      .write_addr (write_word),
-      .write_data (write_data),
-      .write_mask (write_mask)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .read        (bank_read),
+      .read_addr   (bank_read_addr),
+      .read_data   (bank_data[bank]),
+      .write       (write_valid & is_active),
+      .write_addr  (write_word),
+      .write_data  (write_data),
+      .write_mask  (write_mask)
     );
   end
 
