@@ -14,17 +14,18 @@ module fogbow_sram_128x64 (
   // PORT CLOCKS
   // Each port is clocked only in the cycles that access it. The macro does
   // nothing on an edge with its enable low, and its read port holds its data.
+  // A clock pin is about 25 fF, which an ICGx1 drives at 300 ps of slew at SS.
   logic read_clk;
   logic write_clk;
 
-  fogbow_clock_gate #(.DRIVE(1)) u_read_gate (
+  fogbow_clock_gate #(.DRIVE(8)) u_read_gate (
     .clk         (clk),
     .enable      (read),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
   );
 
-  fogbow_clock_gate #(.DRIVE(1)) u_write_gate (
+  fogbow_clock_gate #(.DRIVE(8)) u_write_gate (
     .clk         (clk),
     .enable      (write),
     .test_enable (test_enable),
