@@ -17,12 +17,17 @@ if {$sdc_mode eq "shift"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 
-# The chip may deliver hclk up to 50 ps before or after clk at the pins.
-set_clock_latency -source -early -50 [get_clocks hclk]
-set_clock_latency -source -late 50 [get_clocks hclk]
-
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The chip may deliver hclk up to 50 ps before or after clk at the pins. The
+# phase counts between the two clocks only, so it is added to their
+# uncertainty. As a source latency on hclk it also split the AHB ports from
+# the hclk registers, which share that source, by 100 ps.
+foreach {from to} {clk hclk hclk clk} {
+  set_clock_uncertainty -setup 80 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 58 -from [get_clocks $from] -to [get_clocks $to]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -178,3 +178,48 @@ The late change of release 1.2 (EVENTS bit 5, SATURATED, and IRQ_ENABLE bit 5) w
      - minor
      - The integration notes give the retraining sequence: clear ENABLE, wait for GRANTED, write BURSTS, clear SATURATED, then set ENABLE, since enabling from idle starts a new bank with the new count.
      - Re-enable after a partly filled bank (DR-21) shows the restart with fresh working registers.
+
+Review of the power and area recovery
+-------------------------------------
+
+The clocking and power change of the 1.3 work was reviewed from the requirements, the plan, the integration notes and the change (the clock gates on the bank ports, the pin phase of hclk as inter-clock uncertainty, delay cells as sample-bus port buffers, and the repair margins and stages). The reviewer worked scan shift at 100 MHz through a bank gate, the crossings and the AHB ports under the new constraints, reset entry and exit and power-up through the gates, the workload against an idle block, the margins, the sample bus at both corners, the SLVT share and IR drop. Shift, reset, power, the crossings, the ICG enable timing, SLVT and IR drop came out clean. OpenSTA takes an inter-clock uncertainty in place of each clock's own, so 80 ps and 58 ps give the crossings the bounds of the source latency exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - An ICGx1 drives a bank clock pin of about 26 fF at 302 ps of rise slew at SS and 138 ps at FF, against the 60 ps limit and beyond the macro's slew table. The clock-tree stage's gate sizing stops at ICGx5, which gives 67 ps.
+     - serious
+     - The bank gates are ICGx8DC (42 ps at SS).
+     - make clock-slew at every corner and mode on the final layout of the next run.
+   * - DR-29
+     - The routed ECO keeps the wires of every untouched net. An earlier routed ECO, given a routed block with new guides and the old wires, stopped at 776,608 violations, and the stage had no fallback for a route that ends with violations.
+     - serious
+     - A route of the changed nets that stops or ends with violations is followed by the route of every signal net from its guides, as before.
+     - The routed ECO stage's log of the next run (nets routed again, violations).
+   * - DR-30
+     - The 5 ps setup margin at global routing rested on two worst slacks (+12.4 ps estimated, +39.1 ps extracted), which need not be the same path, while single hold endpoints moved by up to 17 ps.
+     - minor
+     - The margin is derived per endpoint (make slack-change-setup). Every endpoint within 60 ps under the estimate gained 26.7 ps or more, and those that lost up to 41 ps started at 60 ps or more. The plan gives both, and the routed ECO repairs what is left.
+     - make slack-change-setup on each release run.
+   * - DR-31
+     - The integration notes still gave the pin phase as a source latency on hclk, and said that the SRAM views carry no power while their clock pins are charged 1.345 pJ an edge.
+     - minor
+     - The integration notes give the inter-clock uncertainty and the macros' clock pin power.
+     - Reading the notes against the hand-off SDC and the power report of the release run.
+   * - DR-32
+     - One HB4xp67 does not cover the sample-bus hold of a register that arrives late: at FF a register at 226.9 ps against the reference at 204.1 ps needs about 47 ps, and the delay cell gives about 32 ps after derate.
+     - minor
+     - The plan says that the delay cell covers a register near the mean arrival, and hold repair pads the later ones after the delay cell, since the pin nets are held.
+     - make hold-analysis on the final layout (padding on smp endpoints).
+   * - DR-33
+     - The clock-tree stage placed a bank gate on the left of its pin unless the bank was mirrored (MY), so a bank in R180 would get its gates inside the macro.
+     - minor
+     - The side is taken from the pin box against the macro box.
+     - The distance of each bank gate from its pin in the clock-tree stage's log.

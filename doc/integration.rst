@@ -77,7 +77,7 @@ The south edge abuts nothing but the channel to the neighbour. That channel carr
 Clocks
 ------
 
-``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as a source latency of -50 ps early and +50 ps late on ``hclk``.
+``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as inter-clock uncertainty on the paths between the two clocks, 80 ps for setup and 58 ps for hold (the 30 ps and 8 ps of each clock plus the 50 ps). Release 1.2's constraints carried it as a source latency of -50 ps early and +50 ps late on ``hclk``, which also set the AHB ports 100 ps apart from the ``hclk`` registers that they are timed against.
 
 The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run of 1.0.1 (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), printed by ``make integration-figures``; the release run of 1.0 and the earlier one of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised") printed the same. "The release run" below means that run.
 
@@ -187,7 +187,7 @@ The static drop from the bumps to any cell is 3% of the supply. We give half of 
 
 The chip must therefore hold every feed point within 1.5% of the supply (10.5 mV at 0.7 V) while both channels draw their power. The specification's limit for the block's own analysis stays at 3% on each rail, which the block meets with the margin above.
 
-The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 55.2 mW for one channel in the release run, at the typical corner. Of this, 16.0 mW is the assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), whose views carry no power. The clock network took 5.3 mW and leakage 1.1 mW. Two channels draw about 110 mW.
+The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 55.2 mW for one channel in the release run, at the typical corner. Of this, 16.0 mW is the specification's assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), which comes on top of the power of their Liberty views. Those views charge 1.345 pJ for each edge at a clock pin whatever the enables do, which was 24.2 mW of the 25.1 mW that they gave. The clock network took 5.3 mW and leakage 1.1 mW. Two channels draw about 110 mW.
 
 Cells
 -----

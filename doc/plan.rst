@@ -256,6 +256,8 @@ rst_n resets the clk domain. It is asynchronous at the pin and enters fogbow_res
 
 Modes are ``func`` (clk 1.0 ns, hclk 2.0 ns, scan_en at 0) and ``shift`` (both clocks 10 ns, scan_en at 1). Scan is full scan in 16 chains, 15 of equal length on clk and one on hclk, none mixing clocks and none ending on a synchronizer's first stage. The flip-flops other than the reset synchronizer's have synchronous resets, so each can become a scan flip-flop, since ASAP7's scan flip-flop has no reset. Each clock gate wraps an LVT ICG cell with its test enable on scan_en.
 
+Each port of an accumulator bank is clocked through a clock gate of its own, opened by the port's enable (read or write). The macro does nothing on an edge with its enable low and its read port holds its data, so the gate changes no result. The macro's Liberty view charges 1.345 pJ for every clock edge whatever its enables do, and in the sustained workload a bank port is enabled in under 0.4% of the cycles, so its two clock pins took 5.4 mW for each bank in release 1.2. The capture SRAMs and the preamble SRAM are enabled in 92% of the cycles, and they stay on the clock.
+
 Floorplan
 ---------
 
@@ -291,6 +293,8 @@ Timing budgets
      - one-hot address register to operand register in one cycle, a 90-to-1 AND-OR select over about 40 x 40 um
    * - SRAM inputs
      - about 50 ps of hold at every corner
+   * - smp_* pin to input register, hold
+     - no minimum input delay, so the port buffer of each bit is an HB4xp67 delay cell (about 31 ps at FF) where a BUFx2 gave 13 ps, which covers a register near the mean arrival, and hold repair pads the registers that arrive later
    * - Between hclk and clk
      - 1,000 ps less the residual gap between the trees and the pin phase budget
    * - Residual gap between the trees
@@ -301,5 +305,9 @@ Timing budgets
      - slew at most 60 ps at the slow corner, which is the tightest, under every clock gate too
 
 The hclk tree is much shallower than the clk tree, so buffers at its root, put in by the clock-tree stage after the buffer at the clk pin, bring its mean arrival to that of clk. A gap between the two means takes the same amount from the hold margin of the crossings in one direction and from their setup in the other. Setup on these register-to-register hops has hundreds of ps to spare, so the gap is held to 30 ps (3% of the clk period) for the hold padding it costs. The clock-tree stage matches the means to within 8 ps at SS, which leaves the rest for the fast corner and for the change from estimated to extracted wires. ``make port-skew`` measures the gap on the final layout at SS and FF and fails above 30 ps.
+
+The chip may deliver hclk up to 50 ps before or after clk at the pins (integration notes). The constraints add this pin phase to the uncertainty of the paths between the two clocks (80 ps for setup, 58 ps for hold). Release 1.2 set it as a source latency of -50 and +50 ps on hclk, which counted the phase between the AHB ports and the hclk registers too, since OpenSTA gives no common-path credit to a launch at a reference pin. The AHB inputs and outputs then needed about 100 ps of hold padding (864 hold buffers) for a phase that they do not have.
+
+Hold is repaired three times, each on better parasitics. The clock-tree stage repairs to the 8 ps of the constraints alone, on placement estimates, once the tree is final, because global routing repairs again. Global routing repairs with a margin of 10 ps: on release 1.2's layout, of the 8,358 endpoints within 40 ps of a hold miss, 1% lost more than 8.5 ps at FF from the global-route estimate to extraction and 0.1% more than 12.7 ps (run record "Power and area recovery: analysis"). The routed ECO stage repairs on extracted parasitics with the same margin, since its own buffers and their wires are routed after it. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which give up to 31 ps at FF in 0.10 um2 against 13 ps in 0.07 um2 from a BUFx2. Setup is repaired at global routing to a margin of 5 ps. On release 1.2's layout every endpoint within 60 ps of a setup miss at SS under the global-route estimate (38 of them, the solver's loader) gained 26.7 ps or more once extracted. Endpoints of the solver's pending flags and of the tap registers lost up to 41 ps, from 60 ps or more, so they kept at least 19 ps. Should such a path come within 5 ps at global routing, the routed ECO stage repairs it on extracted parasitics.
 
 OCV is 5% on cells and nets and 10% on the SRAMs, which have only a typical view, so every figure on a macro path is an estimate. LVT is the first threshold (flip-flops and clock buffers), SLVT is used only where a path needs it and on at most 35% of the cells, and RVT serves power recovery.

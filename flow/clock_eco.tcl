@@ -215,8 +215,32 @@ foreach entry $slow_pins {
 }
 
 global_connect
+estimate_parasitics -placement
 
+# TIMING REPAIR
+# Setup then hold, both corners at once, once the tree is final. Global
+# routing repairs hold again on its own estimates, so no margin is added here
+# to the hold uncertainty of the constraints. Hold repair may use the kit's
+# delay cells, which the weak-drive pattern of the dont-use list also bars:
+# an HB4xp67 gives about 31 ps at FF for 0.10 um2, a BUFx2 13 ps for 0.07 um2.
+repair_timing -setup -repair_tns 100 -setup_margin 10 -verbose
+
+# The sample bus pins keep their delay cells as the only load. Hold repair
+# stops on a pin whose loads are all held (RSZ-3009), so the pin nets are held
+# too, and any further padding goes after the delay cell.
+foreach bterm [$block getBTerms] {
+  if {[string match smp_* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 0 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+global_connect
+
+join_fence
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

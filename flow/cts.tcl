@@ -10,14 +10,32 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # apart from the flops. Their clock pins are taken off here and hung on the
 # register tree once it is built.
+# An accumulator bank's ports are clocked through clock gates of their own.
+# Such a gate takes the place of the pin on the register tree, and is placed
+# beside the pin that it drives.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-      lappend sram_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
+    set hung $iterm
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        set hung [$gate findITerm CLK]
+        set box [$iterm getBBox]
+        set macro [$inst getBBox]
+        if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+          set x [expr {[$macro xMin] - 4500 - [[$gate getMaster] getWidth]}]
+        } else {
+          set x [expr {[$macro xMax] + 4500}]
+        }
+        $gate setLocation $x [$box yMin]
+        $gate setPlacementStatus PLACED
+      }
     }
+    lappend sram_clocks [list $hung [$hung getNet] $iterm]
+    $hung disconnect
   }
 }
 
@@ -239,7 +257,7 @@ proc sram_source {iterm drivers error} {
   return $best
 }
 
-proc build_sram_branch {index iterm source driver} {
+proc build_sram_branch {index iterm hung source driver} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set box [$iterm getBBox]
@@ -263,12 +281,12 @@ proc build_sram_branch {index iterm source driver} {
     $buffer setPlacementStatus PLACED
     lappend cells $buffer
   }
-  $iterm connect $net
+  $hung connect $net
   return $cells
 }
 
-proc remove_sram_branch {iterm cells} {
-  $iterm disconnect
+proc remove_sram_branch {hung cells} {
+  $hung disconnect
   foreach buffer [lreverse $cells] {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -279,10 +297,10 @@ proc remove_sram_branch {iterm cells} {
 set sram_branches {}
 set sram_index 0
 foreach entry $sram_clocks {
-  set iterm [lindex $entry 0]
+  lassign $entry hung old_net iterm
   set root [[$block findBTerm clk] getNet]
   lassign [sram_source $iterm [dict get $candidates $root] 0] source driver estimate
-  lappend sram_branches [list $sram_index $iterm $root $estimate [build_sram_branch $sram_index $iterm $source $driver]]
+  lappend sram_branches [list $sram_index $iterm $hung $root $estimate [build_sram_branch $sram_index $iterm $hung $source $driver]]
   incr sram_index
 }
 global_connect
@@ -291,7 +309,7 @@ estimate_parasitics -placement
 for {set pass 0} {$pass < 3} {incr pass} {
   set updated {}
   foreach branch $sram_branches {
-    lassign $branch index iterm root estimate cells
+    lassign $branch index iterm hung root estimate cells
     set arrival [slow_arrival [$iterm getName]]
     if {$arrival == 0} {
       lappend updated $branch
@@ -299,10 +317,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     lassign [sram_source $iterm [dict get $candidates $root] [expr {$arrival - $estimate}]] source driver new_estimate
     if {$source ne [[[lindex $cells 0] findITerm A] getNet]} {
-      remove_sram_branch $iterm $cells
-      set cells [build_sram_branch $index $iterm $source $driver]
+      remove_sram_branch $hung $cells
+      set cells [build_sram_branch $index $iterm $hung $source $driver]
     }
-    lappend updated [list $index $iterm $root $new_estimate $cells]
+    lappend updated [list $index $iterm $hung $root $new_estimate $cells]
   }
   set sram_branches $updated
   global_connect
@@ -310,7 +328,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 foreach entry $sram_clocks {
-  set name [[lindex $entry 0] getName]
+  set name [[lindex $entry 2] getName]
   puts [format "SRAM %s at %.1f ps, the flops' mean %.1f ps at SS" $name [slow_arrival $name] [mean_clock_arrival clk slow]]
 }
 report_clock_arrivals {clk hclk}
@@ -845,12 +863,7 @@ set crossings_after [count_leaf_crossings [concat $scan_flops(clk) $scan_flops(h
 puts "SCAN shift paths between leaves $crossings_before before, $crossings_after after; $swept_buffers buffers left without loads removed"
 estimate_parasitics -placement
 
-# TIMING REPAIR
-# Setup then hold, both corners at once.
-repair_timing -setup -repair_tns 100 -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 10 -verbose
 global_connect
-
 join_fence
 detailed_placement
 optimize_mirroring

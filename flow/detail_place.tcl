@@ -5,6 +5,27 @@ load_stage 3_2_stitch.odb
 # A buffer at every port, then slew, capacitance and fanout repair, which also
 # builds the scan_en tree. Clocks are still ideal.
 buffer_ports -inputs -outputs
+
+# SAMPLE BUS DELAY CELLS
+# The sample bus has no minimum input delay, and its capture registers sit at
+# the pins, so a bit whose register is near the mean arrival needs about 30 ps
+# of hold at FF, which a BUFx2 port buffer (13 ps) does not give. Its port
+# buffers are HB4xp67 delay cells (31 ps at FF) and stay as they are, and hold
+# repair pads the bits whose registers arrive later.
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set delay_cells 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match smp_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $delay_cell
+      set_dont_touch [get_cells [$inst getName]]
+      incr delay_cells
+    }
+  }
+}
+puts "PORTS $delay_cells sample bus port buffers made delay cells"
 repair_design
 global_connect
 

@@ -19,15 +19,18 @@ report_corner_timing "global route, before repair"
 
 # REPAIR
 # Slew and capacitance on the routed estimates, then setup and hold. Moved cells
-# are routed again incrementally. Extraction added 18 ps of hold at FF to the
-# first routed run. A hold margin of 25 ps gave 5,840 endpoints, most of them
-# scan inputs of register-file entries behind other clock gates, and repair
-# stalled on them after 4,800 passes; 10 ps here, and the routed ECO stage
-# repairs what extraction shows.
+# are routed again incrementally. The global-route estimate reads setup at SS
+# about 27 ps worse than extraction (release 1.2's flow: +12.4 ps here, +39.1
+# ps once extracted), so setup is repaired to a margin of 5 ps. Hold at FF
+# came out up to 17 ps worse once extracted (+7.6 ps here, -9.7 ps), so hold
+# keeps a margin of 10 ps, and the routed ECO stage repairs what extraction
+# shows. Hold repair may use the kit's delay cells.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 30 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_connect
 join_fence
 detailed_placement

@@ -46,3 +46,27 @@ sizing-analysis: | $(ANALYSIS_DIR)
 enable-analysis: | $(ANALYSIS_DIR)
 	$(call analysis_session,enable_clocking,enable_clocking,ODB=$(ANALYSIS_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  ANALYSIS_DIR=$(ANALYSIS_DIR) FLOW_HOME=$(FLOW_HOME))
+
+# SLACK UNDER ESTIMATES AND EXTRACTION
+# The global-route database under its own estimates against the detail-routed
+# one, which holds the same cells, under the routed ECO stage's first
+# extraction, for hold (slack-change-hold) or setup (slack-change-setup). The
+# spread sets the margins of global-route repair.
+.PHONY: slack-change-hold slack-change-setup
+slack-change-hold: SLACK_SIDE = slack_min
+slack-change-setup: SLACK_SIDE = slack_max
+slack-change-hold slack-change-setup: | $(ANALYSIS_DIR)
+	@for side in estimated extracted; do \
+	  if [ $$side = estimated ]; then odb=5_1_grt.odb; spef=; else odb=5_2_route.odb; spef=$(FLOW_DIR)/5_3_eco_1.spef; fi; \
+	  ( FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) STAGE_ODB=$$odb SPEF=$$spef SIDE=$(SLACK_SIDE) \
+	    OUT=$(ANALYSIS_DIR)/$(SLACK_SIDE)_$$side.tsv timeout $(ANALYSIS_TIMEOUT) $(OPENROAD) -exit -no_init -threads 2 \
+	    flow/analysis/endpoint_slack.tcl > $(ANALYSIS_DIR)/$(SLACK_SIDE)_$$side.log 2>&1; \
+	    echo $$? > $(ANALYSIS_DIR)/$(SLACK_SIDE)_$$side.status ) & \
+	done; wait; \
+	for side in estimated extracted; do \
+	  if [ "$$(cat $(ANALYSIS_DIR)/$(SLACK_SIDE)_$$side.status)" != 0 ]; then \
+	    echo "$@: FAIL, the $$side session failed: $$(tail -1 $(ANALYSIS_DIR)/$(SLACK_SIDE)_$$side.log)"; exit 1; fi; \
+	done
+	$(PYTHON) flow/analysis/slack_change.py $(ANALYSIS_DIR)/$(SLACK_SIDE)_estimated.tsv \
+	  $(ANALYSIS_DIR)/$(SLACK_SIDE)_extracted.tsv --near $(if $(filter slack_max,$(SLACK_SIDE)),160,40) --bins \
+	  | tee $(ANALYSIS_DIR)/$@.txt
