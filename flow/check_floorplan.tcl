@@ -201,7 +201,7 @@ proc next_in_chain {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend frontier [[$inst findITerm Y] getNet]
       }
     }
@@ -219,7 +219,7 @@ while {[llength $frontier]} {
   dict set enable_nets $net 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend frontier [[$inst findITerm Y] getNet]
     }
   }

@@ -13,19 +13,24 @@ buffer_ports -inputs -outputs
 # buffers are HB4xp67 delay cells (31 ps at FF) and stay as they are, and hold
 # repair pads the bits whose registers arrive later.
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set delay_cells 0
+set delay_insts {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![string match smp_* [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       $inst swapMaster $delay_cell
-      set_dont_touch [get_cells [$inst getName]]
-      incr delay_cells
+      lappend delay_insts $inst
     }
   }
 }
-puts "PORTS $delay_cells sample bus port buffers made delay cells"
+
+# global_connect leaves held cells alone, so the supply pins are joined first.
+global_connect
+foreach inst $delay_insts {
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "PORTS [llength $delay_insts] sample bus port buffers made delay cells"
 repair_design
 global_connect
 

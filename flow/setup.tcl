@@ -256,13 +256,13 @@ proc port_flops {net forward {depth 0}} {
     if {$forward && [$iterm isInputSignal]} {
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend found {*}[port_flops [[$inst findITerm Y] getNet] 1 [expr {$depth + 1}]]
       }
     } elseif {!$forward && [$iterm isOutputSignal]} {
       if {[is_scan_flop $inst]} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend found {*}[port_flops [[$inst findITerm A] getNet] 0 [expr {$depth + 1}]]
       }
     }
