@@ -306,6 +306,33 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - routing, drc and lvs pass on both
      - 7,930.8 (1.1: 7,925.6)
      - Release run of 1.2
+   * - Baseline for 1.3: release 1.2's design folded into the sources (1508d2f), flow of 1.2, 8 threads
+     - detailed route; the routed ECO's full route of round 1 stopped at 206 violations after 14 iterations
+     - +25.8 / +397.4 (extracted, routed ECO round 1)
+     - 0
+     - +10.8 / -0.8 (extracted, routed ECO round 1)
+     - 0
+     - 0 after detailed route
+     - 8,017.7 (detailed route)
+     - Power and area recovery: analysis
+   * - First changed run (bank gates ICGx1), 4 and 6 threads
+     - global route with repair
+     - -4.2 / +368.3 (estimate)
+     - -4.2
+     - +9.8 / -7.7 (estimate)
+     - 0
+     - not routed
+     - 7,730.7
+     - Power and area recovery: analysis
+   * - Second changed run (91512df), 8 threads
+     - global route with repair; detailed route started
+     - -9.5 / +356.4 (estimate)
+     - -10.5
+     - +17.0 / -0.6 (estimate)
+     - 0
+     - not routed
+     - 7,716.7
+     - Power and area recovery: analysis
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

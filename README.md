@@ -6,7 +6,15 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Main after release 1.2.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. The synthesized netlist of main equals the one that release 1.2's ECO synthesized from its patched copy (`make frozen-netlist`, reference renewed). On main, `signoff run --only lock,design,bench` passes 15 of 15 bench items (window 43,073 and solve 1,550 cycles). No layout of main has been signed off yet, and the figures below are those of releases 1.1 and 1.2.
+**Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run:
+
+| Target | Limit | Release 1.2 | Baseline (folded sources, flow of 1.2) | Status |
+|---|---|---|---|---|
+| power_mw at the sustained workload | at most 52.4 | 55.19 | not measured: its routed ECO did not end | open: no changed layout signed off yet |
+| cell_area_um2 | at most 7,530 | 7,929.6 | 8,017.7 at detailed route | open: the first changed run read 7,730.7 um2 at global route |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 5,247 at detailed route | open: the first changed run had 971 at global route |
+
+The analysis of release 1.2 and the baseline are in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW). Most hold buffers sat on port paths: 2,219 on the sample bus, whose port buffers gave 13 ps where about 30 ps is needed at FF, and 864 on the AHB ports, which the constraints set 100 ps apart from their own registers by carrying the hclk pin phase as a source latency. Main now has the fixes: a clock gate on each bank port (RTL, bench, coverage and mutants unchanged), the pin phase as inter-clock uncertainty, HB4xp67 delay cells as the sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, setup and hold margins at global route derived per endpoint from estimate and extraction, and a routed ECO stage that routes only the nets that it changed. The change was reviewed (doc/design_review.rst, DR-28 to DR-33). A first full run with these fixes has not reached its final database: no layout of main has been signed off, and the figures below are those of releases 1.1 and 1.2.
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -86,7 +94,7 @@ Release 1.1 adds 128 assertions to the RTL files, for the mutants check, whose s
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds that raises a clock gate with a late port register and keeps the first round's database when the second's route does not end clean, and a final stage that rewrites the short wire ends that the GDS reader would drop.
@@ -101,8 +109,7 @@ Closed:
 - The bench checks its outputs in every cycle where the interface specification says what they show (AHB-Lite responses and wait states, hclk-edge outputs, every OKAY read, irq, tap_data and tap_load), each rule seen to fail on a planted fault.
 - The synthesized netlist of 1.1 is that of the RTL freeze apart from source attributes (`make frozen-netlist`, seen to fail on a changed netlist).
 - Release 1.2's functional ECO, a SATURATED event: the change in the interface document, the model and its vectors, the RTL with two design assertions and three fault patches (`make eco-assertion-faults`, 3 of 3 fire), and the bench, as patches under eco/patches on a copy of the frozen sources; the review of the change (doc/design_review.rst, DR-24 to DR-27); eco/netlist_patch.py, which proves every released net that it reuses; the ECO stage eco/eco.tcl and its views (`make eco`, `make eco-views`); and the ECO's configuration, signoff/fogbow_iqc_eco.toml, with its [frozen] table and targets, all met (run record "Functional ECO: the SATURATED event").
-- CI runs the patched model's unit tests and checks the patched vectors, saturated.hex among them, against what the patched model writes (`make eco-model-test`, seen to fail on a patch whose saturate window 32 reads 3 clamping sets for 4). Until 1.2's release commit they ran only by hand.
-- `make signoff` builds release 1.1 and the ECO on it, and runs the sign-off command on both configurations and the own scripts on both final netlists and databases (frozen-netlist on 1.1's synthesis, assertion-faults on 1.1's RTL and eco-assertion-faults on the ECO's).
+- At tag v1.2, CI ran the patched model's unit tests and checked its vectors (`make eco-model-test`), and `make signoff` built release 1.1 and the ECO on it and ran the sign-off command and the own scripts on both. In main the design is folded, the ECO's fault patches are with the design's (`make assertion-faults` has 136), and `make signoff` builds one layout.
 - The plan's solve cycle count is the measured 1,550, counted from the edge that samples solve_start, the bank swap, to the edge that raises tap_load, with the tap output's one-cycle register in its parts.
 - The integration notes give the release run's figures: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains. The release runs of 1.0 and 1.0.1 and the earlier release run of 81dd8c5 printed the same figures. `make integration-figures` was not run on 1.1, whose final database is the same bytes as that of 1.0.1.
 
@@ -114,7 +121,8 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The flow's own routed ECO stage still removes every signal wire and routes the block again. The functional ECO of 1.2 routes only the nets at changed cells, with every other wire kept (182 nets), but the flow's stage was not changed, so that `make` rebuilds release 1.1.
+- The flow's routed ECO stage now routes again only the nets of new, moved and resized cells and the nets whose pins changed, as the functional ECO of 1.2 did, and routes every net again if that route stops or ends with violations. No run has reached this stage with the change yet.
+- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers): the fixes are in main, and their first full run has not reached its final database. The first changed run read 7,730.7 um2 of cells at global route, so the area target is likely to need more than these fixes: placement, clock-tree and wire repair buffers and the synthesized logic hold the rest (run record "Power and area recovery: analysis").
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
@@ -122,6 +130,8 @@ Open:
 The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run` on signoff/fogbow_iqc.toml, and the own scripts (frozen-netlist on the synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on the final netlist; slvt-share, outline, port-skew, clock-slew and views-check on the final database, SPEF and views; assertion-faults on the RTL). Release 1.2's make signoff, which also built the ECO, runs from its tag. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end, and 4 h 16 min for 1.1 and the ECO in the release run of 1.2, on a machine whose detailed router took 31% longer, with two more runs of the command beside it. One run of the command was seen to hold 7.3 GB, and four at once with the own scripts ran out of the machine's 48 GB. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
+
+Reports for the run records, from a final database and a run of the sign-off command: `make power-analysis`, `make sizing-analysis`, `make enable-analysis`, `make hold-analysis`, and `make slack-change-hold` and `make slack-change-setup` (global-route estimates against extraction, which set the repair margins). `make hold-buffers` counts the hold buffers of the final layout by the stage that put them in and fails above 1,200; `make signoff` runs it with the other own scripts.
 
 Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed repair stage), `make final`, `make views`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
 
