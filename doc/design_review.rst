@@ -201,8 +201,8 @@ The clocking and power change of the 1.3 work was reviewed from the requirements
    * - DR-29
      - The routed ECO keeps the wires of every untouched net. An earlier routed ECO, given a routed block with new guides and the old wires, stopped at 776,608 violations, and the stage had no fallback for a route that ends with violations.
      - serious
-     - A route of the changed nets that stops or ends with violations is followed by the route of every signal net from its guides, as before.
-     - The routed ECO stage's log of the next run (nets routed again, violations).
+     - The second changed run showed the fault: the route of 400 changed nets reached 638,202 violations in its first iteration, since the stage's own extraction had dropped the router's patches from the kept wires. The stage again routes every signal net, and the partial route waits for parasitics extracted in a session of their own.
+     - The routed ECO stage's log of the second changed run (run record "Power and area recovery: analysis").
    * - DR-30
      - The 5 ps setup margin at global routing rested on two worst slacks (+12.4 ps estimated, +39.1 ps extracted), which need not be the same path, while single hold endpoints moved by up to 17 ps.
      - minor

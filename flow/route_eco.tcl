@@ -204,13 +204,6 @@ proc upsize_clock_driver {net} {
   return "[$inst getName] $master -> [$bigger getName]"
 }
 
-proc drc_count {file} {
-  set report [open $file]
-  set count [regexp -all -line {violation type} [read $report]]
-  close $report
-  return $count
-}
-
 # The place and master of every cell, to count what a round changed.
 proc snapshot {} {
   set cells {}
@@ -218,16 +211,6 @@ proc snapshot {} {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
-}
-
-# The pins of every signal net, to find the nets that a round reconnected.
-proc net_pins {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-  return $nets
 }
 
 proc report_round {label} {
@@ -334,7 +317,6 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set cells_before [snapshot]
-  set pins_before [net_pins]
 
   global_route -start_incremental
 
@@ -405,58 +387,36 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement -verbose
 
   # WIRES
-  # Only the nets of new, moved and resized cells and the nets whose pins
-  # changed lose their wires, ahead of the incremental global route, so that
-  # they alone get new guides and the router keeps every other wire.
+  # The router, given a routed block with new guides, routed every net again
+  # over the old wires and stopped at 776,608 violations. Every signal wire is
+  # therefore removed and the block is routed again from its guides, which the
+  # incremental global route keeps for the nets that did not change. Keeping
+  # the wires of the nets that the round did not touch gave 638,202 violations
+  # in the first iteration (400 nets to route), since the extraction of the
+  # round has already dropped the router's patches from every wire in memory.
   set changed_cells 0
-  set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed_cells
     }
   }
-  dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      dict set touched $name 1
-    }
-  }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+  puts "ECO round $round: $changed_cells new, moved or resized cells"
+  global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion_$round.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO round $round: $changed_cells new, moved or resized cells, [dict size $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion_$round.rpt
   # The second round's route once stalled at 119 violations after 15
   # iterations of about 14 minutes each. It has 24 iterations; if it does not
   # end clean, the first round's routed database, which did, is kept.
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that kept its wires, or end with violations. The whole block is then
-  # routed again from its guides, as in release 1.2's flow.
-  set stopped [catch {detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt \
-    -droute_end_iter [expr {$round == 1 ? 64 : 24}] -verbose 1} message]
-  set violations [expr {$stopped ? -1 : [drc_count $flow_dir/5_3_eco_drc_$round.rpt]}]
-  if {$violations} {
-    puts "ECO round $round: the route of the changed nets [expr {$stopped ? "stopped ($message)" : "ended with $violations violations"}], so every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt \
-      -droute_end_iter [expr {$round == 1 ? 64 : 24}] -verbose 1
-    set violations [drc_count $flow_dir/5_3_eco_drc_$round.rpt]
-  }
+  detailed_route -output_drc $flow_dir/5_3_eco_drc_$round.rpt \
+    -droute_end_iter [expr {$round == 1 ? 64 : 24}] -verbose 1
+  set report [open $flow_dir/5_3_eco_drc_$round.rpt]
+  set violations [regexp -all -line {violation type} [read $report]]
+  close $report
   if {$violations && $round > 1} {
     puts "ECO round $round: the route ended with $violations violations, so the routed database of round [expr {$round - 1}] is kept and the reports below are left out"
     set kept_previous 1

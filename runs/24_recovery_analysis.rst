@@ -163,7 +163,7 @@ The goals in signoff/fogbow_iqc.toml were set from release 1.2's sign-off figure
 The first changed run
 ---------------------
 
-The first run with these fixes (the bank gates as ICGx1, since changed) was judged at the clock ECO stage and at global route against the baseline at the same stages. The second run has every fix of the review and of CI below, from the floorplan on.
+The first run with these fixes (the bank gates as ICGx1, since changed) was judged at the clock ECO stage and at global route against the baseline at the same stages. The second run has every fix of the review and of CI below, from the floorplan on, and the routed ECO stage that routes only the nets that it changed.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +201,20 @@ The review of the change (design review, DR-28 to DR-33) found the ICGx1 too wea
 
 Of the second run's 7,716.7 um2 at global route, the synthesized logic is 6,951.9 um2, placement repair 177.3, the clock tree 138.5 with 50.9 in gate copies, hold buffers 104.8, global-route wire repair 125.3 and the port buffers 103.5. The area goal of 7,530 um2 would need about 190 um2 more than these fixes give. The hold buffers have little left to give, so the next attempt is at the synthesized logic and at repair buffering, which this analysis did not take apart.
 
+The second run's detailed route ended clean in 3,394 s. At the routed ECO stage's first extraction it read setup -0.5 ps at SS and hold -8.6 ps at SS (scan_in[15] into an hclk register's scan input, a shift path of the flow's constraints) and -3.0 ps at FF, with 46 clock sinks over 55 ps at SS (worst 124.7 ps) and 11 slew violations. Its first round changed 195 cells, 76 of them hold buffers, and routed 400 nets again with every other wire kept. The router reached 638,202 violations in its first iteration:
+
+::
+
+   ECO round 1: 195 new, moved or resized cells, 400 nets routed again
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 638202 violations.
+
+The stage extracts parasitics in its own session before it repairs, and extraction drops the router's patches from every wire in memory, as the stage's comments already said of the routed database. The kept wires then lack their patches. The functional ECO of 1.2 read parasitics from a SPEF instead and routed 182 nets clean. We stopped the run and put back the full route of every signal net. The next attempt extracts in a session of its own. The clock sinks over 55 ps, against 2 in release 1.1's flow, are not yet explained.
+
 What failed or went unchecked
 -----------------------------
 
 - The baseline stopped in its routed ECO stage (above), so it has no final database, sign-off run or power figure, and its cell count is 2.3% over release 1.1's at detailed route, beyond the record check's 2%, for the reason given there.
 - The balancing of gated subtrees by hanging gates again was dropped after one clock ECO run, and the tree's skew between gated subtrees (about 11% of release 1.2's hold buffers) is unchanged.
 - ``repair_timing -recover_power`` was stopped after 12 minutes at 0.4% of area, and was not tried to its end.
-- The second changed run had not reached its final database when this record was written, so no changed layout has a sign-off run, power figure or routed ECO figure yet.
+- The second changed run was stopped in its routed ECO stage, so no changed layout has a final database, sign-off run or power figure yet. The power goal rests on the bank clock pins' 10.8 mW, which only a sign-off run of a changed layout will show.

@@ -325,13 +325,13 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 7,730.7
      - Power and area recovery: analysis
    * - Second changed run (91512df), 8 threads
-     - global route with repair; detailed route started
-     - -9.5 / +356.4 (estimate)
-     - -10.5
-     - +17.0 / -0.6 (estimate)
+     - detailed route; the routed ECO's route of its 400 changed nets stopped at 638,202 violations in the first iteration
+     - -0.5 / +365.1 (extracted, routed ECO round 1)
+     - -0.5
+     - -8.6 / -3.0 (extracted, routed ECO round 1)
      - 0
-     - not routed
-     - 7,716.7
+     - 0 after detailed route
+     - 7,716.7 (global route)
      - Power and area recovery: analysis
 
 .. image:: route.png

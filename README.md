@@ -14,7 +14,7 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 | cell_area_um2 | at most 7,530 | 7,929.6 | 8,017.7 at detailed route | open: the first changed run read 7,730.7 um2 at global route |
 | Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 5,247 at detailed route | open: the first changed run had 971 at global route |
 
-The analysis of release 1.2 and the baseline are in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW). Most hold buffers sat on port paths: 2,219 on the sample bus, whose port buffers gave 13 ps where about 30 ps is needed at FF, and 864 on the AHB ports, which the constraints set 100 ps apart from their own registers by carrying the hclk pin phase as a source latency. Main now has the fixes: a clock gate on each bank port (RTL, bench, coverage and mutants unchanged), the pin phase as inter-clock uncertainty, HB4xp67 delay cells as the sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, setup and hold margins at global route derived per endpoint from estimate and extraction, and a routed ECO stage that routes only the nets that it changed. The change was reviewed (doc/design_review.rst, DR-28 to DR-33). A first full run with these fixes has not reached its final database: no layout of main has been signed off, and the figures below are those of releases 1.1 and 1.2.
+The analysis of release 1.2 and the baseline are in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW). Most hold buffers sat on port paths: 2,219 on the sample bus, whose port buffers gave 13 ps where about 30 ps is needed at FF, and 864 on the AHB ports, which the constraints set 100 ps apart from their own registers by carrying the hclk pin phase as a source latency. Main now has the fixes: a clock gate on each bank port (RTL, bench, coverage and mutants unchanged), the pin phase as inter-clock uncertainty, HB4xp67 delay cells as the sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, setup and hold margins at global route derived per endpoint from estimate and extraction, and hold repair with delay cells in the routed ECO stage. The change was reviewed (doc/design_review.rst, DR-28 to DR-33). A first full run with these fixes has not reached its final database: no layout of main has been signed off, and the figures below are those of releases 1.1 and 1.2.
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -121,7 +121,7 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The flow's routed ECO stage now routes again only the nets of new, moved and resized cells and the nets whose pins changed, as the functional ECO of 1.2 did, and routes every net again if that route stops or ends with violations. No run has reached this stage with the change yet.
+- The flow's routed ECO stage still removes every signal wire and routes the block again, which took 72 minutes in release 1.2's run, and did not converge in the baseline (206 violations after 14 iterations). Routing only the nets that the round changed, as the functional ECO of 1.2 did, was tried in the second changed run and gave 638,202 violations in the first iteration: the stage extracts parasitics in the same session before its repair, and extraction drops the router's patches from every wire in memory, which the kept wires then lack. The next attempt reads parasitics extracted in a session of their own.
 - Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers): the fixes are in main, and their first full run has not reached its final database. The first changed run read 7,730.7 um2 of cells at global route, so the area target is likely to need more than these fixes: placement, clock-tree and wire repair buffers and the synthesized logic hold the rest (run record "Power and area recovery: analysis").
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
