@@ -70,3 +70,12 @@ slack-change-hold slack-change-setup: | $(ANALYSIS_DIR)
 	$(PYTHON) flow/analysis/slack_change.py $(ANALYSIS_DIR)/$(SLACK_SIDE)_estimated.tsv \
 	  $(ANALYSIS_DIR)/$(SLACK_SIDE)_extracted.tsv --near $(if $(filter slack_max,$(SLACK_SIDE)),160,40) --bins \
 	  | tee $(ANALYSIS_DIR)/$@.txt
+
+# CELL AREA BY ORIGIN
+# One database's standard cells by the stage or repair that put them in.
+.PHONY: area-analysis
+area-analysis: | $(ANALYSIS_DIR)
+	@set -o pipefail; FLOW_DIR=$(FLOW_DIR) ODB=$(ANALYSIS_ODB) timeout $(ANALYSIS_TIMEOUT) \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/analysis/area_origin.tcl 2>&1 | grep -v "^OpenROAD\|^Features\|^This program\|^Components" \
+	  | tee $(ANALYSIS_DIR)/area_origin.txt; \
+	grep -q "^total (no taps)" $(ANALYSIS_DIR)/area_origin.txt || { echo "$@: FAIL, no total"; exit 1; }
