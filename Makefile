@@ -14,8 +14,9 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/fogbow_iqc/base
 RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command
-# line. DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# line. It is kept in flow/dont_use.txt, which the flow's stages read too.
+# DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
+DONT_USE = $(shell cat flow/dont_use.txt)
 
 .PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views integration-figures
 all: place
@@ -40,7 +41,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 endef
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk flow/dont_use.txt))
 
 # ORFS makes 1_2_yosys.v and its .sdc with one recipe that races with
 # itself under -j, so its make runs serially even inside make ci.

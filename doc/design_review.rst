@@ -223,3 +223,58 @@ The clocking and power change of the 1.3 work was reviewed from the requirements
      - minor
      - The side is taken from the pin box against the macro box.
      - The distance of each bank gate from its pin in the clock-tree stage's log.
+
+Review of the cell area change
+------------------------------
+
+The area change of the 1.3 work (low-drive cells in synthesis and repair, the frozen outline and fence set directly, the floorplan checks, and the placement density) was reviewed from the requirements, the plan, the change and the logs of its first runs, without running the flow. The reviewer worked the placement density inside and outside the solver fence, clock skew and port-register skew, setup and hold margins at global routing, the hold-buffer bound, whether the changed checks can still fail, clock power, the scan links, the sample bus and the tap outputs, and the SLVT share. Scan links (QN straight to SI), the sample bus (HB4xp67 straight to its registers), the tap outputs (INVxp67 within the port budget) and SLVT (20.2%) came out clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - A target density of 0.55 never reached the solver fence: the placer counted the fence's cells at 58.3% of it and raised the target there to 0.59 (GPL-0302), so 0.55 only spread the rest of the block. From 0.65 to 0.55 the clock ECO stage went from +7.6 to -82.6 ps of setup, from 295 to 672 hold buffers and from 454 to 594 gate clones.
+     - serious
+     - Padding the fence's cells by one site (set_placement_padding on the solver group) was tried and did not reach the global placer, whose cell area for the fence stayed at 3,177.4 um2. The gate clones sit in the register file (27 with release 1.2's cells, 118 with low-drive cells at 0.65, 199 at 0.55), so they follow the low-drive cells in the fence more than the target. The target of 0.55 stays, the only one of the three with a clean global route, and its costs are read on the layout.
+     - The clock-tree, global-route and routed ECO figures of the run with the target of 0.55 (run record "Cell area recovery").
+   * - DR-35
+     - Port-register skew of clk at SS reached 49.6 ps at the clock-tree stage and 47.8 ps at global route (tap registers), against the 50 ps limit, while main had 26.9 and 30.2 ps. Tree skew at SS was 107.8 ps against 60.6 ps.
+     - serious
+     - Open. The routed ECO stage moves a clock gate up its tree when one of its port registers is more than 45 ps late once extracted.
+     - make port-skew at SS and FF on the final layout, and the CLOCK lines of the clock-tree and global-route logs.
+   * - DR-36
+     - Setup at global route was -6.5 ps at SS on a tap gate's enable with 127 ps of skew against it, and those tap endpoints lost up to 41 ps to extraction on release 1.2's layout. The 5 ps margin was derived from release 1.2's cells.
+     - serious
+     - The margins are derived again on a changed layout with make slack-change-setup and slack-change-hold before the release run, and the routed ECO repairs on extraction.
+     - Setup at SS at the routed ECO's first extraction, and sign-off.
+   * - DR-37
+     - Hold repair at global route ran before three slew rounds that added 977 buffers and left -25.9 ps at FF on a lane's read address (one INVxp67 with 68.7 ps of skew). Of the 1,200 hold buffers allowed, 1,118 were in at global route.
+     - serious
+     - Global route repairs hold once more after the slew rounds. The bound is judged on the final layout.
+     - make hold-buffers on the final databases.
+   * - DR-38
+     - The changed floorplan checks compared the core and die with the constants that the floorplan stage sets, so a netlist that lost the register file (38% utilization), one of 6,800 um2 (52.9%) or an empty solver group would pass.
+     - serious
+     - Both checks also hold the floorplan's utilization to 46 to 52.5%, and the fence check holds its fill to 48 to 65% with at least 24,000 cells.
+     - make outline and make check-floorplan, seen to fail on a floorplan at 53.8% and on a shrunk outline.
+   * - DR-39
+     - Gate clones rose from 174 to 594 and clock buffers from 174 to 419 um2 in the 0.55 run, about 1.3 to 1.9 mW of clock power and 367 um2 of the 1,135 um2 that synthesis saved.
+     - minor
+     - None yet (see DR-34). Power and area are read on the changed layout.
+     - The sign-off command's power and make area-analysis on the final layout.
+   * - DR-40
+     - make area-analysis counted the hclk delay buffers and the SRAM clock buffers and repeaters as logic.
+     - minor
+     - Their names (hclk_delay_, sram_clkbuf_, sram_clkrep_) count as clock tree.
+     - make area-analysis on the clock-tree stage's database.
+   * - DR-41
+     - The Makefile had become an input of synthesis, so any edit to it reran synthesis and the layout, and the excluded cells were listed in both the Makefile and flow/setup.tcl.
+     - minor
+     - The list is kept in flow/dont_use.txt, which both read and which synthesis stamps.
+     - make synth after a Makefile edit rebuilds nothing.

@@ -261,7 +261,7 @@ Each port of an accumulator bank is clocked through a clock gate of its own, ope
 Floorplan
 ---------
 
-The outline is a rectangle of 2:1 at 52% starting utilization, where the utilization counts the synthesized cells and the 6,882 um2 of macros (four 16.72 x 84.0 um, one 16.72 x 42.0 um and two 8.36 x 33.6 um). The core area is therefore (cell area + 6,882 um2) / 0.52, and the height is the square root of half of it. The first placed run set the figures and the RTL freeze fixed them: the die is 231.66 x 117.99 um (27,333.6 um2) and the core 227.34 x 113.67 um (25,841.7 um2). The outline is now the specification's: its limits hold the die area to at most 27,334 um2 as a goal.
+The outline is a rectangle of 2:1 at 52% starting utilization, where the utilization counts the synthesized cells and the 6,882 um2 of macros (four 16.72 x 84.0 um, one 16.72 x 42.0 um and two 8.36 x 33.6 um). The core area is therefore (cell area + 6,882 um2) / 0.52, and the height is the square root of half of it. The first placed run set the figures and the RTL freeze fixed them: the die is 231.66 x 117.99 um (27,333.6 um2) and the core 227.34 x 113.67 um (25,841.7 um2). The outline is now the specification's: its limits hold the die area to at most 27,334 um2 as a goal. The floorplan stage sets this core directly, and the solver fence keeps the width that the freeze gave it (54.108 um). A later synthesis with smaller cells (release 1.3) therefore lowers the starting utilization, to 47.6%, and leaves the outline, the pins and the macro places as they are. The fence is filled by the register file's read wires more than by its cells, so it keeps its width although the solver's cells now take 51.6% of it.
 
 The 1,091 south pins (512 sample bits, smp_valid, smp_sof, 576 tap bits and tap_load) sit on M5 and M7. They are ordered west to east as the datapath neighbour expects: the rails XI and XQ by sample, LSB first, then smp_valid and smp_sof, then YI and YQ, then the taps in tap order and tap_load. The sample pins take the west part of the edge and the tap pins the east part. The north edge holds the AHB ports and irq over the west half, the clocks and resets at the middle, and the test ports at the two ends.
 
@@ -311,3 +311,5 @@ The chip may deliver hclk up to 50 ps before or after clk at the pins (integrati
 Hold is repaired three times, each on better parasitics. The clock-tree stage repairs to the 8 ps of the constraints alone, on placement estimates, once the tree is final, because global routing repairs again. Global routing repairs with a margin of 10 ps: on release 1.2's layout, of the 8,358 endpoints within 40 ps of a hold miss, 1% lost more than 8.5 ps at FF from the global-route estimate to extraction and 0.1% more than 12.7 ps (run record "Power and area recovery: analysis"). The routed ECO stage repairs on extracted parasitics with the same margin, since its own buffers and their wires are routed after it. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which give up to 31 ps at FF in 0.10 um2 against 13 ps in 0.07 um2 from a BUFx2. Setup is repaired at global routing to a margin of 5 ps. On release 1.2's layout every endpoint within 60 ps of a setup miss at SS under the global-route estimate (38 of them, the solver's loader) gained 26.7 ps or more once extracted. Endpoints of the solver's pending flags and of the tap registers lost up to 41 ps, from 60 ps or more, so they kept at least 19 ps. Should such a path come within 5 ps at global routing, the routed ECO stage repairs it on extracted parasitics.
 
 OCV is 5% on cells and nets and 10% on the SRAMs, which have only a typical view, so every figure on a macro path is an estimate. LVT is the first threshold (flip-flops and clock buffers), SLVT is used only where a path needs it and on at most 35% of the cells, and RVT serves power recovery.
+
+Synthesis and repair may use the kit's low-drive cells (the xp33, xp5 and xp67 sizes), which the platform bars to ease congestion. An inverting gate of the smallest size takes 0.058 to 0.087 um2 where the x1 and x2 gates that synthesis otherwise maps to take 0.087 to 0.117 um2. On the same RTL the synthesized cells came to 5,428 um2 in 51,930 cells, against 6,563 um2 in 53,849 cells without them. The delay cells (HB1xp67 to HB4xp67) stay barred but for hold repair and the sample-bus port buffers, and the 1.5-drive sizes stay barred.

@@ -36,9 +36,10 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_of [$inst getMaster]]}]
 }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
-check {abs($utilization - 52) <= 0.5} [format "utilization at the floorplan %.2f%% (52%% wanted)" $utilization]
-check {abs($core_width / $core_height - 2) <= 0.01} \
-  [format "core %.3f x %.3f um, aspect %.3f (2 wanted)" $core_width $core_height [expr {$core_width / $core_height}]]
+check {abs($core_width - 227.34) < 0.0005 && abs($core_height - 113.67) < 0.0005} \
+  [format "core %.3f x %.3f um (227.340 x 113.670 um as frozen at 52%%)" $core_width $core_height]
+check {$utilization >= 46 && $utilization <= 52.5} \
+  [format "utilization at the floorplan %.2f%% (46 to 52.5%% wanted)" $utilization]
 
 # SOLVER FENCE
 set block [open_block 2_7_scan.odb]
@@ -52,8 +53,10 @@ foreach inst $members {
   set member_area [expr {$member_area + [area_of [$inst getMaster]]}]
 }
 set density [expr {100 * $member_area / $fence_area}]
-check {$density >= 60 && $density <= 65} \
-  [format "solver fence holds %d cells at %.1f%% (60 to 65%% wanted)" [llength $members] $density]
+check {abs([microns [$box getDX]] - 54.108) < 0.0005} \
+  [format "solver fence %.3f um wide (54.108 um as frozen)" [microns [$box getDX]]]
+check {$density >= 48 && $density <= 65 && [llength $members] >= 24000} \
+  [format "solver fence holds %d cells at %.1f%% (at least 24,000 cells at 48 to 65%% wanted)" [llength $members] $density]
 
 # PLACED DESIGN
 set block [open_block 3_3_place.odb]

@@ -12,7 +12,11 @@ read_strict_sdc constraints/flow.sdc
 set_dont_use $dont_use
 
 # OUTLINE
-# Core area from the synthesized cells and the macros at 52%, at 2:1.
+# Frozen at RTL freeze, when the synthesized cells and the macros filled 52% of
+# this core at 2:1. A later synthesis that needs less area leaves the outline,
+# the pins and the macro places where they are.
+set core_width 227.340
+set core_height 113.670
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,15 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set row_height 0.27
-set site_width 0.054
 
-# Height and width on whole rows and sites. The margin of 2.16 um puts the core
-# origin on both the row grid and the M4 track grid, so that macros placed on
-# rows also have their pins on tracks.
-set core_height [expr {round(sqrt($core_area / 2) / $row_height) * $row_height}]
-set core_width [expr {round(2 * $core_height / $site_width) * $site_width}]
+# The margin of 2.16 um puts the core origin on both the row grid and the M4
+# track grid, so that macros placed on rows also have their pins on tracks.
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -42,8 +40,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "FLOORPLAN cell_area %.1f um2 macro_area %.1f um2 core_area_target %.1f um2" \
-  $cell_area $macro_area $core_area]
+puts [format "FLOORPLAN cell_area %.1f um2 macro_area %.1f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN core %.3f x %.3f um (%.1f um2) die %.3f x %.3f um (%.1f um2) utilization %.1f%%" \
   $core_width $core_height [expr {$core_width * $core_height}] \
   $die_width $die_height [expr {$die_width * $die_height}] \

@@ -57,6 +57,21 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
 }
 
+# HOLD AFTER THE SLEW ROUNDS
+# The slew rounds' buffers took back hold that repair had given: -25.9 ps at
+# FF on a lane's read address with low-drive cells. Hold is repaired once more.
+if {$round > 1} {
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  global_connect
+  join_fence
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_hold.rpt
+  estimate_parasitics -global_routing
+}
+
 # REPORTS
 report_corner_timing "global route, after repair"
 report_clock_arrivals {clk hclk} [port_register_clock_pins]

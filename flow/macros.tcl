@@ -48,11 +48,14 @@ foreach {rail orientation gap} [list xi MY $channel xq R0 [expr {2 * $halo}] yi 
 }
 
 # SOLVER REGION AND BANKS
-# The solver fills the east end between the two bands, at 62% of its own area
-# with scan flops. The banks stand west of it, pins facing east towards the loader.
+# The solver fills the east end between the two bands. Its width is frozen as
+# the RTL freeze set it, at 62% of the solver's area with scan flops then. The
+# register file's read wires, not its cells, fill the fence, so a synthesis
+# with smaller cells keeps the width. The banks stand west of it, pins facing
+# east towards the loader.
 set solver_area [scan_area [solver_insts]]
 set region_height [expr {$core_height - $tap_band - $north_band}]
-set region_width [snap_x [expr {$solver_area / 0.62 / $region_height}]]
+set region_width 54.108
 set region_x [expr {$core_width - $region_width}]
 
 set bank_x [snap_x [expr {$region_x - $halo - 1.0 - $bank_width}]]

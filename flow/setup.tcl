@@ -28,7 +28,9 @@ foreach corner $corners {
     read_liberty {*}$scope $lib_dir/$macro.lib
   }
 }
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+set dont_use_file [open [file join [file dirname [info script]] dont_use.txt]]
+set dont_use [string trim [read $dont_use_file]]
+close $dont_use_file
 
 # SDC
 # Object queries fail on an empty match while the SDC is read, so that a

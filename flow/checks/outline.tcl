@@ -61,14 +61,18 @@ note [format "| Placed | %.1f | %.1f | %.1f | %.2f%% |" $cells $macros $physical
 note ""
 
 # VERDICT
-# 2:1 within 3% on the core, 52% within half a point at the floorplan. The
-# placed utilization is reported only.
+# The die and core as frozen at RTL freeze, when the floorplan held 52% at 2:1.
+# A smaller synthesis leaves the outline, so the floorplan's utilization may
+# lie between 46% and 52.5%.
 set failures {}
-if {abs($aspect(Core) / 2.0 - 1) > 0.03} {
-  lappend failures [format "core aspect %.3f is not 2:1 within 3%%" $aspect(Core)]
+if {$start_use < 46.0 || $start_use > 52.5} {
+  lappend failures [format "floorplan utilization %.2f%% is outside 46 to 52.5%%" $start_use]
 }
-if {abs($start_use - 52.0) > 0.5} {
-  lappend failures [format "floorplan utilization %.2f%% is not 52%% within half a point" $start_use]
+foreach {name box width height} [list Die [$block getDieArea] 231.66 117.99 Core [$block getCoreArea] 227.34 113.67] {
+  if {abs([microns $block [$box dx]] - $width) > 0.0005 || abs([microns $block [$box dy]] - $height) > 0.0005} {
+    lappend failures [format "%s %.3f x %.3f um is not the frozen %.2f x %.2f um" [string tolower $name] \
+      [microns $block [$box dx]] [microns $block [$box dy]] $width $height]
+  }
 }
 if {abs([microns $block [[$block getCoreArea] dx]] - [microns $start [$start_core dx]]) > 0.001
     || abs([microns $block [[$block getCoreArea] dy]] - [microns $start [$start_core dy]]) > 0.001} {
