@@ -271,7 +271,7 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
    * - DR-40
      - make area-analysis counted the hclk delay buffers and the SRAM clock buffers and repeaters as logic.
      - minor
-     - Their names (hclk_delay_, sram_clkbuf_, sram_clkrep_) count as clock tree.
+     - Their names (``hclk_delay_``, ``sram_clkbuf_``, ``sram_clkrep_``) count as clock tree.
      - make area-analysis on the clock-tree stage's database.
    * - DR-41
      - The Makefile had become an input of synthesis, so any edit to it reran synthesis and the layout, and the excluded cells were listed in both the Makefile and flow/setup.tcl.

@@ -333,6 +333,51 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 after detailed route
      - 7,716.7 (global route)
      - Power and area recovery: analysis
+   * - Second changed run, routed ECO again (full route; then touched nets with extraction in a session of its own), 8 threads
+     - full route stopped at 212 violations after 12 iterations; touched-net route at 93,077 after its first iteration; detail-routed database taken through fill and final for power: 44.34 mW
+     - -0.5 / +365.1 (extracted, routed ECO round 1)
+     - -0.5
+     - -8.6 / -3.0 (extracted, routed ECO round 1)
+     - 0
+     - 0 after detailed route
+     - 7,716.7 (global route)
+     - Cell area recovery and the routed ECO
+   * - Low-drive cells 1, floorplan sized from the synthesized area
+     - global route failed (GRT-0116), 55 overflows in the register file; outline shrunk
+     -
+     -
+     -
+     - 55
+     - not routed
+     -
+     - Cell area recovery and the routed ECO
+   * - Low-drive cells 2, frozen floorplan, target 0.65
+     - global route failed (GRT-0116), 28 overflows in the register file
+     - +7.6 / +325.4 (estimate, clock ECO)
+     - 0
+     - +11.2 / -0.0 (estimate, clock ECO)
+     - 28
+     - not routed
+     - 6,763.6 (clock ECO)
+     - Cell area recovery and the routed ECO
+   * - Low-drive cells 3, target 0.55
+     - global route with repair
+     - -6.5 / +345.1 (estimate)
+     - -14.5
+     - -5.2 / -25.9 (estimate)
+     - 0
+     - not routed
+     - 7,230.2
+     - Cell area recovery and the routed ECO
+   * - Low-drive cells 4, hold repaired again after the slew rounds (stages to the clock ECO from run 3)
+     - global route with repair; detailed route running at d65f254's record
+     - -6.5 / +345.1 (estimate)
+     - -12.9
+     - +16.7 / +9.0 (estimate)
+     - 0
+     - not yet routed
+     - 7,236.3
+     - Cell area recovery and the routed ECO
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

@@ -8,13 +8,17 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 **Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run:
 
-| Target | Limit | Release 1.2 | Baseline (folded sources, flow of 1.2) | Status |
+| Target | Limit | Release 1.2 | Best figure on main's work so far | Status |
 |---|---|---|---|---|
-| power_mw at the sustained workload | at most 52.4 | 55.19 | not measured: its routed ECO did not end | open: no changed layout signed off yet |
-| cell_area_um2 | at most 7,530 | 7,929.6 | 8,017.7 at detailed route | open: the first changed run read 7,730.7 um2 at global route |
-| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 5,247 at detailed route | open: the first changed run had 971 at global route |
+| power_mw at the sustained workload | at most 52.4 | 55.19 | 44.34 mW: run B of 91512df (bank clock gates, release 1.2's cells), its detail-routed database through fill and the final stage without the routed ECO, `signoff run --only power` | open: no changed layout signed off |
+| cell_area_um2 | at most 7,530 | 7,929.6 | 7,236.3 um2 at global route with low-drive cells (fourth low-drive run, flow of d65f254) | open: not yet on a final layout (signoff/pending, second attempt) |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 913 at global route in run B; 1,178 in the fourth low-drive run | open: not yet on a final layout |
 
-The analysis of release 1.2 and the baseline are in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW). Most hold buffers sat on port paths: 2,219 on the sample bus, whose port buffers gave 13 ps where about 30 ps is needed at FF, and 864 on the AHB ports, which the constraints set 100 ps apart from their own registers by carrying the hclk pin phase as a source latency. Main now has the fixes: a clock gate on each bank port (RTL, bench, coverage and mutants unchanged), the pin phase as inter-clock uncertainty, HB4xp67 delay cells as the sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, setup and hold margins at global route derived per endpoint from estimate and extraction, and hold repair with delay cells in the routed ECO stage. The change was reviewed (doc/design_review.rst, DR-28 to DR-33). A first full run with these fixes has not reached its final database: no layout of main has been signed off, and the figures below are those of releases 1.1 and 1.2.
+The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). Run B's power with the bank gates is 44.34 mW against 55.19, the macros' share falling from 41.13 to 30.38 mW (run record "Cell area recovery and the routed ECO").
+
+For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, and the tree's skew at SS doubled after the clock-tree stage (design review DR-34 to DR-41).
+
+No layout of main has been signed off. The routed ECO stage, which routes every signal net again after its repairs, stalled at 212 violations after 12 iterations on run B (the detailed-route stage reached 0 in 13 on the same placement), and routing only the touched nets broke the kept wires even with extraction in a session of its own. Until that is found, `make signoff` on main does not reach its final database in a usable time.
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -94,7 +98,7 @@ Release 1.1 adds 128 assertions to the RTL files, for the mutants check, whose s
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds that raises a clock gate with a late port register and keeps the first round's database when the second's route does not end clean, and a final stage that rewrites the short wire ends that the GDS reader would drop.
@@ -121,8 +125,8 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The flow's routed ECO stage still removes every signal wire and routes the block again, which took 72 minutes in release 1.2's run, and did not converge in the baseline (206 violations after 14 iterations). Routing only the nets that the round changed, as the functional ECO of 1.2 did, was tried in the second changed run and gave 638,202 violations in the first iteration: the stage extracts parasitics in the same session before its repair, and extraction drops the router's patches from every wire in memory, which the kept wires then lack. The next attempt reads parasitics extracted in a session of their own.
-- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers): the fixes are in main, and their first full run has not reached its final database. The first changed run read 7,730.7 um2 of cells at global route, so the area target is likely to need more than these fixes: placement, clock-tree and wire repair buffers and the synthesized logic hold the rest (run record "Power and area recovery: analysis").
+- The flow's routed ECO stage removes every signal wire after its repairs and routes the block again. It took 72 minutes in release 1.2's run, but on main's layouts it stalls: 206 violations after 14 iterations in the baseline, 212 after 12 on run B, where the detailed-route stage reached 0 in 13 on the same placement. Routing only the touched nets broke the kept wires (93,077 violations after the first iteration) even with extraction in a session of its own, while a control that removed 20 nets' wires and changed nothing else ended its first iteration at 11. Something in the round's edits spoils wires that the round does not count as touched, and it is not found yet. A route of the repaired database in a new session, with a fresh global route, reached 10,219 violations after two iterations and was stopped for lack of cores (run record "Cell area recovery and the routed ECO").
+- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO. The low-drive cells gave 7,236.3 um2 and 1,178 hold buffers at global route, which leaves 22 hold buffers for the routed ECO. Their margins at global route still rest on release 1.2's cells (DR-36), and the clock tree's skew doubled (DR-35, port registers within 47.8 ps of the 50 ps limit at global route).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
