@@ -138,6 +138,50 @@ The third run met the area goal at global route with 300 um2 to spare, but paid 
 
 Most gate clones sit in the register file: 27 with release 1.2's cells, 118 with low-drive cells at 0.65 and 199 at 0.55. The tree's skew at SS after the clock-tree stage rose from 60.6 to 107.8 ps, and the worst clk port register came within 47.8 ps of the mean at global route, against the limit of 50 ps. The hold of -25.9 ps at FF came from the three slew rounds that follow hold repair at global route (977 buffers), so the fourth run repairs hold once more after them. The fourth run took the third run's databases up to the clock ECO stage (their scripts differ from those of d65f254 only in listing the excluded cells in flow/setup.tcl instead of flow/dont_use.txt) and ran global route again: 60 more hold buffers gave +16.7 ps at SS and +9.0 ps at FF, with 7,236.3 um2 of cells, 1,178 hold buffers in all (672 at the clock ECO stage, 506 at global route) and SLVT at 20.2% of 59,523 cells. Setup stayed at -6.5 ps at SS on a tap gate's enable, within the reach of the routed ECO's repair.
 
+Power and route of the fourth run
+---------------------------------
+
+The fourth run's detailed route ended clean in 16 iterations (35,368 violations after the first, 0 after the last, 3,294 s beside CI and a diagnosis session), against 13 for run B. Like run B, its detail-routed database went through fill and the final stage without the routed ECO, and ``signoff run --only power`` read it (runs/25_power_units_lowdrive_4.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.2
+     - Run B, detailed route
+     - Low-drive 4, detailed route
+   * - power_mw
+     - 55.19
+     - 44.34
+     - 45.44
+   * - macro_power_mw
+     - 41.13
+     - 30.38
+     - 30.38
+   * - clock_power_mw
+     - 5.26
+     - 5.18
+     - 8.07
+   * - combinational_power_mw
+     - 5.00
+     - 4.97
+     - 3.26
+   * - sequential_power_mw
+     - 3.80
+     - 3.80
+     - 3.74
+   * - leakage_power_mw
+     - 1.10
+     - 1.11
+     - 1.04
+
+The low-drive cells save 1.7 mW of logic power, and the larger clock tree (3,544 cells in the command's clock group against 2,044) costs 2.9 mW, so the run is 1.1 mW above run B and 7.0 mW under the goal. The clock growth is that of DR-34 and DR-39.
+
+Finding the routed ECO's fault
+------------------------------
+
+Two more sessions bisected the round's edits on run B, each ending after the first iteration of the touched-net route. With only the hold repair (23 delay cells, 63 changed cells, 126 nets routed again), the first iteration ended at 160 violations with 494,777 um of wire, like the control. With everything but the clock-pin changes (176 changed cells, 355 nets), the route reached 25,171 violations at 30% of its first iteration, as the full round did (25,505), and was stopped there. The fault therefore lies in the round's slew repair (``repair_design``) or setup repair, not in the clock-net splits, the hold repair or the legalization. The next step is one session with each of the two. A third control that locked and unlocked every cell around a legalization, as the round does, matched the plain control through 60% of its first iteration (13 violations) and was stopped there.
+
 Review
 ------
 
@@ -146,6 +190,6 @@ The change went to review (design review, DR-34 to DR-41). Padding the fence, th
 What is open
 ------------
 
-- No low-drive layout has been detail-routed, extracted or signed off. Its power, hold buffers at final, port skew and setup after extraction are not known.
-- The routed ECO does not end on run B in either form, so no layout of main can reach sign-off. A route of the repaired database in a new session, as the detailed-route stage routes, is the next attempt.
+- No low-drive layout has been extracted after a routed ECO or signed off. Its hold buffers at final, port skew and setup after extraction are not known. Its power before the routed ECO is 45.44 mW.
+- The routed ECO does not end on run B in either form, so no layout of main can reach sign-off. The bisection above narrows the touched-net route's fault to the slew or setup repair of the round.
 - The repair margins at global route rest on release 1.2's cells (DR-36).

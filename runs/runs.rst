@@ -370,12 +370,12 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 7,230.2
      - Cell area recovery and the routed ECO
    * - Low-drive cells 4, hold repaired again after the slew rounds (stages to the clock ECO from run 3)
-     - global route with repair; detailed route running at d65f254's record
+     - detailed route, clean in 16 iterations; through fill and final without the routed ECO for power: 45.44 mW
      - -6.5 / +345.1 (estimate)
      - -12.9
      - +16.7 / +9.0 (estimate)
      - 0
-     - not yet routed
+     - 0 after detailed route
      - 7,236.3
      - Cell area recovery and the routed ECO
 

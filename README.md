@@ -10,13 +10,13 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 | Target | Limit | Release 1.2 | Best figure on main's work so far | Status |
 |---|---|---|---|---|
-| power_mw at the sustained workload | at most 52.4 | 55.19 | 44.34 mW: run B of 91512df (bank clock gates, release 1.2's cells), its detail-routed database through fill and the final stage without the routed ECO, `signoff run --only power` | open: no changed layout signed off |
-| cell_area_um2 | at most 7,530 | 7,929.6 | 7,236.3 um2 at global route with low-drive cells (fourth low-drive run, flow of d65f254) | open: not yet on a final layout (signoff/pending, second attempt) |
+| power_mw at the sustained workload | at most 52.4 | 55.19 | 45.44 mW with low-drive cells (fourth low-drive run, flow of d65f254) and 44.34 mW with release 1.2's cells (run B of 91512df), each a detail-routed database through fill and the final stage without the routed ECO, `signoff run --only power` | open: no changed layout signed off |
+| cell_area_um2 | at most 7,530 | 7,929.6 | 7,236.3 um2 at global route and detailed route (clean) with low-drive cells (fourth low-drive run, flow of d65f254) | open: not yet on a final layout (signoff/pending, second attempt) |
 | Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 913 at global route in run B; 1,178 in the fourth low-drive run | open: not yet on a final layout |
 
 The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). Run B's power with the bank gates is 44.34 mW against 55.19, the macros' share falling from 41.13 to 30.38 mW (run record "Cell area recovery and the routed ECO").
 
-For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, and the tree's skew at SS doubled after the clock-tree stage (design review DR-34 to DR-41).
+For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, the tree's skew at SS doubled after the clock-tree stage, and clock power rose from 5.18 to 8.07 mW while logic power fell from 4.97 to 3.26 mW (design review DR-34 to DR-41). The fourth low-drive run routed clean in 16 iterations.
 
 No layout of main has been signed off. The routed ECO stage, which routes every signal net again after its repairs, stalled at 212 violations after 12 iterations on run B (the detailed-route stage reached 0 in 13 on the same placement), and routing only the touched nets broke the kept wires even with extraction in a session of its own. Until that is found, `make signoff` on main does not reach its final database in a usable time.
 
@@ -106,7 +106,7 @@ Closed:
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
 - From release 1.0.1, `make final` runs again in a build folder that already holds the views: the block's LEF view is written to build/flow/abstract, away from the DEF that the GDS stream reads (run record "GDS stream in a folder that holds the views"). In 1.0 it stopped at the GDS.
-- CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before.
+- CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route.
 - A make signoff from a clean checkout in one run of each release commit, 1.0 (f04084a) and 1.0.1 (34b28bf), with the same results (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), and of 1.1 (eeef690), whose databases are the same bytes as those of 1.0.1 (run record "Release run of 1.1").
 - In the release runs, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1.
 - Design assertions, from 1.1: 128 in 17 RTL files, each written from a statement of the specification and seen to fire on a planted fault (run record "Design assertions"). No bench run fires any of them on the design.
@@ -125,8 +125,8 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The flow's routed ECO stage removes every signal wire after its repairs and routes the block again. It took 72 minutes in release 1.2's run, but on main's layouts it stalls: 206 violations after 14 iterations in the baseline, 212 after 12 on run B, where the detailed-route stage reached 0 in 13 on the same placement. Routing only the touched nets broke the kept wires (93,077 violations after the first iteration) even with extraction in a session of its own, while a control that removed 20 nets' wires and changed nothing else ended its first iteration at 11. Something in the round's edits spoils wires that the round does not count as touched, and it is not found yet. A route of the repaired database in a new session, with a fresh global route, reached 10,219 violations after two iterations and was stopped for lack of cores (run record "Cell area recovery and the routed ECO").
-- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO. The low-drive cells gave 7,236.3 um2 and 1,178 hold buffers at global route, which leaves 22 hold buffers for the routed ECO. Their margins at global route still rest on release 1.2's cells (DR-36), and the clock tree's skew doubled (DR-35, port registers within 47.8 ps of the 50 ps limit at global route).
+- The flow's routed ECO stage removes every signal wire after its repairs and routes the block again. It took 72 minutes in release 1.2's run, but on main's layouts it stalls: 206 violations after 14 iterations in the baseline, 212 after 12 on run B, where the detailed-route stage reached 0 in 13 on the same placement. Routing only the touched nets broke the kept wires (93,077 violations after the first iteration) even with extraction in a session of its own, while a control that removed 20 nets' wires and changed nothing else ended its first iteration at 11. Bisecting the round's edits on run B, the hold repair alone routed like the control (160 violations after the first iteration), while the round without its clock-net splits broke as the whole round did, so the fault lies in its slew repair or setup repair, and is not yet found. A route of the repaired database in a new session, with a fresh global route, reached 10,219 violations after two iterations and was stopped for lack of cores (run record "Cell area recovery and the routed ECO").
+- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO, the fourth low-drive run's 45.44 mW. The low-drive cells gave 7,236.3 um2 and 1,178 hold buffers at global route, which leaves 22 hold buffers for the routed ECO. Their margins at global route still rest on release 1.2's cells (DR-36), and the clock tree's skew doubled (DR-35, port registers within 47.8 ps of the 50 ps limit at global route).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
