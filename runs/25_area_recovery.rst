@@ -175,6 +175,11 @@ The fourth run's detailed route ended clean in 16 iterations (35,368 violations 
      - 1.11
      - 1.04
 
+.. image:: route_lowdrive_4.png
+   :alt: Routed fogbow_iqc of the fourth low-drive run before the routed ECO, supply nets hidden, the solver fence densest in the east as in release 1.2's route.png
+
+The picture (``make route-image`` on that final database) shows the same floorplan as release 1.2's runs/route.png, with the solver fence again the densest part.
+
 The low-drive cells save 1.7 mW of logic power, and the larger clock tree (3,544 cells in the command's clock group against 2,044) costs 2.9 mW, so the run is 1.1 mW above run B and 7.0 mW under the goal. The clock growth is that of DR-34 and DR-39.
 
 Finding the routed ECO's fault
