@@ -246,12 +246,12 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
    * - DR-35
      - Port-register skew of clk at SS reached 49.6 ps at the clock-tree stage and 47.8 ps at global route (tap registers), against the 50 ps limit, while main had 26.9 and 30.2 ps. Tree skew at SS was 107.8 ps against 60.6 ps.
      - serious
-     - Open. The routed ECO stage moves a clock gate up its tree when one of its port registers is more than 45 ps late once extracted.
+     - The routed ECO stage moves a clock gate up its tree when one of its port registers is more than 45 ps late once extracted, and puts a BUFx4 delay buffer in front of a gate whose port registers all come more than 20 ps early, one of them more than 45 ps: in the fourth low-drive run, capture rail 0's gate, which the clock ECO stage had left alone on its estimate, brought its 128 sample registers 47.7 to 51.8 ps ahead of the mean once routed (run record "The routed ECO on the low-drive layout"). The tree's skew itself is not reduced.
      - make port-skew at SS and FF on the final layout, and the CLOCK lines of the clock-tree and global-route logs.
    * - DR-36
      - Setup at global route was -6.5 ps at SS on a tap gate's enable with 127 ps of skew against it, and those tap endpoints lost up to 41 ps to extraction on release 1.2's layout. The 5 ps margin was derived from release 1.2's cells.
      - serious
-     - The margins are derived again on a changed layout with make slack-change-setup and slack-change-hold before the release run, and the routed ECO repairs on extraction.
+     - Derived again on the fourth low-drive run with make slack-change-hold and slack-change-setup (runs/26_slack_change_lowdrive_4.txt): hold lost more than 9.0 ps at 1% of the 8,018 endpoints within 40 ps and 15.6 ps at 0.1%, so the 10 ps hold margin stays; every setup endpoint within 20 ps gained 8.8 ps or more, while some from 20 to 160 ps lost up to 102.8 ps on the register file's detours, so the 5 ps setup margin stays and the routed ECO repairs what extraction shows (8 endpoints, -8.6 ps).
      - Setup at SS at the routed ECO's first extraction, and sign-off.
    * - DR-37
      - Hold repair at global route ran before three slew rounds that added 977 buffers and left -25.9 ps at FF on a lane's read address (one INVxp67 with 68.7 ps of skew). Of the 1,200 hold buffers allowed, 1,118 were in at global route.
