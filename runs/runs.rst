@@ -378,6 +378,42 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 after detailed route
      - 7,236.3
      - Cell area recovery and the routed ECO
+   * - Low-drive cells 4, routed ECO routing the touched nets (global route with -allow_congestion)
+     - routed ECO, first round routed clean in 17 iterations; stopped in the second round
+     - -261.8 / +158.3 (extracted after the first round; -8.6 before it)
+     - -2,034.6
+     - +13.1 / -46.2 (extracted after the first round)
+     - 0
+     - 0 after the first round
+     -
+     - The routed ECO on the low-drive layout
+   * - Low-drive cells 4, routed ECO routing the block again after a clock change
+     - routed ECO, first round stopped at 251 violations after 14 iterations
+     - -8.6 / +374.4 (extracted before the round)
+     - -26.0
+     - +9.4 / -0.7 (extracted before the round)
+     - 0
+     - 251, stopped
+     -
+     - The routed ECO on the low-drive layout
+   * - Low-drive cells 4, clock nets split at global route (stages to the clock ECO from run 4)
+     - global route stopped in its slew repair (EST-0104)
+     - -151.9 / +319.1 (estimate, after the clock nets)
+     - -34,098.6
+     - -30.9 / -31.4 (estimate)
+     - 0
+     - not routed
+     -
+     - The routed ECO on the low-drive layout
+   * - Solver fence 60.48 um wide (branch, from the floorplan)
+     - global route with repair
+     - -26.8 / +347.0 (estimate)
+     - -721.6
+     - +25.3 / +10.0 (estimate)
+     - 0
+     - not routed when recorded
+     - 7,197.6
+     - The routed ECO on the low-drive layout
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

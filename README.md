@@ -18,7 +18,7 @@ The analysis of release 1.2 is in the run record "Power and area recovery: analy
 
 For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, the tree's skew at SS doubled after the clock-tree stage, and clock power rose from 5.18 to 8.07 mW while logic power fell from 4.97 to 3.26 mW (design review DR-34 to DR-41). The fourth low-drive run routed clean in 16 iterations.
 
-No layout of main has been signed off. The routed ECO stage, which routes every signal net again after its repairs, stalled at 212 violations after 12 iterations on run B (the detailed-route stage reached 0 in 13 on the same placement), and routing only the touched nets broke the kept wires even with extraction in a session of its own. Until that is found, `make signoff` on main does not reach its final database in a usable time.
+No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, the incremental global route after a round's repairs met overflow around the register file's new buffers, ripped up every net across the overflowing edges and removed their wires too (3,398 untouched nets on run B), which the router then had to route from scratch between the kept wires. With the flag, the touched nets of a round on the fourth low-drive run routed clean in 17 iterations (20 minutes), but in the packed solver fence they detoured: setup at SS went from -8.6 to -261.8 ps and a clock buffer input reached 311 ps of slew. The stage now routes the block again in full when a round changes a clock net, and only the touched nets otherwise, and delays a clock gate whose port registers come more than 45 ps early (capture rail 0 at -51.8 ps). In full, the first round on that layout still needed 14 iterations to reach 251 violations, where the detailed route stage reached 0 in 17, and was stopped. The cause common to these is the fence's congestion with the low-drive cells: 41 clock tree pins over 60 ps at SS once routed, nets that global routing already led around it (run record "The routed ECO on the low-drive layout"). `make signoff` on main therefore does not yet reach a final database in a usable time.
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -101,7 +101,7 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
-- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds that raises a clock gate with a late port register and keeps the first round's database when the second's route does not end clean, and a final stage that rewrites the short wire ends that the GDS reader would drop.
+- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (on the low-drive layout its first round does not yet end in a usable time; see Open), and a final stage that rewrites the short wire ends that the GDS reader would drop.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts in about 2 h 15 min on 8 threads, and fails unless all pass. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
@@ -125,7 +125,7 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The flow's routed ECO stage removes every signal wire after its repairs and routes the block again. It took 72 minutes in release 1.2's run, but on main's layouts it stalls: 206 violations after 14 iterations in the baseline, 212 after 12 on run B, where the detailed-route stage reached 0 in 13 on the same placement. Routing only the touched nets broke the kept wires (93,077 violations after the first iteration) even with extraction in a session of its own, while a control that removed 20 nets' wires and changed nothing else ended its first iteration at 11. Bisecting the round's edits on run B, the hold repair alone routed like the control (160 violations after the first iteration), while the round without its clock-net splits broke as the whole round did, so the fault lies in its slew repair or setup repair, and is not yet found. A route of the repaired database in a new session, with a fresh global route, reached 10,219 violations after two iterations and was stopped for lack of cores (run record "Cell area recovery and the routed ECO").
+- The routed ECO stage on the low-drive layout: the incremental global route's fault is fixed (`-allow_congestion`, run record "The routed ECO on the low-drive layout"), but the stage's first round on the fourth low-drive run did not end in a usable time either way: routing the touched nets ended clean but detoured them in the solver fence (setup -261.8 ps at SS after the round), and routing the block again was stopped at 251 violations after 14 iterations. Splitting clock nets at global route on its estimates did not lower them and was taken out. The register file's fence at 58.3% fill with the low-drive cells is the cause that these point to. A run with the fence widened to 60.48 um (on a branch, not on main) had 15 tree pins over 60 ps under the global-route estimate against 22 and port skew of 25.4 ps against 47.8, but setup of -26.8 ps at SS against -6.5 and 1,244 hold buffers at global route against 1,178; its detailed route had not ended when this was written.
 - Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO, the fourth low-drive run's 45.44 mW. The low-drive cells gave 7,236.3 um2 and 1,178 hold buffers at global route, which leaves 22 hold buffers for the routed ECO. Their margins at global route still rest on release 1.2's cells (DR-36), and the clock tree's skew doubled (DR-35, port registers within 47.8 ps of the 50 ps limit at global route).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
