@@ -241,7 +241,7 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
    * - DR-34
      - A target density of 0.55 never reached the solver fence: the placer counted the fence's cells at 58.3% of it and raised the target there to 0.59 (GPL-0302), so 0.55 only spread the rest of the block. From 0.65 to 0.55 the clock ECO stage went from +7.6 to -82.6 ps of setup, from 295 to 672 hold buffers and from 454 to 594 gate clones.
      - serious
-     - Padding the fence's cells by one site (set_placement_padding on the solver group) was tried and did not reach the global placer, whose cell area for the fence stayed at 3,177.4 um2. The gate clones sit in the register file (27 with release 1.2's cells, 118 with low-drive cells at 0.65, 199 at 0.55), so they follow the low-drive cells in the fence more than the target. The target of 0.55 stays, the only one of the three with a clean global route, and its costs are read on the layout.
+     - Padding the fence's cells by one site (set_placement_padding on the solver group) was tried and did not reach the global placer, whose cell area for the fence stayed at 3,177.4 um2. The gate clones sit in the register file (27 with release 1.2's cells, 118 with low-drive cells at 0.65, 199 at 0.55), so they follow the low-drive cells in the fence more than the target. The target of 0.55 stays, the only one of the three with a clean global route, and its costs are read on the layout. The fence itself is now 60.48 um wide (46.1% filled at the floorplan), since at 54.108 um its routes detoured once routed (run record "The routed ECO on the low-drive layout").
      - The clock-tree, global-route and routed ECO figures of the run with the target of 0.55 (run record "Cell area recovery").
    * - DR-35
      - Port-register skew of clk at SS reached 49.6 ps at the clock-tree stage and 47.8 ps at global route (tap registers), against the 50 ps limit, while main had 26.9 and 30.2 ps. Tree skew at SS was 107.8 ps against 60.6 ps.

@@ -261,7 +261,7 @@ Each port of an accumulator bank is clocked through a clock gate of its own, ope
 Floorplan
 ---------
 
-The outline is a rectangle of 2:1 at 52% starting utilization, where the utilization counts the synthesized cells and the 6,882 um2 of macros (four 16.72 x 84.0 um, one 16.72 x 42.0 um and two 8.36 x 33.6 um). The core area is therefore (cell area + 6,882 um2) / 0.52, and the height is the square root of half of it. The first placed run set the figures and the RTL freeze fixed them: the die is 231.66 x 117.99 um (27,333.6 um2) and the core 227.34 x 113.67 um (25,841.7 um2). The outline is now the specification's: its limits hold the die area to at most 27,334 um2 as a goal. The floorplan stage sets this core directly, and the solver fence keeps the width that the freeze gave it (54.108 um). A later synthesis with smaller cells (release 1.3) therefore lowers the starting utilization, to 47.6%, and leaves the outline, the pins and the macro places as they are. The fence is filled by the register file's read wires more than by its cells, so it keeps its width although the solver's cells now take 51.6% of it.
+The outline is a rectangle of 2:1 at 52% starting utilization, where the utilization counts the synthesized cells and the 6,882 um2 of macros (four 16.72 x 84.0 um, one 16.72 x 42.0 um and two 8.36 x 33.6 um). The core area is therefore (cell area + 6,882 um2) / 0.52, and the height is the square root of half of it. The first placed run set the figures and the RTL freeze fixed them: the die is 231.66 x 117.99 um (27,333.6 um2) and the core 227.34 x 113.67 um (25,841.7 um2). The outline is now the specification's: its limits hold the die area to at most 27,334 um2 as a goal. The floorplan stage sets this core directly. A later synthesis with smaller cells (release 1.3) lowers the starting utilization, to 47.6%, and leaves the outline and the pins as they are. The solver fence kept the width that the freeze gave it (54.108 um) until the kit's low-drive cells filled it to 58.3% by the placer's count: its routes detoured, and 41 clock tree pins came out over 60 ps of slew at SS once routed, some of them at three times their global-route estimate (run record "The routed ECO on the low-drive layout"). It is now 60.48 um wide, with the solver's cells at 46.1% of it at the floorplan, and the banks and the preamble SRAM stand 6.4 and 3.2 um further west; the lane array between the capture SRAMs and the banks gives up 6.4 um. In the first such run the detailed route ended clean in 13 iterations against 17, and the extracted layout had 30 clock tree pins over 55 ps against 64 and met setup at SS by 1.8 ps against -8.6 ps.
 
 The 1,091 south pins (512 sample bits, smp_valid, smp_sof, 576 tap bits and tap_load) sit on M5 and M7. They are ordered west to east as the datapath neighbour expects: the rails XI and XQ by sample, LSB first, then smp_valid and smp_sof, then YI and YQ, then the taps in tap order and tap_load. The sample pins take the west part of the edge and the tap pins the east part. The north edge holds the AHB ports and irq over the west half, the clocks and resets at the middle, and the test ports at the two ends.
 
@@ -308,7 +308,7 @@ The hclk tree is much shallower than the clk tree, so buffers at its root, put i
 
 The chip may deliver hclk up to 50 ps before or after clk at the pins (integration notes). The constraints add this pin phase to the uncertainty of the paths between the two clocks (80 ps for setup, 58 ps for hold). Release 1.2 set it as a source latency of -50 and +50 ps on hclk, which counted the phase between the AHB ports and the hclk registers too, since OpenSTA gives no common-path credit to a launch at a reference pin. The AHB inputs and outputs then needed about 100 ps of hold padding (864 hold buffers) for a phase that they do not have.
 
-Hold is repaired three times, each on better parasitics. The clock-tree stage repairs to the 8 ps of the constraints alone, on placement estimates, once the tree is final, because global routing repairs again. Global routing repairs with a margin of 10 ps: on release 1.2's layout, of the 8,358 endpoints within 40 ps of a hold miss, 1% lost more than 8.5 ps at FF from the global-route estimate to extraction and 0.1% more than 12.7 ps (run record "Power and area recovery: analysis"), and on the fourth layout with the kit's low-drive cells, of 8,018 such endpoints, 1% lost more than 9.0 ps and 0.1% more than 15.6 ps (run record "The routed ECO on the low-drive layout"). The routed ECO stage repairs on extracted parasitics with the same margin, since its own buffers and their wires are routed after it. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which give up to 31 ps at FF in 0.10 um2 against 13 ps in 0.07 um2 from a BUFx2. Setup is repaired at global routing to a margin of 5 ps. On release 1.2's layout every endpoint within 60 ps of a setup miss at SS under the global-route estimate (38 of them, the solver's loader) gained 26.7 ps or more once extracted. Endpoints of the solver's pending flags and of the tap registers lost up to 41 ps, from 60 ps or more, so they kept at least 19 ps. With the low-drive cells, every endpoint within 20 ps of a setup miss gained 8.8 ps or more, while the pending flags lost up to 44.5 ps from 20 to 40 ps and a register-file entry 102.8 ps from 140 to 160 ps, on the register file's detours through the solver fence; a margin to cover those would repair hundreds of paths on estimates that are that far off, so the margin stays at 5 ps. Should such a path come within 5 ps at global routing, or miss once extracted, the routed ECO stage repairs it on extracted parasitics.
+Hold is repaired three times, each on better parasitics. The clock-tree stage repairs to the 8 ps of the constraints alone, on placement estimates, once the tree is final, because global routing repairs again. Global routing repairs with a margin of 10 ps: on release 1.2's layout, of the 8,358 endpoints within 40 ps of a hold miss, 1% lost more than 8.5 ps at FF from the global-route estimate to extraction and 0.1% more than 12.7 ps (run record "Power and area recovery: analysis"), and on the fourth layout with the kit's low-drive cells, of 8,018 such endpoints, 1% lost more than 9.0 ps and 0.1% more than 15.6 ps (run record "The routed ECO on the low-drive layout"). The routed ECO stage repairs on extracted parasitics with a margin of 5 ps, and the slew limit with a margin of 10%: with 10 ps and 25% its first round on the fourth low-drive run put 263 buffers into the solver fence for one endpoint under 0 ps and 15 nets over the limit, and the block's route after it did not end in a usable time, while with 5 ps and 10% it put in 48 and the route ended clean in 22 iterations (run record "The routed ECO on the low-drive layout"). What the route after a round moves is repaired by the second round. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which give up to 31 ps at FF in 0.10 um2 against 13 ps in 0.07 um2 from a BUFx2. Setup is repaired at global routing to a margin of 5 ps. On release 1.2's layout every endpoint within 60 ps of a setup miss at SS under the global-route estimate (38 of them, the solver's loader) gained 26.7 ps or more once extracted. Endpoints of the solver's pending flags and of the tap registers lost up to 41 ps, from 60 ps or more, so they kept at least 19 ps. With the low-drive cells, every endpoint within 20 ps of a setup miss gained 8.8 ps or more, while the pending flags lost up to 44.5 ps from 20 to 40 ps and a register-file entry 102.8 ps from 140 to 160 ps, on the register file's detours through the solver fence; a margin to cover those would repair hundreds of paths on estimates that are that far off, so the margin stays at 5 ps. Should such a path come within 5 ps at global routing, or miss once extracted, the routed ECO stage repairs it on extracted parasitics.
 
 OCV is 5% on cells and nets and 10% on the SRAMs, which have only a typical view, so every figure on a macro path is an estimate. LVT is the first threshold (flip-flops and clock buffers), SLVT is used only where a path needs it and on at most 35% of the cells, and RVT serves power recovery.
 

@@ -48,14 +48,19 @@ foreach {rail orientation gap} [list xi MY $channel xq R0 [expr {2 * $halo}] yi 
 }
 
 # SOLVER REGION AND BANKS
-# The solver fills the east end between the two bands. Its width is frozen as
-# the RTL freeze set it, at 62% of the solver's area with scan flops then. The
-# register file's read wires, not its cells, fill the fence, so a synthesis
-# with smaller cells keeps the width. The banks stand west of it, pins facing
-# east towards the loader.
+# The solver fills the east end between the two bands. The RTL freeze set its
+# width at 54.108 um, 62% of the solver's area with scan flops then. With the
+# kit's low-drive cells the placer filled it to 58.3% and its routes detoured:
+# tree nets that global routing put at 34.5 ps of slew at SS came out at up to
+# 122.3 ps once routed, 64 tree pins over 55 ps in all. It is 60.48 um wide,
+# which puts its fill back near 52%; the lane array west of the banks gives up
+# 6.4 um. In the first run so, the detailed route ended clean in 13 iterations
+# against 17, with 30 tree pins over 55 ps once extracted and setup met at SS
+# (run record "The routed ECO on the low-drive layout"). The banks stand west
+# of it, pins facing east towards the loader.
 set solver_area [scan_area [solver_insts]]
 set region_height [expr {$core_height - $tap_band - $north_band}]
-set region_width 54.108
+set region_width 60.480
 set region_x [expr {$core_width - $region_width}]
 
 set bank_x [snap_x [expr {$region_x - $halo - 1.0 - $bank_width}]]

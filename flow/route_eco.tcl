@@ -239,14 +239,19 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   # SLEW, CAPACITANCE, SETUP, HOLD
-  # The nets that repair buffers are routed again afterwards, and a margin of
-  # 10% left 19 register-file select pins over the limit at SS once extracted.
-  repair_design -slew_margin 25 -cap_margin 20
+  # The margins were 25% of the slew limit and 10 ps of hold. On the fourth
+  # low-drive run they put in 167 slew buffers for the 15 nets over the limit
+  # and 96 hold buffers for the one endpoint under 0 ps, all in or near the
+  # solver fence, and the block's route after the round stopped at 251
+  # violations after 14 iterations. With 10% and 5 ps the round put in 4 slew
+  # buffers and 44 hold buffers, and the route ended clean in 22 iterations;
+  # the next extraction found 30 nets over the slew limit and -1.3 ps of hold
+  # at FF, which the second round repairs (run record "The routed ECO on the
+  # low-drive layout").
+  repair_design -slew_margin 10 -cap_margin 20
   repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
-  # A hold margin of 5 ps left -6.0 ps at FF on 8 scan inputs once the
-  # repaired block was routed again, so it is 10 ps, as at global route.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   global_connect
 
