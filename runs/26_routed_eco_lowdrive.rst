@@ -1,7 +1,7 @@
 The routed ECO on the low-drive layout
 ======================================
 
-The run record "Cell area recovery and the routed ECO" left the routed ECO stage without an end on main's layouts: routing every signal net again stalled at about 200 violations, and routing only the touched nets broke the kept wires. This record finds the fault, changes the stage, and runs the changed stage on the fourth low-drive run's detail-routed database (flow of d65f254, whose databases to the detailed route stage are those of that record). No layout reached its final database. The diagnostic sessions used run B's detail-routed database (91512df) and 7 or 8 threads; the stage runs on the fourth low-drive run used 8 threads, and the fence run 7, beside another run.
+The run record "Cell area recovery and the routed ECO" left the routed ECO stage without an end on main's layouts: routing every signal net again stalled at about 200 violations, and routing only the touched nets broke the kept wires. This record finds the fault, changes the stage, runs the changed stage on the fourth low-drive run's detail-routed database (flow of d65f254, whose databases to the detailed route stage are those of that record), and follows the two changes that came of it: smaller repair margins in the stage, and a solver fence of 60.48 um instead of 54.108 um (commit 51aeba3; the fence run used its flow files before their comments were rewritten). No layout reached sign-off while this record was written. The diagnostic sessions used run B's detail-routed database (91512df) and 7 or 8 threads; the stage runs on the fourth low-drive run used 8 threads, and the fence run 7, beside another run.
 
 The fault: incremental global routing drops wires
 -------------------------------------------------
@@ -143,7 +143,7 @@ A run from the fourth low-drive run's clock ECO database split or upsized, after
 The solver fence at 60.48 um: global route
 -------------------------------------------
 
-The figures above point at the fence's fill with the low-drive cells, 58.3% by the placer's count. A run on a branch widened the fence from 54.108 to 60.48 um (the banks and the preamble SRAM move 6.4 and 3.2 um west, the lane array gives up 6.4 um), kept the placement target at 0.55 where the fence rule would have set 0.49, and ran from the floorplan with the stage scripts of main otherwise (7 threads). ``make check-floorplan`` passed on it with its bounds moved to the new width and to a fill of 42 to 60% (46.1% at the floorplan). At global route, against the fourth low-drive run:
+The figures above point at the fence's fill with the low-drive cells, 58.3% by the placer's count. A run widened the fence from 54.108 to 60.48 um (the banks and the preamble SRAM move 6.4 and 3.2 um west, the lane array gives up 6.4 um), kept the placement target at 0.55 where the fence rule would have set 0.49, and ran from the floorplan with the stage scripts of main otherwise (7 threads). ``make check-floorplan`` passed on it with its bounds moved to the new width and to a fill of 42 to 60% (46.1% at the floorplan). At global route, against the fourth low-drive run:
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +173,68 @@ The figures above point at the fence's fill with the low-drive cells, 58.3% by t
      - 1,480 s
      - 661 s
 
-The wider fence cut the estimated tree slews over 60 ps from 22 to 15 and the port skew from 47.8 to 25.4 ps, but lost 20 ps of setup on the path from the banks to the loader and added 66 hold buffers, already over the 1,200 of the target before any routed ECO. Its detailed route and routed ECO had not ended when this record was written, so whether the routes in the fence still detour is not known.
+The wider fence cut the estimated tree slews over 60 ps from 22 to 15 and the port skew from 47.8 to 25.4 ps, but lost 20 ps of setup on the path from the banks to the loader and added 66 hold buffers, already over the 1,200 of the target before any routed ECO.
+
+Its detailed route and the routed ECO stage's first extraction, against the fourth low-drive run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route stage
+     - Fourth low-drive run (fence 54.108 um)
+     - Fence 60.48 um
+   * - violations after iterations 1 to 3, end
+     - 35,368, 15,589, 14,635; 0 after 17 iterations
+     - 30,029, 10,683, 10,812; 0 after 13 iterations
+   * - stage time
+     - 3,294 s (8 threads)
+     - 1,711 s (7 threads)
+   * - setup at SS, extracted (WNS, TNS)
+     - -8.6 ps, -26.0 ps
+     - +1.8 ps, 0
+   * - hold at SS / FF, extracted
+     - +9.4 / -0.7 ps
+     - +3.9 / -2.2 ps (TNS -10.6 ps)
+   * - tree pins over 55 ps at SS, worst
+     - 64, 122.3 ps
+     - 30, 107.1 ps
+   * - max slew violations
+     - 15
+     - 11
+   * - port registers over 45 ps from the clk mean at SS
+     - 128 (capture rail 0, early)
+     - 0
+
+The bank-to-loader paths that global routing put at -26.8 ps met setup once extracted, as the loader's endpoints did on release 1.2's layout.
+
+The routed ECO stage with the margins of the next section (10% and 5 ps, 7 threads) then ran on it:
+
+- First round: 6 clock-net splits and 1 driver upsized, 4 slew buffers, 1 threshold-voltage swap for setup, 64 hold buffers; 76 cells, 159 nets touched, 20 of them clock nets. The block's route ended clean in 13 iterations.
+- Its second extraction: setup +1.6 ps at SS, hold +10.7 ps at SS and +0.6 ps at FF, 7 nets over the slew limit, 7 tree pins over 55 ps with the worst at 90.7 ps, no port register over 45 ps.
+- Second round: 1 clock driver upsized, 2 slew buffers on 5 nets, 3 threshold-voltage swaps, 25 hold buffers; 31 cells, 66 nets, 2 of them clock nets, so the block was routed again.
+- The block's second route ended clean in 17 iterations; the stage took 4,289 s. Its final extraction: setup +10.3 ps at SS, hold +11.2 ps at SS and +3.6 ps at FF, no net over the slew or capacitance limits, no antenna violation, the port register farthest from the clk mean 41.9 ps at SS, and 8 tree pins over 55 ps with the worst at 91.7 ps. The second round had upsized the one driver whose net had a pin over 60 ps that upsizing could reach (62.1 ps); the pin at 90.7 ps before it was left, so the clock slew limit of 60 ps is missed at least there. Hold buffers: 1,333 (counted in the stage's database).
+
+The fill, final and view stages and ``make signoff`` were then started in the same build folder, and had not ended when this record was written. The picture is that final database, drawn by flow/image.tcl as ``make route-image`` does, beside the fourth low-drive run's detail-routed database in runs/route_lowdrive_4.png.
+
+.. image:: route_fence_60.png
+   :alt: Routed fogbow_iqc with the solver fence 60.48 um wide, supply nets hidden; the fence is the densest part, in the east
+
+The routed ECO's own margins
+----------------------------
+
+The margins of the routed ECO's repairs, 25% of the slew limit and 10 ps of hold, had been set when the stage routed the whole block again after each round. On the fourth low-drive run they put in 167 slew buffers for the 15 nets over the limit and 96 hold buffers for the one endpoint under 0 ps, most of them in or near the solver fence, and the route after the round stopped at 251 violations after 14 iterations (above). The stage ran again on the same database with 10% and 5 ps (7 threads, beside the fence run):
+
+- First round: 10 clock-net splits and capture rail 0's delay buffer as before, 4 slew buffers on 8 nets, 1 cell resized and one pin swap for setup, 44 hold buffers: 61 cells new, moved or resized, 134 nets touched, 30 of them clock nets. The block's route ended clean in 22 iterations (36,214, 15,069, 15,128, 2,552, 1,008, 517, 365, ... 1, 0).
+- Its second extraction: setup +1.0 ps at SS, hold +1.4 ps at SS and -1.3 ps at FF, 30 nets over the slew limit, 8 tree pins over 55 ps with the worst at 147.7 ps (leaf_copy_19/A, 112.0 ps before its split), no port register over 45 ps.
+- Second round: 3 clock drivers upsized, 2 slew buffers on 7 nets, 57 hold buffers; 62 cells, 125 nets, 5 of them clock nets, so the block was routed again.
+
+- The block's second route ended clean in 15 iterations; the stage took 5,109 s. Its final extraction: setup -4.6 ps at SS (TNS -4.6 ps), hold +6.2 ps at SS and +3.8 ps at FF, 31 nets over the slew limit (register-file select pins up to 408 ps against 320), 10 tree pins over 55 ps with the worst at 139.8 ps. Hold buffers: 1,178 + 44 + 57 = 1,279.
+
+With fewer cells in the fence the round's route ended as the detailed route stage's does, but each route of the whole block moved the slews and holds of nets that the round did not touch: the second round repaired 57 endpoints and 30 nets again, and its own route left 31 nets over the slew limit and a setup miss that nothing after it repairs. On the 54.108 um fence the stage does not converge on a clean layout in two rounds.
 
 What is open
 ------------
 
-- No changed layout has reached its final database. The routed ECO stage's fault is fixed and its touched-net route now ends clean, but on the fourth low-drive run neither way of routing its first round gave a usable result: the touched nets detoured (setup -261.8 ps), and the full route was stopped at 251 violations after 14 iterations.
-- Hold buffers: 1,178 at global route on the fourth low-drive run, and the routed ECO's first round added 96 (margin 10 ps); with the 60.48 um fence, 1,244 at global route. The target of at most 1,200 is not met on any layout so far.
-- The margins of the routed ECO's own repairs (slew 25%, hold 10 ps) were set when the stage routed the whole block again after each round; on the fourth low-drive run they made 167 slew buffers for 15 nets over the limit and 96 hold buffers for one endpoint under 0 ps. A run with 10% and 5 ps had not ended when this record was written.
+- No changed layout has reached sign-off when this record was written. The fence run's routed ECO ended with setup, hold, slew, capacitance and port skew met on its final extraction, but with a tree pin at 91.7 ps against the 60 ps clock slew limit that the stage could not reach by upsizing; its ``make signoff`` was running.
+- The routed ECO routes the whole block again after any round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; the final extraction after the second round is checked by nothing but sign-off. On the 54.108 um fence that left 31 nets over the slew limit and -4.6 ps of setup.
+- Hold buffers: 1,279 in the final layout of the run with the new margins on the 54.108 um fence, and 1,333 at the end of the fence run's second round (1,244 at global route, 64 and 25 in the routed ECO). The target of at most 1,200 is not met on any layout so far; the wider fence added 66 at the clock ECO and global route stages.

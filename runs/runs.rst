@@ -405,14 +405,23 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - not routed
      -
      - The routed ECO on the low-drive layout
-   * - Solver fence 60.48 um wide (branch, from the floorplan)
-     - global route with repair
-     - -26.8 / +347.0 (estimate)
-     - -721.6
-     - +25.3 / +10.0 (estimate)
+   * - Low-drive cells 4, routed ECO with margins of 10% and 5 ps
+     - routed ECO, two rounds, each route clean
+     - -4.6 / +371.9 (extracted after round 2)
+     - -4.6
+     - +6.2 / +3.8 (extracted after round 2)
      - 0
-     - not routed when recorded
-     - 7,197.6
+     - 0 after each round
+     -
+     - The routed ECO on the low-drive layout
+   * - Solver fence 60.48 um wide (from the floorplan; flow of 51aeba3 before its comments were rewritten)
+     - detailed route clean in 13 iterations; routed ECO, two rounds, each route clean; make signoff running when recorded
+     - +1.8 / +363.1 (extracted after detailed route); +10.3 / +362.1 (after routed ECO round 2)
+     - 0
+     - +3.9 / -2.2 (extracted after detailed route); +11.2 / +3.6 (after routed ECO round 2)
+     - 0
+     - 0 after detailed route and each routed ECO round
+     - 7,197.6 (global route)
      - The routed ECO on the low-drive layout
 
 .. image:: route.png

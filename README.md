@@ -11,14 +11,14 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 | Target | Limit | Release 1.2 | Best figure on main's work so far | Status |
 |---|---|---|---|---|
 | power_mw at the sustained workload | at most 52.4 | 55.19 | 45.44 mW with low-drive cells (fourth low-drive run, flow of d65f254) and 44.34 mW with release 1.2's cells (run B of 91512df), each a detail-routed database through fill and the final stage without the routed ECO, `signoff run --only power` | open: no changed layout signed off |
-| cell_area_um2 | at most 7,530 | 7,929.6 | 7,236.3 um2 at global route and detailed route (clean) with low-drive cells (fourth low-drive run, flow of d65f254) | open: not yet on a final layout (signoff/pending, second attempt) |
-| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 913 at global route in run B; 1,178 in the fourth low-drive run | open: not yet on a final layout |
+| cell_area_um2 | at most 7,530 | 7,929.6 | 7,236.3 um2 at global route and detailed route (clean) with low-drive cells (fourth low-drive run, flow of d65f254); 7,197.6 um2 at global route with the 60.48 um fence (flow of 51aeba3) | open: not yet on a final layout (signoff/pending, second attempt) |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 913 at global route in run B; 1,178 at global route and 1,279 after the routed ECO in the fourth low-drive run (hold buffers counted from the stage databases); 1,244 at global route and 1,333 after two rounds of the routed ECO with the 60.48 um fence | open: over the bound on every layout so far |
 
 The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). Run B's power with the bank gates is 44.34 mW against 55.19, the macros' share falling from 41.13 to 30.38 mW (run record "Cell area recovery and the routed ECO").
 
 For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, the tree's skew at SS doubled after the clock-tree stage, and clock power rose from 5.18 to 8.07 mW while logic power fell from 4.97 to 3.26 mW (design review DR-34 to DR-41). The fourth low-drive run routed clean in 16 iterations.
 
-No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, the incremental global route after a round's repairs met overflow around the register file's new buffers, ripped up every net across the overflowing edges and removed their wires too (3,398 untouched nets on run B), which the router then had to route from scratch between the kept wires. With the flag, the touched nets of a round on the fourth low-drive run routed clean in 17 iterations (20 minutes), but in the packed solver fence they detoured: setup at SS went from -8.6 to -261.8 ps and a clock buffer input reached 311 ps of slew. The stage now routes the block again in full when a round changes a clock net, and only the touched nets otherwise, and delays a clock gate whose port registers come more than 45 ps early (capture rail 0 at -51.8 ps). In full, the first round on that layout still needed 14 iterations to reach 251 violations, where the detailed route stage reached 0 in 17, and was stopped. The cause common to these is the fence's congestion with the low-drive cells: 41 clock tree pins over 60 ps at SS once routed, nets that global routing already led around it (run record "The routed ECO on the low-drive layout"). `make signoff` on main therefore does not yet reach a final database in a usable time.
+No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, its incremental global route removed the wires of 3,398 nets that the round had not touched (run B), which the router then had to route from scratch between the kept wires. With the flag the touched nets route clean, but on the fourth low-drive run they detoured in the packed solver fence (setup -261.8 ps at SS after the round), so a round that changes a clock net now routes the whole block again, and a clock gate whose port registers come early gets a delay buffer. Its repair margins came down from 25% of slew and 10 ps of hold to 10% and 5 ps, since the old ones put 263 buffers into the fence and the route after the round stopped at 251 violations after 14 iterations; with the new ones it ended clean in 22. The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate: the first run so routed clean in 13 iterations instead of 17 and met setup at SS by 1.8 ps once extracted. Its routed ECO ended after two rounds with setup +10.3 ps at SS, hold +3.6 ps at FF, no slew or capacitance violation and port skew within 41.9 ps, but with one clock tree pin at 91.7 ps against the 60 ps limit, which its upsizing could not reach, and 1,333 hold buffers; `make signoff` on it was running when this was written (run record "The routed ECO on the low-drive layout").
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -106,7 +106,7 @@ Closed:
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
 - From release 1.0.1, `make final` runs again in a build folder that already holds the views: the block's LEF view is written to build/flow/abstract, away from the DEF that the GDS stream reads (run record "GDS stream in a folder that holds the views"). In 1.0 it stopped at the GDS.
-- CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route. On a fresh clone of b485218, CI PASS in 931 s.
+- CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route. On a fresh clone of b485218, CI PASS in 931 s; of 51aeba3 (the 60.48 um fence), CI PASS in 503 s with THREADS=4, beside the fence run's routed ECO.
 - A make signoff from a clean checkout in one run of each release commit, 1.0 (f04084a) and 1.0.1 (34b28bf), with the same results (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), and of 1.1 (eeef690), whose databases are the same bytes as those of 1.0.1 (run record "Release run of 1.1").
 - In the release runs, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1.
 - Design assertions, from 1.1: 128 in 17 RTL files, each written from a statement of the specification and seen to fire on a planted fault (run record "Design assertions"). No bench run fires any of them on the design.
@@ -125,8 +125,8 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage on the low-drive layout: the incremental global route's fault is fixed (`-allow_congestion`, run record "The routed ECO on the low-drive layout"), but the stage's first round on the fourth low-drive run did not end in a usable time either way: routing the touched nets ended clean but detoured them in the solver fence (setup -261.8 ps at SS after the round), and routing the block again was stopped at 251 violations after 14 iterations. Splitting clock nets at global route on its estimates did not lower them and was taken out. The register file's fence at 58.3% fill with the low-drive cells is the cause that these point to. A run with the fence widened to 60.48 um (on a branch, not on main) had 15 tree pins over 60 ps under the global-route estimate against 22 and port skew of 25.4 ps against 47.8, but setup of -26.8 ps at SS against -6.5 and 1,244 hold buffers at global route against 1,178; its detailed route had not ended when this was written.
-- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO, the fourth low-drive run's 45.44 mW. The low-drive cells gave 7,236.3 um2 and 1,178 hold buffers at global route, which leaves 22 hold buffers for the routed ECO. Their margins at global route still rest on release 1.2's cells (DR-36), and the clock tree's skew doubled (DR-35, port registers within 47.8 ps of the 50 ps limit at global route).
+- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. With the 54.108 um fence the stage's final extraction had 31 nets over the slew limit and -4.6 ps of setup at SS after two rounds (run record "The routed ECO on the low-drive layout"). With the 60.48 um fence the final extraction met setup, hold and the slew limit, but one tree pin stayed at 91.7 ps against the clock slew limit of 60 ps.
+- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO, the fourth low-drive run's 45.44 mW. The low-drive cells gave 7,236.3 um2 at global route, and 7,197.6 um2 with the 60.48 um fence. The margins at global route were derived again on the low-drive layout and stay (DR-36, runs/26_slack_change_lowdrive_4.txt). The clock tree's skew at SS stays about twice release 1.2's (DR-35); with the wider fence no port register came more than 45 ps from the clk mean once routed, against capture rail 0's 51.8 ps before.
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
