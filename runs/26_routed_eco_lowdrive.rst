@@ -212,7 +212,7 @@ The routed ECO stage with the margins of the next section (10% and 5 ps, 7 threa
 - First round: 6 clock-net splits and 1 driver upsized, 4 slew buffers, 1 threshold-voltage swap for setup, 64 hold buffers; 76 cells, 159 nets touched, 20 of them clock nets. The block's route ended clean in 13 iterations.
 - Its second extraction: setup +1.6 ps at SS, hold +10.7 ps at SS and +0.6 ps at FF, 7 nets over the slew limit, 7 tree pins over 55 ps with the worst at 90.7 ps, no port register over 45 ps.
 - Second round: 1 clock driver upsized, 2 slew buffers on 5 nets, 3 threshold-voltage swaps, 25 hold buffers; 31 cells, 66 nets, 2 of them clock nets, so the block was routed again.
-- The block's second route ended clean in 17 iterations; the stage took 4,289 s. Its final extraction: setup +10.3 ps at SS, hold +11.2 ps at SS and +3.6 ps at FF, no net over the slew or capacitance limits, no antenna violation, the port register farthest from the clk mean 41.9 ps at SS, and 8 tree pins over 55 ps with the worst at 91.7 ps. The second round had upsized the one driver whose net had a pin over 60 ps that upsizing could reach (62.1 ps); the pin at 90.7 ps before it was left, so the clock slew limit of 60 ps is missed at least there. Hold buffers: 1,333 (counted in the stage's database).
+- The block's second route ended clean in 17 iterations; the stage took 4,289 s. Its final extraction: setup +10.3 ps at SS, hold +11.2 ps at SS and +3.6 ps at FF, no net over the slew or capacitance limits, no antenna violation, the port register farthest from the clk mean 41.9 ps at SS, and 8 tree pins over 55 ps with the worst at 91.7 ps. The second round had upsized the one driver whose net had a pin over 60 ps that upsizing could reach (62.1 ps); the pin at 90.7 ps before it was left. A session that read the stage's database with its final SPEF found five tree pins over the 60 ps clock slew limit at SS: clkbuf_leaf_198_clk/A at 91.7 ps and clkbuf_leaf_197_clk/A at 73.7 ps, on a net from clk_copy_6 (a BUFx16f at x 160 um, the largest buffer) to three leaf buffers at x 27.8, 97.8 and 127.5 um along the south band, which the stage can neither upsize nor split; lane 0's add clock buffer clkbuf_3_0_0 at 65.8 ps, upsized in the second round at 62.1 ps and slower after the route; leaf_copy_21/A at 64.0 ps and leaf_copy_5/A at 61.5 ps. Hold buffers: 1,333 (counted in the stage's database).
 
 The fill, final and view stages and ``make signoff`` were then started in the same build folder, and had not ended when this record was written. The picture is that final database, drawn by flow/image.tcl as ``make route-image`` does, beside the fourth low-drive run's detail-routed database in runs/route_lowdrive_4.png.
 
@@ -235,6 +235,6 @@ With fewer cells in the fence the round's route ended as the detailed route stag
 What is open
 ------------
 
-- No changed layout has reached sign-off when this record was written. The fence run's routed ECO ended with setup, hold, slew, capacitance and port skew met on its final extraction, but with a tree pin at 91.7 ps against the 60 ps clock slew limit that the stage could not reach by upsizing; its ``make signoff`` was running.
+- No changed layout has reached sign-off when this record was written. The fence run's routed ECO ended with setup, hold, slew, capacitance and port skew met on its final extraction, but with five tree pins over the 60 ps clock slew limit (worst 91.7 ps, on a 130 um clock net along the south band that the clock-tree stages built and the routed ECO cannot reach); its ``make signoff`` was running.
 - The routed ECO routes the whole block again after any round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; the final extraction after the second round is checked by nothing but sign-off. On the 54.108 um fence that left 31 nets over the slew limit and -4.6 ps of setup.
 - Hold buffers: 1,279 in the final layout of the run with the new margins on the 54.108 um fence, and 1,333 at the end of the fence run's second round (1,244 at global route, 64 and 25 in the routed ECO). The target of at most 1,200 is not met on any layout so far; the wider fence added 66 at the clock ECO and global route stages.

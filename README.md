@@ -18,7 +18,7 @@ The analysis of release 1.2 is in the run record "Power and area recovery: analy
 
 For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, the tree's skew at SS doubled after the clock-tree stage, and clock power rose from 5.18 to 8.07 mW while logic power fell from 4.97 to 3.26 mW (design review DR-34 to DR-41). The fourth low-drive run routed clean in 16 iterations.
 
-No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, its incremental global route removed the wires of 3,398 nets that the round had not touched (run B), which the router then had to route from scratch between the kept wires. With the flag the touched nets route clean, but on the fourth low-drive run they detoured in the packed solver fence (setup -261.8 ps at SS after the round), so a round that changes a clock net now routes the whole block again, and a clock gate whose port registers come early gets a delay buffer. Its repair margins came down from 25% of slew and 10 ps of hold to 10% and 5 ps, since the old ones put 263 buffers into the fence and the route after the round stopped at 251 violations after 14 iterations; with the new ones it ended clean in 22. The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate: the first run so routed clean in 13 iterations instead of 17 and met setup at SS by 1.8 ps once extracted. Its routed ECO ended after two rounds with setup +10.3 ps at SS, hold +3.6 ps at FF, no slew or capacitance violation and port skew within 41.9 ps, but with one clock tree pin at 91.7 ps against the 60 ps limit, which its upsizing could not reach, and 1,333 hold buffers; `make signoff` on it was running when this was written (run record "The routed ECO on the low-drive layout").
+No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, its incremental global route removed the wires of 3,398 nets that the round had not touched (run B), which the router then had to route from scratch between the kept wires. With the flag the touched nets route clean, but on the fourth low-drive run they detoured in the packed solver fence (setup -261.8 ps at SS after the round), so a round that changes a clock net now routes the whole block again, and a clock gate whose port registers come early gets a delay buffer. Its repair margins came down from 25% of slew and 10 ps of hold to 10% and 5 ps, since the old ones put 263 buffers into the fence and the route after the round stopped at 251 violations after 14 iterations; with the new ones it ended clean in 22. The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate: the first run so routed clean in 13 iterations instead of 17 and met setup at SS by 1.8 ps once extracted. Its routed ECO ended after two rounds with setup +10.3 ps at SS, hold +3.6 ps at FF, no slew or capacitance violation and port skew within 41.9 ps, but with five clock tree pins over the 60 ps limit (worst 91.7 ps, on a 130 um net from one buffer to three leaf buffers along the south band, which the stage can neither upsize nor split) and 1,333 hold buffers; `make signoff` on it was running when this was written (run record "The routed ECO on the low-drive layout").
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -125,7 +125,7 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. With the 54.108 um fence the stage's final extraction had 31 nets over the slew limit and -4.6 ps of setup at SS after two rounds (run record "The routed ECO on the low-drive layout"). With the 60.48 um fence the final extraction met setup, hold and the slew limit, but one tree pin stayed at 91.7 ps against the clock slew limit of 60 ps.
+- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. With the 54.108 um fence the stage's final extraction had 31 nets over the slew limit and -4.6 ps of setup at SS after two rounds (run record "The routed ECO on the low-drive layout"). With the 60.48 um fence the final extraction met setup, hold and the slew limit, but five tree pins stayed over the clock slew limit of 60 ps (worst 91.7 ps).
 - Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO, the fourth low-drive run's 45.44 mW. The low-drive cells gave 7,236.3 um2 at global route, and 7,197.6 um2 with the 60.48 um fence. The margins at global route were derived again on the low-drive layout and stay (DR-36, runs/26_slack_change_lowdrive_4.txt). The clock tree's skew at SS stays about twice release 1.2's (DR-35); with the wider fence no port register came more than 45 ps from the clk mean once routed, against capture rail 0's 51.8 ps before.
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
