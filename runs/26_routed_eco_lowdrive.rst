@@ -214,7 +214,7 @@ The routed ECO stage with the margins of the next section (10% and 5 ps, 7 threa
 - Second round: 1 clock driver upsized, 2 slew buffers on 5 nets, 3 threshold-voltage swaps, 25 hold buffers; 31 cells, 66 nets, 2 of them clock nets, so the block was routed again.
 - The block's second route ended clean in 17 iterations; the stage took 4,289 s. Its final extraction: setup +10.3 ps at SS, hold +11.2 ps at SS and +3.6 ps at FF, no net over the slew or capacitance limits, no antenna violation, the port register farthest from the clk mean 41.9 ps at SS, and 8 tree pins over 55 ps with the worst at 91.7 ps. The second round had upsized the one driver whose net had a pin over 60 ps that upsizing could reach (62.1 ps); the pin at 90.7 ps before it was left. A session that read the stage's database with its final SPEF found five tree pins over the 60 ps clock slew limit at SS: clkbuf_leaf_198_clk/A at 91.7 ps and clkbuf_leaf_197_clk/A at 73.7 ps, on a net from clk_copy_6 (a BUFx16f at x 160 um, the largest buffer) to three leaf buffers at x 27.8, 97.8 and 127.5 um along the south band, which the stage can neither upsize nor split; lane 0's add clock buffer clkbuf_3_0_0 at 65.8 ps, upsized in the second round at 62.1 ps and slower after the route; leaf_copy_21/A at 64.0 ps and leaf_copy_5/A at 61.5 ps. Hold buffers: 1,333 (counted in the stage's database).
 
-The fill, final and view stages and ``make signoff`` were then started in the same build folder, and had not ended when this record was written; runs/26_fence_signoff_partial.txt holds its summary lines as they stood at 19:23 (own scripts: clock-slew and hold-buffers fail, nine others pass; the 11 checks of the command that had ended, slack among them, pass). The picture is that final database, drawn by flow/image.tcl as ``make route-image`` does, beside the fourth low-drive run's detail-routed database in runs/route_lowdrive_4.png.
+The fill, final and view stages and ``make signoff`` were then started in the same build folder, and had not ended when this record was written; runs/26_fence_signoff_partial.txt holds its summary lines as they stood at 19:23 (own scripts: clock-slew and hold-buffers fail, nine others pass; the 13 checks of the command that had ended, slack among them, pass). The picture is that final database, drawn by flow/image.tcl as ``make route-image`` does, beside the fourth low-drive run's detail-routed database in runs/route_lowdrive_4.png.
 
 .. image:: route_fence_60.png
    :alt: Routed fogbow_iqc with the solver fence 60.48 um wide, supply nets hidden; the fence is the densest part, in the east

@@ -18,7 +18,7 @@ The analysis of release 1.2 is in the run record "Power and area recovery: analy
 
 For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, the tree's skew at SS doubled after the clock-tree stage, and clock power rose from 5.18 to 8.07 mW while logic power fell from 4.97 to 3.26 mW (design review DR-34 to DR-41). The fourth low-drive run routed clean in 16 iterations.
 
-No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, its incremental global route removed the wires of 3,398 nets that the round had not touched (run B), which the router then had to route from scratch between the kept wires. With the flag the touched nets route clean, but on the fourth low-drive run they detoured in the packed solver fence (setup -261.8 ps at SS after the round), so a round that changes a clock net now routes the whole block again, and a clock gate whose port registers come early gets a delay buffer. Its repair margins came down from 25% of slew and 10 ps of hold to 10% and 5 ps, since the old ones put 263 buffers into the fence and the route after the round stopped at 251 violations after 14 iterations; with the new ones it ended clean in 22. The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate: the first run so routed clean in 13 iterations instead of 17 and met setup at SS by 1.8 ps once extracted. Its routed ECO ended after two rounds with setup +10.3 ps at SS, hold +3.6 ps at FF, no slew or capacitance violation and port skew within 41.9 ps, but with five clock tree pins over the 60 ps limit (worst 91.7 ps, on a 130 um net from one buffer to three leaf buffers along the south band, which the stage can neither upsize nor split) and 1,333 hold buffers; `make signoff` on it was running when this was written (run record "The routed ECO on the low-drive layout"). Its results as they stood at 19:23 are in runs/26_fence_signoff_partial.txt: of the own scripts, clock-slew (those five pins) and hold-buffers (1,333) fail and the nine others that had ended pass; of `signoff run`, the 11 checks that had ended pass, slack (42 items: setup and hold at every corner and mode), electrical, LVS and equivalence among them, while power, DRC, routing, IR drop and the function checks had not ended.
+No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, its incremental global route removed the wires of 3,398 nets that the round had not touched (run B), which the router then had to route from scratch between the kept wires. With the flag the touched nets route clean, but on the fourth low-drive run they detoured in the packed solver fence (setup -261.8 ps at SS after the round), so a round that changes a clock net now routes the whole block again, and a clock gate whose port registers come early gets a delay buffer. Its repair margins came down from 25% of slew and 10 ps of hold to 10% and 5 ps, since the old ones put 263 buffers into the fence and the route after the round stopped at 251 violations after 14 iterations; with the new ones it ended clean in 22. The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate: the first run so routed clean in 13 iterations instead of 17 and met setup at SS by 1.8 ps once extracted. Its routed ECO ended after two rounds with setup +10.3 ps at SS, hold +3.6 ps at FF, no slew or capacitance violation and port skew within 41.9 ps, but with five clock tree pins over the 60 ps limit (worst 91.7 ps, on a 130 um net from one buffer to three leaf buffers along the south band, which the stage can neither upsize nor split) and 1,333 hold buffers; `make signoff` on it was running when this was written (run record "The routed ECO on the low-drive layout"). Its results as they stood at 19:23 are in runs/26_fence_signoff_partial.txt: of the own scripts, clock-slew (those five pins) and hold-buffers (1,333) fail and the nine others that had ended pass; of `signoff run`, the 13 checks that had ended pass, slack (42 items: setup and hold at every corner and mode), electrical, LVS and equivalence among them, while power, DRC, routing, IR drop and the function checks had not ended.
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
