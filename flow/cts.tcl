@@ -396,9 +396,48 @@ puts "LEAF SPAN $leaf_nets register leaves over [expr {$leaf_limit / 1000}] um s
 # or register over 45 um from its driver, or over 45 ps of slew at SS, moves to
 # the nearest driver of the same clock domain whose arrival is within 12 ps, if
 # that one is at most half as far. Tree buffers stay where they hang, since
-# moving one shifts every arrival below it, and so do the SRAMs' own buffers. A net still over 50 ps then gets a copy of its buffer
-# beside it for the farther half of its sinks, or the next larger buffer or
-# clock gate.
+# moving one shifts every arrival below it, and so do the SRAMs' own buffers.
+# A net still over 50 ps then gets a copy of its buffer for the farther half
+# of its sinks, or the next larger buffer or clock gate.
+# A copy placed beside its driver left that half's wire as long as before: in
+# the 60.48 um fence run, clk_copy_6, a BUFx16f, drove three leaf buffers up to
+# 144 um away along the south band, read under 50 ps here and 91.7 ps at SS
+# once routed and extracted, and clk_copy_8's leaf buffer 102 um away read
+# 61.5 ps, while BUFx12f copies 98 and 100 um from their two sinks stayed
+# under 60. So a net of two sinks or more whose farthest sink is over 90 um
+# from its driver is split as well, whatever its estimate, and a copy stands
+# on the line from its driver to the centre of its sinks, where the longer of
+# its input wire and its farthest output wire is least.
+proc copy_location {driver_inst moved} {
+  lassign [$driver_inst getLocation] dx dy
+  set cx 0.0
+  set cy 0.0
+  foreach sink $moved {
+    lassign [[[lindex $sink 0] getInst] getLocation] x y
+    set cx [expr {$cx + $x}]
+    set cy [expr {$cy + $y}]
+  }
+  set cx [expr {$cx / [llength $moved]}]
+  set cy [expr {$cy / [llength $moved]}]
+  set best [list $dx $dy]
+  set best_cost inf
+  for {set step 0} {$step <= 20} {incr step} {
+    set px [expr {round($dx + $step / 20.0 * ($cx - $dx))}]
+    set py [expr {round($dy + $step / 20.0 * ($cy - $dy))}]
+    set cost [expr {abs($px - $dx) + abs($py - $dy)}]
+    foreach sink $moved {
+      lassign [[[lindex $sink 0] getInst] getLocation] x y
+      set cost [expr {max($cost, abs($px - $x) + abs($py - $y))}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
+set clock_length_limit 90
 proc domain_nets {root} {
   set found {}
   set frontier [list $root]
@@ -483,15 +522,19 @@ for {set round 0} {$round < 3} {incr round} {
       if {$driver eq "NULL"} continue
       set sinks {}
       set worst 0.0
+      set farthest 0.0
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-        lappend sinks [list $iterm [pin_distance $iterm $driver]]
+        set distance [pin_distance $iterm $driver]
+        set farthest [expr {max($farthest, $distance)}]
+        lappend sinks [list $iterm $distance]
       }
-      if {$worst <= 50} continue
+      set long [expr {$farthest > $clock_length_limit && [llength $sinks] >= 2}]
+      if {$worst <= 50 && !$long} continue
       set inst [$driver getInst]
       set master [$inst getMaster]
-      if {[llength $sinks] >= 4 && [regexp {^BUFx} [$master getName]]} {
+      if {([llength $sinks] >= 4 || $long) && [regexp {^BUFx} [$master getName]]} {
         set copy [odb::dbInst_create $block $master clk_copy_[incr clock_copies]]
         set copy_net [odb::dbNet_create $block clk_copy_net_$clock_copies]
         $copy_net setSigType CLOCK
@@ -502,13 +545,17 @@ for {set round 0} {$round < 3} {incr round} {
         }
         [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
         set sorted [lsort -real -index 1 $sinks]
-        foreach sink [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+        set moved_sinks [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        foreach sink $moved_sinks {
           [lindex $sink 0] disconnect
           [lindex $sink 0] connect $copy_net
         }
-        lassign [$inst getLocation] x y
+        lassign [copy_location $inst $moved_sinks] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        puts [format "CLOCK SLEW copy %s of %s at (%.1f, %.1f) for %d of %d sinks, farthest %.1f um, %.1f ps" \
+          [$copy getName] [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $moved_sinks] \
+          [llength $sinks] $farthest $worst]
         incr copied
       } elseif {[regexp {^((?:BUF|ICG)x\w+?)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
         set index [lsearch $clock_master_sizes $size]

@@ -217,12 +217,16 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # CLOCK PIN SLEW
   # The first round splits slow nets over 55 ps at SS; the second only
-  # upsizes the drivers of nets still over 60 ps, which moves their arrivals by
-  # a few ps ahead of its hold repair.
+  # upsizes the drivers of nets still over 55 ps, which moves their arrivals by
+  # a few ps ahead of its hold repair. The second round's limit was 60 ps, but
+  # the block's route after the round moves slews by several ps: in the 60.48
+  # um fence run lane 0's add clock root net, upsized at 62.1 ps, read 65.8 ps
+  # afterwards, and 8 clock sinks were over 55 ps after that route against 7
+  # before it.
   if {$round == 1} {
     repair_clock_slew $clock_slew_limit 1 ECO
   } else {
-    repair_clock_slew 60.0 0 ECO
+    repair_clock_slew $clock_slew_limit 0 ECO
   }
 
   foreach entry $early_gates {
