@@ -278,3 +278,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - minor
      - The list is kept in flow/dont_use.txt, which both read and which synthesis stamps.
      - make synth after a Makefile edit rebuilds nothing.
+   * - DR-42
+     - Sign-off of the first 60.48 um fence layout found five clock tree pins over the 60 ps slew limit at SS (make clock-slew, runs/26_fence_signoff_partial.txt), the worst at 91.7 ps on a net from clk_copy_6, a BUFx16f that the clock-tree stage had placed beside the buffer it copied, to three leaf buffers up to 144 um away. The stage's estimate had read it under 50 ps, and the routed ECO can neither upsize a BUFx16f nor split a net of three sinks.
+     - serious
+     - The clock-tree stage splits a net by length too (farthest sink over 90 um) and places a copy between its driver and its sinks; the routed ECO's second round upsizes drivers over 55 ps instead of 60 (plan, clock pin slew).
+     - make clock-slew at every corner and mode on the release run of 1.3.
