@@ -24,10 +24,12 @@ report_corner_timing "global route, before repair"
 # ps once extracted), so setup is repaired to a margin of 5 ps. Hold at FF
 # came out up to 17 ps worse once extracted (+7.6 ps here, -9.7 ps), so hold
 # keeps a margin of 10 ps, and the routed ECO stage repairs what extraction
-# shows. Hold repair may use the kit's delay cells.
+# shows. Hold repair may use the kit's delay cells. Scan links get theirs
+# first (see SCAN LINK HOLD in flow/setup.tcl).
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+pad_scan_links 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -35,7 +37,7 @@ global_connect
 join_fence
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_repair.rpt
+end_incremental_route $flow_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # SLEW AFTER THE REROUTE
@@ -53,7 +55,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   join_fence
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_repair_$round.rpt
+  end_incremental_route $flow_dir/5_1_congestion_repair_$round.rpt
   estimate_parasitics -global_routing
 }
 
@@ -62,13 +64,14 @@ for {set round 1} {$round <= 3} {incr round} {
 # FF on a lane's read address with low-drive cells. Hold is repaired once more.
 if {$round > 1} {
   global_route -start_incremental
+  pad_scan_links 10
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   global_connect
   join_fence
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_hold.rpt
+  end_incremental_route $flow_dir/5_1_congestion_hold.rpt
   estimate_parasitics -global_routing
 }
 

@@ -254,6 +254,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # low-drive layout").
   repair_design -slew_margin 10 -cap_margin 20
   repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+  pad_scan_links 5
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -291,6 +291,100 @@ proc join_fence {} {
     }
   }
   puts "REGION $joined cells inside the fence joined the solver group"
+
+  # Repair resizes a cell about its centre, so a group cell at the fence's
+  # edge can come to stick out of it: an upsized NAND2 at the west edge stood
+  # 108 nm outside after global-route repair, and the legalizer then stopped
+  # the stage with DPL-0017, while with the cell shifted inside it moved no
+  # cell more than 19.4 um (delta HPWL 1%). Such a cell is shifted just inside.
+  set shifted 0
+  foreach inst [$group getInsts] {
+    set bbox [$inst getBBox]
+    lassign [$inst getLocation] x y
+    foreach box [$region getBoundaries] {
+      set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      if {$cx < [$box xMin] || $cx >= [$box xMax] || $cy < [$box yMin] || $cy >= [$box yMax]} continue
+      set dx [expr {max(0, [$box xMin] - [$bbox xMin]) - max(0, [$bbox xMax] - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - [$bbox yMin]) - max(0, [$bbox yMax] - [$box yMax])}]
+      if {$dx || $dy} {
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        incr shifted
+      }
+    }
+  }
+  puts "REGION $shifted cells of the solver group shifted inside the fence"
+}
+
+# INCREMENTAL GLOBAL ROUTE
+# The end of an incremental global route after repair stopped the global
+# route stage with GRT-0228 (a horizontal edge usage of 65535 against a limit
+# of 3,300 at gcell (308, 145), an underflow) in the first run with driver
+# copies placed between driver and sinks, twice, with or without a hold
+# repair stall before it. The stage then routes every net again instead.
+proc end_incremental_route {report args} {
+  if {[catch {global_route -end_incremental {*}$args -congestion_report_file $report} message]} {
+    puts "GLOBAL ROUTE the incremental route stopped ($message), so every net is routed again"
+    global_route -congestion_report_file $report
+  }
+}
+
+# SCAN LINK HOLD
+# In a global route stage, hold repair stalled on one scan link, a tap
+# register's QN to the next tap register's SI at +4.4 ps at FF against the 10
+# ps margin: for 280 iterations it put in a buffer and took it back, and the
+# incremental global route after it stopped with GRT-0228 (an edge usage of
+# 65535), as it did again once the legalizer had been mended. Scan links under
+# the margin therefore get delay cells in front of their SI pin before hold
+# repair: an HB1xp67, sized up to HB4xp67 and then joined by another in
+# series, until the link meets the margin. The cells are named hold_scan_<N>
+# (insert_buffer appends to the name), and make hold-buffers counts them with
+# the repair's own.
+set scan_hold_cells 0
+proc pad_scan_links {margin} {
+  set block [ord::get_db_block]
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set links 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SI]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$iterm getName]]
+    if {[get_property $pin slack_min] >= $margin} continue
+    incr links
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    for {set step 0} {$step < 8 && [get_property $pin slack_min] < $margin} {incr step} {
+      set size [lindex $sizes [expr {$step % 4}]]
+      if {$step % 4 == 0} {
+        set name hold_scan_[incr ::scan_hold_cells]
+        insert_buffer -buffer_cell [lindex [get_lib_cells ${size}_ASAP7_75t_L] 0] -load_pins $pin \
+          -location $location -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the name; the cell is the SI net's driver.
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver getIoType] eq "OUTPUT"} {
+            set buffer [$driver getInst]
+          }
+        }
+        incr cells
+      } else {
+        replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells ${size}_ASAP7_75t_L] 0]
+      }
+    }
+  }
+  puts "SCAN HOLD $links scan links under $margin ps of hold, $cells delay cells, worst link now [format %.1f [scan_link_worst]] ps"
+}
+
+proc scan_link_worst {} {
+  set worst 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SI]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set worst [expr {min($worst, [get_property [get_pins [$iterm getName]] slack_min])}]
+  }
+  return $worst
 }
 
 # AFTER THE TREE

@@ -11,7 +11,7 @@
 read_db [expr {[file exists $::env(ODB)] ? $::env(ODB) : "$::env(FLOW_DIR)/$::env(ODB)"}]
 set block [ord::get_db_block]
 set classes {
-  hold {^hold\d+$}
+  hold {^hold(_scan_)?\d+$}
   ports {^(input|output)\d+$}
   clock_tree {^(clkbuf_|delaybuf_|leaf_copy_|clk_|hclk_delay_|sram_clkbuf_|sram_clkrep_)}
   gate_clones {^gate_clone_}

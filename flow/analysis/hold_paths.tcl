@@ -5,7 +5,7 @@ file mkdir $checks_dir
 proc hold_buffer_names {block} {
   set names {}
   foreach inst [$block getInsts] {
-    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold(_scan_)?\d+$} [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
@@ -155,7 +155,7 @@ if {$step eq "paths"} {
       set previous ""
       foreach point $points {
         set arrival [get_property $point arrival]
-        if {$previous ne "" && [regexp {(^|/)hold\d+/[^/]+$} [get_full_name [get_property $point pin]]]
+        if {$previous ne "" && [regexp {(^|/)hold(_scan_)?\d+/[^/]+$} [get_full_name [get_property $point pin]]]
             && [get_property [get_property $point pin] direction] eq "output"} {
           incr count
           set delay [expr {$delay + $arrival - $previous}]

@@ -149,7 +149,7 @@ def kind_of(row, groups):
         return "registers"
     if name in groups["clock"] or cell.startswith("ICG") or CLOCK_NAMES.match(leaf):
         return "clock tree"
-    if re.fullmatch(r"hold\d+", leaf):
+    if re.fullmatch(r"hold(_scan_)?\d+", leaf):
         return "hold buffers"
     if re.match(r"^(FILLER|TAPCELL|DECAP)", cell):
         return "fill and taps"

@@ -31,13 +31,14 @@ if {[llength $missing]} {
 
 # HOLD BUFFERS OF EACH STAGE
 # repair_timing -hold names its buffers hold<N>, under the hierarchy of the
-# load where there is one (u_ahb_slave/hold6118). The flow's own delay cells
+# load where there is one (u_ahb_slave/hold6118), and the flow's scan link
+# padding names its delay cells hold_scan_<N>. The flow's own clock delay cells
 # (delaybuf_*, hclk_delay_*, clk_gate_delay_*) are clock tree cells, not hold
 # buffers.
 proc hold_buffers {block} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold(_scan_)?\d+$} [$inst getName]]} {
       set master [$inst getMaster]
       dict set found [$inst getName] [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
     }
