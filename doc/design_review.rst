@@ -283,3 +283,13 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - The clock-tree stage splits a net by length too (farthest sink over 90 um) and places a copy between its driver and its sinks; the routed ECO's second round upsizes drivers over 55 ps instead of 60 (plan, clock pin slew).
      - make clock-slew at every corner and mode on the release run of 1.3.
+   * - DR-43
+     - Repair resizes a cell about its centre, so a solver cell at the fence's edge can come to stick out of the fence. In the first release run of 1.3 an upsized NAND2 stood 108 nm outside the west edge after global-route repair, and the legalizer stopped the stage with DPL-0017.
+     - serious
+     - Before each legalization, a group cell that sticks out of the fence is shifted just inside (join_fence in flow/setup.tcl). The same database then legalized with no cell moved over 19.4 um.
+     - The REGION lines of each stage's log, and a release run that passes the global route stage.
+   * - DR-44
+     - Hold repair at global routing stalled for 280 iterations on one scan link at +4.4 ps at FF against its 10 ps margin, putting in a buffer and taking it back each time, and the incremental global route after the repair stopped with GRT-0228 (an edge usage of 65535, an underflow). With the stall removed, GRT-0228 came again at the same gcell.
+     - serious
+     - Scan links under the margin get delay cells before hold repair (pad_scan_links), and a failed incremental global route is replaced by a full one (end_incremental_route). The run record of the release gives what each took.
+     - The SCAN HOLD and GLOBAL ROUTE lines of the global route and routed ECO logs of the release run; make hold-buffers counts the delay cells.
