@@ -423,6 +423,15 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 after detailed route and each routed ECO round
      - 7,197.6 (global route)
      - The routed ECO on the low-drive layout
+   * - First release run of 1.3 (bf409a9, make signoff from a fresh clone, 14 threads)
+     - make signoff: final layout, views, signoff run (FAIL: electrical; open: mutants) and own scripts (clock-slew fails)
+     - +5.4 / +376.9 (sign-off)
+     - 0
+     - +14.4 / +4.0 (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 7,159.9 (sign-off)
+     - First release run of 1.3
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

@@ -122,7 +122,7 @@ foreach stage $names {
 
 # REPORT
 set total [dict size $buffers(final)]
-note "Hold buffers (hold<N>) of the stage databases in $flow_dir."
+note "Hold buffers (hold<N> of hold repair, hold_scan_<N> of the scan link padding) of the stage databases in $flow_dir."
 note ""
 note "| Stage | Put in | In final | Removed later | Area in final (um2) | Inserted by the log |"
 note "|---|---|---|---|---|---|"

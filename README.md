@@ -6,19 +6,17 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run:
+**Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run. The figures below come from the first release run of 1.3 (commit bf409a9, run record "First release run of 1.3"), which is not a release: its make signoff failed.
 
-| Target | Limit | Release 1.2 | Best figure on main's work so far | Status |
+| Target | Limit | Release 1.2 | First release run of 1.3 (bf409a9) | Status |
 |---|---|---|---|---|
-| power_mw at the sustained workload | at most 52.4 | 55.19 | 45.44 mW with low-drive cells (fourth low-drive run, flow of d65f254) and 44.34 mW with release 1.2's cells (run B of 91512df), each a detail-routed database through fill and the final stage without the routed ECO, `signoff run --only power` | open: no changed layout signed off |
-| cell_area_um2 | at most 7,530 | 7,929.6 | 7,236.3 um2 at global route and detailed route (clean) with low-drive cells (fourth low-drive run, flow of d65f254); 7,197.6 um2 at global route with the 60.48 um fence (flow of 51aeba3) | open: not yet on a final layout (signoff/pending, second attempt) |
-| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 913 at global route in run B; 1,178 at global route and 1,279 after the routed ECO in the fourth low-drive run (hold buffers counted from the stage databases); 1,244 at global route and 1,333 after two rounds of the routed ECO with the 60.48 um fence | open: over the bound on every layout so far |
+| power_mw at the sustained workload | at most 52.4 | 55.19 | 46.02 mW (clock network 8.57, sequential 3.74, combinational 3.33, macros 30.38 with the 16.0 assumed for the SRAMs, leakage 1.04) | met on this run (goals 5 of 5) |
+| cell_area_um2 | at most 7,530 | 7,929.6 | 7,159.9 um2, 59,052 placed cells | met on this run |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,093 (clock ECO stage 717, global route 316, routed ECO 60) | met on this run; the 60.48 um fence run had 1,333 |
 
-The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). Run B's power with the bank gates is 44.34 mW against 55.19, the macros' share falling from 41.13 to 30.38 mW (run record "Cell area recovery and the routed ECO").
+**Release 1.3 is not made.** Its first release run, one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of bf409a9 in a fresh clone with an empty build folder and HOME, alone on the machine (21:59 to 00:53), built the design from synthesis to the views and met all three targets of the release, with setup and hold met in both modes at every corner (setup +5.4 ps at SS, hold +4.0 ps at FF), IR drop 0.78%, SLVT 20.2%, port skew 42.5 ps, routing, DRC, LVS, equivalence, bench and gate simulation passing. It failed two limits that release 1.2 met: `signoff run` said SIGNOFF FAIL (26 passed; failed: electrical; open: mutants), for 3 register-file select pins at 323.8 to 328.8 ps against the 320 ps slew limit, and `make clock-slew` failed on three clock tree pins of lane 0's round clock in the solver fence, 62.2 to 68.4 ps against 60 ps. Both were left by the routed ECO's second round, which routes the block again after its repair with nothing after that route to repair what it moves. So `signoff run --release` was not run, runs/signoff.csv still holds release 1.2's figures and no v1.3 tag was set. Its record, with the table against release 1.2 and the views' checksums, is the run record "First release run of 1.3" (runs/27_compare_1_2.rst, runs/27_make_signoff_summary.txt, runs/route_release_1_3_first.png). Two earlier starts of it stopped: one by hand in synthesis, to take the cell area goal's pending row out, and one in the global route stage (DPL-0017, then GRT-0228), mended in 80528ce.
 
-For the area, synthesis and repair may now use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2. The floorplan stage sets the frozen outline and solver fence directly, since it had sized them from the synthesized area, and the placement target follows the fence's fill (0.55), since 0.65 overflowed global routing in the register file. The clock tree pays part of the saving back: gate clones and clock buffers take 600 um2 against 232 um2 in run B, the tree's skew at SS doubled after the clock-tree stage, and clock power rose from 5.18 to 8.07 mW while logic power fell from 4.97 to 3.26 mW (design review DR-34 to DR-41). The fourth low-drive run routed clean in 16 iterations.
-
-No layout of main has been signed off. The routed ECO stage's fault is found: without `-allow_congestion`, its incremental global route removed the wires of 3,398 nets that the round had not touched (run B), which the router then had to route from scratch between the kept wires. With the flag the touched nets route clean, but on the fourth low-drive run they detoured in the packed solver fence (setup -261.8 ps at SS after the round), so a round that changes a clock net now routes the whole block again, and a clock gate whose port registers come early gets a delay buffer. Its repair margins came down from 25% of slew and 10 ps of hold to 10% and 5 ps, since the old ones put 263 buffers into the fence and the route after the round stopped at 251 violations after 14 iterations; with the new ones it ended clean in 22. The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate: the first run so routed clean in 13 iterations instead of 17 and met setup at SS by 1.8 ps once extracted. Its routed ECO ended after two rounds with setup +10.3 ps at SS, hold +3.6 ps at FF, no slew or capacitance violation and port skew within 41.9 ps, but with five clock tree pins over the 60 ps limit (worst 91.7 ps, on a 130 um net from one buffer to three leaf buffers along the south band, which the stage can neither upsize nor split) and 1,333 hold buffers; `make signoff` on it was running when this was written (run record "The routed ECO on the low-drive layout"). Its results as they stood at 19:23 are in runs/26_fence_signoff_partial.txt: of the own scripts, clock-slew (those five pins) and hold-buffers (1,333) fail and the nine others that had ended pass; of `signoff run`, the 13 checks that had ended pass, slack (42 items: setup and hold at every corner and mode), electrical, LVS and equivalence among them, while power, DRC, routing, IR drop and the function checks had not ended.
+The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). For the area, synthesis and repair use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2, with the frozen outline and the solver fence set directly and a placement target of 0.55 (DR-34 to DR-41). The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate. The routed ECO stage routes the block again in full after a round that changes a clock net, and only the touched nets otherwise, with repair margins of 10% of slew and 5 ps of hold (run record "The routed ECO on the low-drive layout"). The clock-tree stage splits clock nets by length as well as by estimated slew and places driver copies between driver and sinks (DR-42), and the global route stage shifts solver cells that repair pushed out of the fence back inside, pads scan links before hold repair and routes every net again when an incremental route fails (DR-43, DR-44).
 
 **Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
@@ -98,7 +96,7 @@ Release 1.1 adds 128 assertions to the RTL files, for the mutants check, whose s
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-44 from the runs of the layout).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (on the low-drive layout its first round does not yet end in a usable time; see Open), and a final stage that rewrites the short wire ends that the GDS reader would drop.
@@ -125,8 +123,8 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. With the 54.108 um fence the stage's final extraction had 31 nets over the slew limit and -4.6 ps of setup at SS after two rounds (run record "The routed ECO on the low-drive layout"). With the 60.48 um fence the final extraction met setup, hold and the slew limit, but five tree pins stayed over the clock slew limit of 60 ps (worst 91.7 ps).
-- Release 1.3's targets (power_mw at most 52.4, cell_area_um2 at most 7,530, at most 1,200 hold buffers) have no final layout yet. Run B's detail-routed database gave 44.34 mW without the routed ECO, the fourth low-drive run's 45.44 mW. The low-drive cells gave 7,236.3 um2 at global route, and 7,197.6 um2 with the 60.48 um fence. The margins at global route were derived again on the low-drive layout and stay (DR-36, runs/26_slack_change_lowdrive_4.txt). The clock tree's skew at SS stays about twice release 1.2's (DR-35); with the wider fence no port register came more than 45 ps from the clk mean once routed, against capture rail 0's 51.8 ps before.
+- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. In the first release run of 1.3 that left 3 register-file select pins over the 320 ps slew limit (`signoff run` electrical fails) and three clock tree pins of lane 0's round clock in the solver fence over 60 ps (`make clock-slew` fails, worst 68.4 ps). A last repair on the routed database that resizes only and routes the touched nets between the kept wires is not written yet.
+- Release 1.3: its targets were met in its first release run (46.02 mW against 52.4, 7,159.9 um2 against 7,530, 1,093 hold buffers against 1,200), but that run failed the slew limit and the clock slew limit (above), so the release run, `signoff run --release`, runs/signoff.csv, the tag, the integration notes' figures and the worst paths of the record are still to come. The clock tree's skew at SS stays about 100 ps, against 60.6 ps in release 1.2 (DR-35), and the clock network draws 8.57 mW against 5.26 mW (DR-39).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
