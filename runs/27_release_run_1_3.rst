@@ -1,7 +1,7 @@
 First release run of 1.3
 ========================
 
-This record covers the first release run of 1.3: one ``make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit bf409a9, with an empty build folder and an empty HOME, alone on the machine (15 cores, 48 GiB), from 21:59:50 on 2026-12-27. It built the design from synthesis to GDS and views, ran ``signoff run`` and every own script. It is not a release: make signoff failed (see Verdicts), so ``signoff run --release`` was not run, runs/signoff.csv was not renewed and no tag was set.
+This record covers the first release run of 1.3: one ``make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit bf409a9, with an empty build folder and an empty HOME, alone on the machine (15 cores, 48 GiB), from 21:59:50 on 2026-12-27 to 00:58:44. It built the design from synthesis to GDS and views, ran ``signoff run`` and every own script. It is not a release: make signoff failed (see Verdicts), so ``signoff run --release`` was not run, runs/signoff.csv was not renewed and no tag was set.
 
 Commit bf409a9 differs from the flow of the 60.48 um fence run (run record "The routed ECO on the low-drive layout") in the clock-tree stage, the global route stage and the routed ECO's second round:
 
@@ -56,7 +56,7 @@ Hold buffers
 Verdicts
 --------
 
-``make signoff`` ended with the sign-off command at 00:52 and failed. Its summary lines, with the command's checks, are in runs/27_make_signoff_summary.txt. ``signoff run``:
+``make signoff`` ended at 00:58:44 (2 h 59 min) and failed; the sign-off command had ended at 00:52. Its summary lines, with the command's checks, are in runs/27_make_signoff_summary.txt. ``signoff run``:
 
 .. code-block:: text
 
@@ -67,7 +67,7 @@ Verdicts
 
 Every other check of the command passed: lock, placement, size, structure, design, grid, lvs, equiv, crossings, parasitics, slack (42 of 42: setup and hold in both modes at every corner), corners, bench (15 of 15), macros, power, routing, coverage, ir, exceptions, clocks, constrained, sdc, drc (58 of 288 windows, as in every run), gatesim, rtl and goals (5 of 5, power_mw and cell_area_um2 among them). Mutants stayed at 80% of 30 (listed in signoff/pending). The record check did not compare, since the run wrote runs/signoff.csv in its clone (``--record``); main's runs/signoff.csv still holds release 1.2's figures.
 
-Own scripts: frozen-netlist, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share (20.2% of 59,052 cells), outline, port-skew (clk 42.5 ps from the mean at SS against 50, tree gap 4.6 ps against 30), hold-buffers (1,093 against 1,200) and views-check pass. clock-slew fails: three tree pins over 60 ps at SS, all on lane 0's round clock in the solver fence, clkbuf_2_0__f_u_solver/gen_lane[0].u_lane/round_clk/A at 68.4 ps, leaf_copy_15/A at 68.1 ps and leaf_copy_16/A at 62.2 ps (63.9 and 63.6 ps at TT). Their driver, clkbuf_0 of that clock, was split in the routed ECO's first round (83.7 ps at its first extraction) and upsized in the second (71.3 ps), and the block's route after the second round left it at 68.4 ps. The long south-band net of the fence run is gone: no pin outside the solver fence is over 60 ps. assertion-faults had not ended when this was written.
+Own scripts: frozen-netlist, reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share (20.2% of 59,052 cells), outline, port-skew (clk 42.5 ps from the mean at SS against 50, tree gap 4.6 ps against 30), hold-buffers (1,093 against 1,200) and views-check pass. clock-slew fails: three tree pins over 60 ps at SS, all on lane 0's round clock in the solver fence, clkbuf_2_0__f_u_solver/gen_lane[0].u_lane/round_clk/A at 68.4 ps, leaf_copy_15/A at 68.1 ps and leaf_copy_16/A at 62.2 ps (63.9 and 63.6 ps at TT). Their driver, clkbuf_0 of that clock, was split in the routed ECO's first round (83.7 ps at its first extraction) and upsized in the second (71.3 ps), and the block's route after the second round left it at 68.4 ps. The long south-band net of the fence run is gone: no pin outside the solver fence is over 60 ps. assertion-faults fails as in the runs before: 133 of its 136 fault patches fire their assertion (signoff/pending).
 
 Against release 1.2
 -------------------
@@ -129,6 +129,6 @@ What this run leaves open
 - Clock pin slew: three pins on lane 0's round clock in the solver fence, 62.2 to 68.4 ps at SS, for the same reason and because clock nets in the packed fence route at up to twice their estimate.
 - Both call for a last repair on the routed database that keeps every other wire: resizing only, the touched nets routed again between the kept wires, as the design's flow does after a round that changes no clock net. It was not written in this session.
 - The worst paths were not read from this run's reports into this record, and the integration notes' figures (insertion delays, transitions, power, scan chains) were not renewed.
-- assertion-faults had not ended when this was written; its earlier runs gave 133 of 136 (signoff/pending).
+- assertion-faults: 133 of 136 (signoff/pending).
 - Mutants: 80% of 30 against 85% (signoff/pending).
 
