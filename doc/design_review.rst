@@ -293,3 +293,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - Scan links under the margin get delay cells before hold repair (pad_scan_links), and a failed incremental global route is replaced by a full one (end_incremental_route). The run record of the release gives what each took.
      - The SCAN HOLD and GLOBAL ROUTE lines of the global route and routed ECO logs of the release run; make hold-buffers counts the delay cells.
+   * - DR-45
+     - The routed ECO's second round routes the block again after its repair, and nothing repairs what that route moves: in the first release run of 1.3 it left 3 register-file select pins over the slew limit (signoff electrical failed) and three clock pins of lane 0's round clock over 60 ps.
+     - serious
+     - A last repair after the rounds resizes the drivers and routes only their nets between the kept wires (flow/last_repair.tcl); on that run's database it left no slew violation and setup and hold unchanged. The clock pins stayed at up to 65.9 ps, so their cause, the wires of lane 0's round clock through the solver fence, stays open.
+     - The LAST REPAIR lines of the routed ECO log and sign-off's electrical check and make clock-slew on the next release run.

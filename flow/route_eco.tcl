@@ -36,6 +36,7 @@ proc corner_slack {corner side} {
 }
 
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] last_repair.tcl]
 set clock_split_prefix clk_split_
 set clock_slew_limit 55.0
 
@@ -368,6 +369,17 @@ if {![info exists kept_previous]} {
     extract_round final $routed
     report_round "routed ECO after round 2, extracted"
   }
+
+  # LAST REPAIR (flow/last_repair.tcl): resizing only, with every other wire
+  # kept. When its route does not end clean the database before it is kept,
+  # and the reports below, which would read the unrouted repair, are left out.
+  set routed [last_repair_round $routed]
+  if {[info exists last_repair_failed]} {
+    set kept_previous 1
+  }
+}
+
+if {![info exists kept_previous]} {
 
   # ANTENNAS
   check_antennas -report_file $flow_dir/5_3_antennas.rpt

@@ -121,13 +121,18 @@ The pin order file is the same bytes as release 1.2's. Every other view is of th
    :alt: Routed fogbow_iqc of the first release run of 1.3, drawn by make route-image from its final database
 
 
+A last repair on this run's routed database
+-------------------------------------------
+
+After the run, a last repair that resizes only and routes the touched nets between the kept wires (flow/last_repair.tcl, now called by the routed ECO stage after its rounds) was run on this run's routed ECO database with its final extraction, in sessions of their own on the same machine: the register-file select driver u_solver/u_regfile/wire10216 went from BUFx3 to BUFx4, and the root buffers of lane 0's add and round clocks from BUFx12f to BUFx16f. Their 6 nets were routed again between the kept wires, clean in about 17 minutes on 14 threads (1,195 s on 5 in a first try). The extraction then read no pin over the slew limit, setup +5.4 ps at SS and hold +4.0 ps at FF as before, but lane 0's round clock pins at 65.9 ps (clkbuf_2_0__f) and 65.5 ps (leaf_copy_15) and 59.3 ps (leaf_copy_16): upsizing their driver took 2.5 ps off, since their wires through the solver fence set their slew. A try that also gave those two clock nets a rule of double width and spacing did not route: global routing dropped the rule on the round clock net for congestion (GRT-0273), and the detailed route stood at 153 violations after 40 minutes, when it was stopped. The electrical miss is therefore mended in the flow, as far as this database shows, and the clock slew miss is not.
+
 What this run leaves open
 -------------------------
 
 - The run is not a release: the command failed electrical and the own script clock-slew failed, both on limits that release 1.2 met. ``signoff run --release`` was not run, runs/signoff.csv was not renewed and v1.3 was not tagged.
 - Electrical: 3 register-file select pins over the 320 ps slew limit at SS (323.8 to 328.8 ps), left by the routed ECO's second round, which routes the whole block again after repairing 12 such nets, with nothing after that route to repair what it moves.
 - Clock pin slew: three pins on lane 0's round clock in the solver fence, 62.2 to 68.4 ps at SS, for the same reason and because clock nets in the packed fence route at up to twice their estimate.
-- Both call for a last repair on the routed database that keeps every other wire: resizing only, the touched nets routed again between the kept wires, as the design's flow does after a round that changes no clock net. It was not written in this session.
+- The last repair (above) mends the slew pins on this database; it has not run inside a full run of the flow. Lane 0's round clock in the solver fence needs shorter or wider wires, not a larger driver: its leaf copies stand up to 39 um from the root buffer, inside the packed fence.
 - The worst paths were not read from this run's reports into this record, and the integration notes' figures (insertion delays, transitions, power, scan chains) were not renewed.
 - assertion-faults: 133 of 136 (signoff/pending).
 - Mutants: 80% of 30 against 85% (signoff/pending).
