@@ -3,12 +3,10 @@
 # second round moves slews that nothing repairs afterwards: in the first
 # release run of 1.3 it left 3 register-file select pins at 323.8 to 328.8 ps
 # against the 320 ps slew limit and three tree pins of lane 0's round clock at
-# 62.2 to 68.4 ps against 60 ps. The last repair resizes and moves, and adds
-# no cell: the driver of each net with a pin over the slew limit, or with a
-# clock pin over 55 ps at SS, becomes the next larger cell of the same
-# function and threshold voltage, and a clock buffer that stands far from
-# where its wires would be shortest moves there (clock_buffer_place). Every
-# other cell stays where it is and every other wire is kept; the changed
+# 62.2 to 68.4 ps against 60 ps. The last repair resizes only: the driver of
+# each net with a pin over the slew limit, or with a clock pin over 55 ps at
+# SS, becomes the next larger cell of the same function and threshold voltage.
+# Every other cell stays where it is and every other wire is kept; the resized
 # cells are legalized with the rest locked, and only their nets are routed
 # again, between the kept wires. The caller keeps the database from before the
 # repair when that route does not end clean.
@@ -70,69 +68,7 @@ proc next_larger_cell {inst} {
   return $best
 }
 
-# A clock buffer whose longest wire, to the driver of its input or to its
-# farthest sink, is set by where it stands goes where that longest distance is
-# least: the centre of the smallest diamond, the shape of a Manhattan distance
-# bound, around its input's driver and its sinks. Returns that place as the
-# cell's new origin, or "" when it would not shorten the longest distance by a
-# quarter. Read on the first release run of 1.3's routed ECO database: lane
-# 0's round clock root buffer, a BUFx12f at (198.6, 85.9) um beside its clock
-# gate, drove three BUFx12 sinks about 20 um west at x 177.7 to 178.8 um,
-# spread over 24 um in y, and one beside it, through 81 um of wire, and read
-# 65.9 ps at its sinks even as a BUFx16f.
-proc clock_buffer_place {inst net} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return ""
-  }
-  set points {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set input_driver [net_driver [$iterm getNet]]
-      if {$input_driver ne "NULL"} {
-        lappend points [$input_driver getInst]
-      }
-    }
-  }
-  if {[llength $points] != 1} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend points [$iterm getInst]
-    }
-  }
-  set box [$inst getBBox]
-  set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set now 0.0
-  set us {}
-  set vs {}
-  foreach point $points {
-    set box [$point getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set now [expr {max($now, abs($x - $cx) + abs($y - $cy))}]
-    lappend us [expr {$x + $y}]
-    lappend vs [expr {$x - $y}]
-  }
-  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2.0}]
-  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2.0}]
-  set best [expr {max([tcl::mathfunc::max {*}$us] - [tcl::mathfunc::min {*}$us],
-                      [tcl::mathfunc::max {*}$vs] - [tcl::mathfunc::min {*}$vs]) / 2.0}]
-  if {$best >= 0.75 * $now} {
-    return ""
-  }
-  set box [$inst getBBox]
-  set x [expr {round(($u + $v) / 2.0 - ([$box xMax] - [$box xMin]) / 2.0)}]
-  set y [expr {round(($u - $v) / 2.0 - ([$box yMax] - [$box yMin]) / 2.0)}]
-  puts [format "LAST REPAIR %s: longest wire distance %.1f um from (%.1f, %.1f), %.1f um from (%.1f, %.1f)" \
-    [$inst getName] [expr {$now / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [expr {$best / 1000.0}] \
-    [expr {($u + $v) / 2000.0}] [expr {($u - $v) / 2000.0}]]
-  return [list $x $y]
-}
-
-# Resizes the drivers, and moves clock buffers that clock_buffer_place finds
-# badly placed; returns the names of the changed cells.
+# Resizes the drivers; returns the names of the resized cells.
 proc last_repair_resize {clock_limit} {
   set block [ord::get_db_block]
   set nets [slew_violator_nets]
@@ -140,10 +76,6 @@ proc last_repair_resize {clock_limit} {
     lappend nets [[[lindex $entry 0] getNet] getName]
   }
   set resized {}
-  set clock_nets {}
-  foreach entry [slow_clock_pins $clock_limit] {
-    dict set clock_nets [[[lindex $entry 0] getNet] getName] 1
-  }
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -157,13 +89,6 @@ proc last_repair_resize {clock_limit} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {[dict exists $resized [$inst getName]]} continue
-    if {[dict exists $clock_nets [$net getName]]} {
-      set place [clock_buffer_place $inst $net]
-      if {$place ne ""} {
-        $inst setLocation {*}$place
-        dict set resized [$inst getName] 1
-      }
-    }
     set bigger [next_larger_cell $inst]
     if {$bigger eq ""} {
       puts "LAST REPAIR [$inst getName] ([[$inst getMaster] getName]) on [$net getName]: no larger cell"
@@ -202,7 +127,7 @@ proc last_repair_round {routed} {
   set resized [last_repair_resize $::clock_slew_limit]
   if {![llength $resized]} {
     global_route -end_incremental -allow_congestion
-    puts "LAST REPAIR no cell could be resized or moved"
+    puts "LAST REPAIR no cell could be resized"
     return $routed
   }
   global_connect
@@ -231,7 +156,7 @@ proc last_repair_round {routed} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "LAST REPAIR [llength $resized] cells resized or moved, [dict size $touched] nets routed again between the kept wires"
+  puts "LAST REPAIR [llength $resized] cells resized, [dict size $touched] nets routed again between the kept wires"
   global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_eco_congestion_last.rpt
   set failed [catch {detailed_route -output_drc $flow_dir/5_3_eco_drc_last.rpt -droute_end_iter 64 -verbose 1} message]
   set violations [expr {$failed ? -1 : [drc_count $flow_dir/5_3_eco_drc_last.rpt]}]
