@@ -296,5 +296,5 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
    * - DR-45
      - The routed ECO's second round routes the block again after its repair, and nothing repairs what that route moves: in the first release run of 1.3 it left 3 register-file select pins over the slew limit (signoff electrical failed) and three clock pins of lane 0's round clock over 60 ps.
      - serious
-     - A last repair after the rounds resizes the drivers and routes only their nets between the kept wires (flow/last_repair.tcl); on that run's database it left no slew violation and setup and hold unchanged. The clock pins stayed at up to 65.9 ps, so their cause, the wires of lane 0's round clock through the solver fence, stays open.
+     - A last repair after the rounds resizes the drivers and routes only their nets between the kept wires (flow/last_repair.tcl); on that run's database it left no slew violation and setup and hold unchanged. The clock pins stayed at up to 65.9 ps, so their cause, the wires of lane 0's round clock through the solver fence, stays open. A move of that net's root buffer to where its longest wire distance is least (commit a0b5023, reverted) gave 70.2 ps and -0.3 ps of hold at FF, since the moved buffer's nets, routed between the kept wires, detoured as much; the miss stands in signoff/pending under clock-slew with the four attempts.
      - The LAST REPAIR lines of the routed ECO log and sign-off's electrical check and make clock-slew on the next release run.

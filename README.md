@@ -123,7 +123,7 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. In the first release run of 1.3 that left 3 register-file select pins over the 320 ps slew limit (`signoff run` electrical fails) and three clock tree pins of lane 0's round clock in the solver fence over 60 ps (`make clock-slew` fails, worst 68.4 ps). A last repair after the rounds, which resizes only and routes the resized cells' nets between the kept wires (flow/last_repair.tcl, DR-45), left no slew violation on that run's routed database with setup and hold unchanged, but lane 0's round clock pins stayed at 65.9 ps: their wires through the solver fence, not their driver, set the slew, and that cause is open. The last repair has not yet run inside a full run of the flow.
+- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. In the first release run of 1.3 that left 3 register-file select pins over the 320 ps slew limit (`signoff run` electrical fails) and three clock tree pins of lane 0's round clock in the solver fence over 60 ps (`make clock-slew` fails, worst 68.4 ps). A last repair after the rounds, which resizes only and routes the resized cells' nets between the kept wires (flow/last_repair.tcl, DR-45), left no slew violation on that run's routed database with setup and hold unchanged, but lane 0's round clock pins stayed at 65.9 ps: their wires through the solver fence, not their driver, set the slew, and that cause is open. Moving that net's root buffer 15.5 um west, to where its longest wire distance is least, made it worse on the same database (70.2 ps at the buffer's own input and -0.3 ps of hold at FF, its nets routed between the kept wires with 68 and 91 um of wire for 20 and 21 um of distance; commit a0b5023, reverted in 5ba0b79). After four attempts the miss stands in signoff/pending under clock-slew. The last repair has not yet run inside a full run of the flow.
 - Release 1.3: its targets were met in its first release run (46.02 mW against 52.4, 7,159.9 um2 against 7,530, 1,093 hold buffers against 1,200), but that run failed the slew limit and the clock slew limit (above), so the release run, `signoff run --release`, runs/signoff.csv, the tag, the integration notes' figures and the worst paths of the record are still to come. The clock tree's skew at SS stays about 100 ps, against 60.6 ps in release 1.2 (DR-35), and the clock network draws 8.57 mW against 5.26 mW (DR-39).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
