@@ -86,12 +86,13 @@ $(eval $(call stage,4_cts,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
 $(eval $(call stage,4_2_clock,clock_eco,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_2_clock.odb))
 $(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))
-$(eval $(call stage,5_3_eco,route_eco,flow/extract.tcl flow/clock_nets.tcl flow/last_repair.tcl constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
-$(eval $(call stage,5_4_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_3_eco.odb))
+$(eval $(call stage,5_3_eco,route_eco,flow/extract.tcl flow/clock_nets.tcl flow/eco_common.tcl constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
+$(eval $(call stage,5_3_last,route_last,flow/extract.tcl flow/clock_nets.tcl flow/eco_common.tcl flow/last_repair.tcl constraints/flow.sdc $(FLOW_DIR)/5_3_eco.odb))
+$(eval $(call stage,5_4_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_3_last.odb))
 $(eval $(call stage,final,final,constraints/flow.sdc flow/wire_ends.tcl $(FLOW_DIR)/5_4_fill.odb))
 
 cts: $(FLOW_DIR)/4_2_clock.odb
-route: $(FLOW_DIR)/5_3_eco.odb
+route: $(FLOW_DIR)/5_3_last.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # GDS

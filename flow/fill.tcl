@@ -1,6 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-load_clocked_stage 5_3_eco.odb
+load_clocked_stage 5_3_last.odb
 
 # FILLER CELLS
 # Every free site of every row, so that the wells and rails run unbroken. SLVT

@@ -1,5 +1,6 @@
 # LAST REPAIR
-# Sourced by the routed ECO stage after its rounds. The block's route after the
+# Sourced by the last repair stage (flow/route_last.tcl), which runs it in a
+# session of its own on the routed ECO's database. The block's route after the
 # second round moves slews that nothing repairs afterwards: in the first
 # release run of 1.3 it left 3 register-file select pins at 323.8 to 328.8 ps
 # against the 320 ps slew limit and three tree pins of lane 0's round clock at

@@ -21,22 +21,12 @@ set db [ord::get_db]
 # that the second repairs hold against the arrivals of the routed tree. The
 # stage reports what is left and does not fail on it, since sign-off judges
 # the result.
-proc extract_round {round odb} {
-  global flow_dir corners
-  set spef $flow_dir/5_3_eco_$round.spef
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads [ord::thread_count] \
-    $::flow_scripts/extract.tcl > $flow_dir/5_3_eco_extract_$round.log 2>@1
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc corner_slack {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 
 source [file join [file dirname [info script]] clock_nets.tcl]
-source [file join [file dirname [info script]] last_repair.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set clock_split_prefix clk_split_
 set clock_slew_limit 55.0
 
@@ -47,18 +37,6 @@ proc snapshot {} {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
-}
-
-proc report_round {label} {
-  report_corner_timing $label
-  set slow [slow_clock_pins $::clock_slew_limit]
-  set worst [expr {[llength $slow] ? [lindex $slow 0 1] : 0.0}]
-  puts [format "CLOCK %s, %d clock sinks over %.0f ps at SS, worst %.1f ps" $label [llength $slow] \
-    $::clock_slew_limit $worst]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  puts "ELECTRICAL $label, $slews max slew and $caps max capacitance violations"
-  return [list $worst $slews $caps]
 }
 
 # PORT REGISTER SKEW
@@ -191,12 +169,6 @@ proc net_pins {} {
   return $pins
 }
 
-proc drc_count {report} {
-  set handle [open $report]
-  set count [regexp -all -line {violation type} [read $handle]]
-  close $handle
-  return $count
-}
 
 set routed $flow_dir/5_2_route.odb
 for {set round 1} {$round <= 2} {incr round} {
@@ -364,19 +336,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set routed $flow_dir/5_3_eco_routed.odb
 }
 
-if {![info exists kept_previous]} {
-  if {$round > 2} {
-    extract_round final $routed
-    report_round "routed ECO after round 2, extracted"
-  }
-
-  # LAST REPAIR (flow/last_repair.tcl): resizing only, with every other wire
-  # kept. When its route does not end clean the database before it is kept,
-  # and the reports below, which would read the unrouted repair, are left out.
-  set routed [last_repair_round $routed]
-  if {[info exists last_repair_failed]} {
-    set kept_previous 1
-  }
+if {![info exists kept_previous] && $round > 2} {
+  extract_round final $routed
+  report_round "routed ECO after round 2, extracted"
 }
 
 if {![info exists kept_previous]} {
