@@ -298,3 +298,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - A last repair after the rounds resizes the drivers and routes only their nets between the kept wires (flow/last_repair.tcl); on that run's database it left no slew violation and setup and hold unchanged. The clock pins stayed at up to 65.9 ps, so their cause, the wires of lane 0's round clock through the solver fence, stays open. A move of that net's root buffer to where its longest wire distance is least (commit a0b5023, reverted) gave 70.2 ps and -0.3 ps of hold at FF, since the moved buffer's nets, routed between the kept wires, detoured as much; the miss stands in signoff/pending under clock-slew with the four attempts.
      - The LAST REPAIR lines of the routed ECO log and sign-off's electrical check and make clock-slew on the next release run.
+   * - DR-46
+     - In the second release run of 1.3 the last repair ran in the routed ECO's session and made the same three resizes as on the first run's database in a session of its own, from a database of the same bytes, but its route of the register-file select net left 9 pins over the slew limit (398.1 ps) where the session of its own left none: the detailed router kept its state from the second round's route instead of reading the database.
+     - serious
+     - The last repair is a stage of its own (5_3_last, flow/route_last.tcl) that reads the routed ECO's database from its file. On the second release run's routed ECO database it resized the same cells, routed the 6 nets clean in the same iterations as the session of its own, and left no slew violation (run record "Second release run of 1.3").
+     - The LAST REPAIR and ELECTRICAL lines of the 5_3_last log, and sign-off's electrical check on the next release run.

@@ -432,6 +432,24 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 (drc 3 of 3)
      - 7,159.9 (sign-off)
      - First release run of 1.3
+   * - Second release run of 1.3 (df00c74, make signoff from a fresh clone, 14 threads)
+     - make signoff: final layout, views, signoff run (FAIL: electrical, 9 pins up to 398.1 ps after the last repair in the routed ECO's session; open: mutants) and own scripts (clock-slew fails at 67.5 ps)
+     - +5.4 / +376.9 (sign-off)
+     - 0
+     - +14.4 / +4.0 (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 7,160.0 (sign-off)
+     - Second release run of 1.3
+   * - Last repair stage of de01f6b on the second release run's routed ECO database (development build)
+     - last repair stage, fill, final, views, signoff run (OPEN: mutants; electrical 13 of 13) and own scripts (clock-slew fails at 65.9 ps)
+     - +5.4 / +377.0 (sign-off)
+     - 0
+     - +14.4 / +4.0 (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 7,160.0 (sign-off)
+     - Second release run of 1.3
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

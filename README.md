@@ -6,15 +6,17 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run. The figures below come from the first release run of 1.3 (commit bf409a9, run record "First release run of 1.3"), which is not a release: its make signoff failed.
+**Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run. The figures below come from the first and second release runs of 1.3 (commits bf409a9 and df00c74, run records "First release run of 1.3" and "Second release run of 1.3"), which printed the same figures for them; neither is a release, since make signoff failed in both.
 
-| Target | Limit | Release 1.2 | First release run of 1.3 (bf409a9) | Status |
-|---|---|---|---|---|
-| power_mw at the sustained workload | at most 52.4 | 55.19 | 46.02 mW (clock network 8.57, sequential 3.74, combinational 3.33, macros 30.38 with the 16.0 assumed for the SRAMs, leakage 1.04) | met on this run (goals 5 of 5) |
-| cell_area_um2 | at most 7,530 | 7,929.6 | 7,159.9 um2, 59,052 placed cells | met on this run |
-| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,093 (clock ECO stage 717, global route 316, routed ECO 60) | met on this run; the 60.48 um fence run had 1,333 |
+| Target | Limit | Release 1.2 | First release run of 1.3 (bf409a9) | Second release run of 1.3 (df00c74) | Status |
+|---|---|---|---|---|---|
+| power_mw at the sustained workload | at most 52.4 | 55.19 | 46.02 mW (clock network 8.57, sequential 3.74, combinational 3.33, macros 30.38 with the 16.0 assumed for the SRAMs, leakage 1.04) | 46.02 mW, the same by group | met on both runs (goals 5 of 5) |
+| cell_area_um2 | at most 7,530 | 7,929.6 | 7,159.9 um2, 59,052 placed cells | 7,160.0 um2, 59,052 placed cells | met on both runs |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,093 (clock ECO stage 717, global route 316, routed ECO 60) | 1,093, the same by stage | met on both runs; the 60.48 um fence run had 1,333 |
 
-**Release 1.3 is not made.** Its first release run, one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of bf409a9 in a fresh clone with an empty build folder and HOME, alone on the machine (21:59 to 00:53), built the design from synthesis to the views and met all three targets of the release, with setup and hold met in both modes at every corner (setup +5.4 ps at SS, hold +4.0 ps at FF), IR drop 0.78%, SLVT 20.2%, port skew 42.5 ps, routing, DRC, LVS, equivalence, bench and gate simulation passing. It failed two limits that release 1.2 met: `signoff run` said SIGNOFF FAIL (26 passed; failed: electrical; open: mutants), for 3 register-file select pins at 323.8 to 328.8 ps against the 320 ps slew limit, and `make clock-slew` failed on three clock tree pins of lane 0's round clock in the solver fence, 62.2 to 68.4 ps against 60 ps. Both were left by the routed ECO's second round, which routes the block again after its repair with nothing after that route to repair what it moves. So `signoff run --release` was not run, runs/signoff.csv still holds release 1.2's figures and no v1.3 tag was set. Its record, with the table against release 1.2 and the views' checksums, is the run record "First release run of 1.3" (runs/27_compare_1_2.rst, runs/27_make_signoff_summary.txt, runs/route_release_1_3_first.png). Two earlier starts of it stopped: one by hand in synthesis, to take the cell area goal's pending row out, and one in the global route stage (DPL-0017, then GRT-0228), mended in 80528ce.
+**Release 1.3 is not made.** Its first release run, one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of bf409a9 in a fresh clone with an empty build folder and HOME, alone on the machine (21:59 to 00:58), built the design from synthesis to the views and met all three targets of the release, with setup and hold met in both modes at every corner (setup +5.4 ps at SS, hold +4.0 ps at FF), IR drop 0.78%, SLVT 20.2%, port skew 42.5 ps, routing, DRC, LVS, equivalence, bench and gate simulation passing. It failed two limits that release 1.2 met: `signoff run` said SIGNOFF FAIL (26 passed; failed: electrical; open: mutants), for 3 register-file select pins at 323.8 to 328.8 ps against the 320 ps slew limit, and `make clock-slew` failed on three clock tree pins of lane 0's round clock in the solver fence, 62.2 to 68.4 ps against 60 ps. Both were left by the routed ECO's second round, which routes the block again after its repair with nothing after that route to repair what it moves. Its record, with the table against release 1.2 and the views' checksums, is the run record "First release run of 1.3" (runs/27_compare_1_2.rst, runs/27_make_signoff_summary.txt, runs/route_release_1_3_first.png). Two earlier starts of it stopped: one by hand in synthesis, to take the cell area goal's pending row out, and one in the global route stage (DPL-0017, then GRT-0228), mended in 80528ce.
+
+The second release run, the same command on df00c74 in a fresh clone, alone (03:05 to 06:25 on 2026-12-28), added a last repair after the routed ECO's rounds (resizing only, the resized cells' nets routed between the kept wires) and listed the clock pin slew miss in signoff/pending after four attempts. Its placed, detailed-routed and second-round routed ECO databases were the same bytes as the first run's (the clock-tree stage's differed by one cell mirrored in legalization), but the last repair, run in the routed ECO's session, routed the register-file select net with 9 pins over the slew limit (worst 398.1 ps), where the same repair of the same database in a session of its own had left none: `signoff run` said SIGNOFF FAIL (26 passed; failed: electrical; open: mutants), and `make clock-slew` failed at 67.5 ps (run record "Second release run of 1.3", runs/28_make_signoff_summary.txt, runs/28_compare_first_second.rst). The last repair is now a stage of its own that reads the routed ECO's database from its file (de01f6b, DR-46). So in neither run was `signoff run --release` run; runs/signoff.csv still holds release 1.2's figures and no v1.3 tag was set.
 
 The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). For the area, synthesis and repair use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2, with the frozen outline and the solver fence set directly and a placement target of 0.55 (DR-34 to DR-41). The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate. The routed ECO stage routes the block again in full after a round that changes a clock net, and only the touched nets otherwise, with repair margins of 10% of slew and 5 ps of hold (run record "The routed ECO on the low-drive layout"). The clock-tree stage splits clock nets by length as well as by estimated slew and places driver copies between driver and sinks (DR-42), and the global route stage shifts solver cells that repair pushed out of the fence back inside, pads scan links before hold repair and routes every net again when an incremental route fails (DR-43, DR-44).
 
@@ -96,7 +98,7 @@ Release 1.1 adds 128 assertions to the RTL files, for the mutants check, whose s
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-45 from the runs of the layout).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-46 from the runs of the layout).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (on the low-drive layout its first round does not yet end in a usable time; see Open), and a final stage that rewrites the short wire ends that the GDS reader would drop.
@@ -123,8 +125,8 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch; nothing after the second round's route repairs what it moves. In the first release run of 1.3 that left 3 register-file select pins over the 320 ps slew limit (`signoff run` electrical fails) and three clock tree pins of lane 0's round clock in the solver fence over 60 ps (`make clock-slew` fails, worst 68.4 ps). A last repair after the rounds, which resizes only and routes the resized cells' nets between the kept wires (flow/last_repair.tcl, DR-45), left no slew violation on that run's routed database with setup and hold unchanged, but lane 0's round clock pins stayed at 65.9 ps: their wires through the solver fence, not their driver, set the slew, and that cause is open. Moving that net's root buffer 15.5 um west, to where its longest wire distance is least, made it worse on the same database (70.2 ps at the buffer's own input and -0.3 ps of hold at FF, its nets routed between the kept wires with 68 and 91 um of wire for 20 and 21 um of distance; commit a0b5023, reverted in 5ba0b79). After four attempts the miss stands in signoff/pending under clock-slew. The last repair has not yet run inside a full run of the flow.
-- Release 1.3: its targets were met in its first release run (46.02 mW against 52.4, 7,159.9 um2 against 7,530, 1,093 hold buffers against 1,200), but that run failed the slew limit and the clock slew limit (above), so the release run, `signoff run --release`, runs/signoff.csv, the tag, the integration notes' figures and the worst paths of the record are still to come. The clock tree's skew at SS stays about 100 ps, against 60.6 ps in release 1.2 (DR-35), and the clock network draws 8.57 mW against 5.26 mW (DR-39).
+- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch. A last repair after the rounds resizes the drivers that are still over the slew limit or over 55 ps of clock pin slew and routes their nets between the kept wires; since de01f6b it is a stage of its own (5_3_last), because in the routed ECO's session it routed the register-file select net with 9 pins up to 398.1 ps over the limit (second release run of 1.3, DR-46). As a stage of its own, on the second release run's routed ECO database in a development build, it left no slew violation and `signoff run` said SIGNOFF OPEN (27 passed; open: mutants), as release 1.2 did; it has not yet run in a release run from a clean checkout. Lane 0's round clock pins stay at 65.9 ps against 60 (`make clock-slew` fails): their wires through the solver fence, not their driver, set the slew. Moving that net's root buffer 15.5 um west, to where its longest wire distance is least, made it worse on the same database (70.2 ps at the buffer's own input and -0.3 ps of hold at FF, its nets routed between the kept wires with 68 and 91 um of wire for 20 and 21 um of distance; commit a0b5023, reverted in 5ba0b79). After four attempts the miss stands in signoff/pending under clock-slew.
+- Release 1.3: its targets were met in its first and second release runs (46.02 mW against 52.4, 7,159.9 and 7,160.0 um2 against 7,530, 1,093 hold buffers against 1,200), but both failed the slew limit and the clock slew limit (above), so the release run, `signoff run --release`, runs/signoff.csv, the tag, the integration notes' figures and the worst paths of the record are still to come. The clock tree's skew at SS stays about 100 ps, against 60.6 ps in release 1.2 (DR-35), and the clock network draws 8.57 mW against 5.26 mW (DR-39).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
 ## Use
