@@ -58,15 +58,73 @@ proc net_driver {net} {
   return NULL
 }
 
-# A slow clock net of four sinks or more is split in two across its longer
-# side: the half farther from the driver gets a copy of the driver of its own,
-# on the same inputs and placed beside it, so that both halves stay at the same
-# depth of the tree. In the first routed layout the register file's leaf nets
-# each served about ten flops spread over 25 x 45 um, since an entry's bits lie
-# in 18 read trees, and wire, not drive, set their slew. A copy placed among its
-# sinks instead took a long wire on its input, which made arrivals up to 80 ps
-# late and broke hold by 63 ps.
+# A slow clock net of four sinks or more is split in two: its sinks fall into
+# two groups by where they stand (two-means on Manhattan distance, seeded with
+# the two sinks farthest apart), and the group whose centre is farther from
+# the driver gets a copy of the driver of its own, on the same inputs, so that
+# both groups stay at the same depth of the tree. The copy stands on the line
+# from the driver to its group's centre, where the longer of its input wire
+# and its farthest output wire is least.
+# In the first routed layout the register file's leaf nets each served about
+# ten flops spread over 25 x 45 um, since an entry's bits lie in 18 read
+# trees, and wire, not drive, set their slew; a copy placed among its sinks
+# took a long wire on its input, which made arrivals up to 80 ps late and
+# broke hold by 63 ps. A copy beside its driver, with the sinks halved across
+# the net's longer side, left lane 0's round clock root net in the solver
+# fence with its three western sinks, 20 um away and 24 um apart in y, and one
+# beside the driver: 81 um of wire after the block's route, and 65.9 to 68.4
+# ps at those sinks in the first and second release runs of 1.3. Split by
+# groups, in a trial from the second release run's detailed route, the
+# extraction after the first round read 7 clock sinks over 55 ps with the
+# worst at 58.0 ps, against 5 and 71.3 ps with the split across the longer
+# side, and setup +11.2 ps at SS and hold +3.9 ps at FF against +6.0 and +2.6
+# (run record "Second release run of 1.3").
 set clock_splits 0
+proc sink_groups {sinks} {
+  set far -1
+  foreach a $sinks {
+    foreach b $sinks {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $far} {
+        set far $d
+        set seeds [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  set groups {}
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set next [list {} {}]
+    foreach sink $sinks {
+      set best 0
+      set best_d inf
+      foreach k {0 1} {
+        lassign [lindex $seeds $k] sx sy
+        set d [expr {abs([lindex $sink 1] - $sx) + abs([lindex $sink 2] - $sy)}]
+        if {$d < $best_d} {
+          set best $k
+          set best_d $d
+        }
+      }
+      lset next $best [concat [lindex $next $best] [list $sink]]
+    }
+    if {$next eq $groups} break
+    set groups $next
+    set seeds {}
+    foreach group $groups {
+      if {![llength $group]} {
+        return ""
+      }
+      lappend seeds [list [expr {[tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 1}]]}] \
+                          [expr {[tcl::mathfunc::mean {*}[lmap sink $group {lindex $sink 2}]]}]]
+    }
+  }
+  return [list $groups $seeds]
+}
+
+proc tcl::mathfunc::mean {args} {
+  return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+
 proc split_clock_net {net} {
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
@@ -87,19 +145,33 @@ proc split_clock_net {net} {
   if {[llength $sinks] < 4} {
     return ""
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  lassign [$inst getLocation] dx dy
-  set driver_at [expr {$axis == 1 ? $dx : $dy}]
-  set low_at [lindex $low [expr {$half / 2}] $axis]
-  set high_at [lindex $high [expr {[llength $high] / 2}] $axis]
-  set moved [expr {abs($high_at - $driver_at) > abs($low_at - $driver_at) ? $high : $low}]
+  set split [sink_groups $sinks]
+  if {$split eq ""} {
+    return ""
+  }
+  lassign $split groups centres
+  set box [$inst getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}}]
+  set k [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+  set moved [lindex $groups $k]
+  lassign [lindex $centres $k] cx cy
+
+  # The copy's centre on the line from the driver's centre to the group's.
+  set best_cost inf
+  for {set step 0} {$step <= 20} {incr step} {
+    set px [expr {$dx + $step / 20.0 * ($cx - $dx)}]
+    set py [expr {$dy + $step / 20.0 * ($cy - $dy)}]
+    set cost [expr {abs($px - $dx) + abs($py - $dy)}]
+    foreach sink $moved {
+      set cost [expr {max($cost, abs($px - [lindex $sink 1]) + abs($py - [lindex $sink 2]))}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set at [list $px $py]
+    }
+  }
 
   set name $::clock_split_prefix[incr ::clock_splits]
   set copy [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -115,10 +187,15 @@ proc split_clock_net {net} {
     [lindex $sink 0] disconnect
     [lindex $sink 0] connect $copy_net
   }
-  $copy setLocation $dx $dy
+  lassign $at px py
+  set x [expr {round($px - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($py - ([$box yMax] - [$box yMin]) / 2.0)}]
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   set ::new_clock_net [$copy_net getName]
-  return "[$inst getName] copied as $name for [llength $moved] of [llength $sinks] sinks"
+  return [format "%s copied as %s for %d of %d sinks at (%.1f, %.1f), longest wire distance %.1f um" \
+    [$inst getName] $name [llength $moved] [llength $sinks] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [expr {$best_cost / 1000.0}]]
 }
 
 # A slow net straight from a clock port gets a BUFx12 beside the pin, since the

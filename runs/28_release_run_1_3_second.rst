@@ -81,3 +81,31 @@ What this run leaves open
 - Clock pin slew on lane 0's round clock in the solver fence, 67.5 ps at SS, stands in signoff/pending under clock-slew after four attempts.
 - The worst paths and the integration notes' figures were not renewed, since the run is not a release.
 - assertion-faults: 133 of 136 (signoff/pending). Mutants: 80% of 30 against 85% (signoff/pending).
+
+A split by groups in the routed ECO
+-----------------------------------
+
+The routed ECO's first round splits a slow clock net: until now across its longer side at the median, with the copy beside its driver. Lane 0's round clock root net had 8 BUFx12 sinks spread over 40 x 41 um around its root buffer at (198.6, 85.9) um; split along y, the root buffer kept three sinks about 20 um west, 24 um apart in y, and one beside it, which after the block's route had 81 um of wire and read 65.9 to 68.4 ps at the western sinks in both release runs. A trial changed split_clock_net (flow/clock_nets.tcl) to group the sinks by where they stand (two-means on Manhattan distance, seeded with the two sinks farthest apart) and to place the copy of the group farther from the driver on the line from the driver to that group's centre, where the longer of its input wire and its farthest output wire is least, as the clock-tree stage places its copies.
+
+It ran as ``make route THREADS=7`` in a clone of de01f6b with the changed file in its working tree, from this run's detailed route database (the stages before it not run again), beside the development build above and a CI run. Its first round made the same five splits of the same nets, now with the copies among their groups: lane 0's round clock copy took the three western sinks at (185.5, 78.0) um (longest wire distance 21.0 um), lane 0's add clock copy three of 11 sinks at (188.2, 81.5) um (16.5 um), the clk leaf net's copy four of 15 at (205.7, 10.4) um (23.9 um), lane 1's round and add clock copies 5 of 8 and 3 of 11. After the first round's route, the second extraction read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second extraction of the routed ECO
+     - Release runs (split across the longer side, copy beside the driver)
+     - Trial (split by groups, copy among its group)
+   * - Setup at SS
+     - +6.0 ps
+     - +11.2 ps
+   * - Hold at FF
+     - +2.6 ps
+     - +3.9 ps
+   * - Clock sinks over 55 ps at SS, worst
+     - 5, 71.3 ps (lane 0's round clock, clkbuf_2_0__f)
+     - 7, 58.0 ps (leaf_copy_21, lane 0's add clock)
+   * - Pins over the slew limit
+     - 12
+     - 20
+
+No clock pin was over 60 ps at that extraction, against 71.3 ps in the release runs, and setup and hold were better; the second round repairs the 20 slew pins and upsizes the two clock drivers over 55 ps. What the second round's route and the last repair then left is not in this record: the trial was still in the second round's route when it was written.
