@@ -303,3 +303,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - The last repair is a stage of its own (5_3_last, flow/route_last.tcl) that reads the routed ECO's database from its file. On the second release run's routed ECO database it resized the same cells, routed the 6 nets clean in the same iterations as the session of its own, and left no slew violation (run record "Second release run of 1.3").
      - The LAST REPAIR and ELECTRICAL lines of the 5_3_last log, and sign-off's electrical check on the next release run.
+   * - DR-47
+     - The routed ECO's first round split a slow clock net across its longer side with the copy beside the driver. Lane 0's round clock root buffer in the solver fence thereby kept three sinks 20 um west and 24 um apart in y, and their wires, 81 um after the block's route, held them at 65.9 to 68.4 ps against the 60 ps clock pin slew limit in both release runs of 1.3, whatever the driver's size.
+     - serious
+     - split_clock_net groups the sinks by where they stand and places the copy on the line to its group's centre where its longest wire is least. In a trial from the second release run's detailed route the extraction after the first round read 58.0 ps at worst against 71.3 ps, with setup and hold better.
+     - The routed ECO's CLOCK lines and make clock-slew on the next release run; the trial's own end (run record "Second release run of 1.3").
