@@ -106,7 +106,7 @@ Closed:
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
 - From release 1.0.1, `make final` runs again in a build folder that already holds the views: the block's LEF view is written to build/flow/abstract, away from the DEF that the GDS stream reads (run record "GDS stream in a folder that holds the views"). In 1.0 it stopped at the GDS.
-- CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route. On a fresh clone of b485218, CI PASS in 931 s; of 51aeba3 (the 60.48 um fence), CI PASS in 503 s with THREADS=4, beside the fence run's routed ECO. On a fresh clone of 4049bcb, with the global route stage's mends and an empty HOME, CI PASS in 761 s with THREADS=4, beside the last own script of the first release run of 1.3 and a routing test.
+- CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route. On a fresh clone of b485218, CI PASS in 931 s; of 51aeba3 (the 60.48 um fence), CI PASS in 503 s with THREADS=4, beside the fence run's routed ECO. On a fresh clone of 4049bcb, with the global route stage's mends and an empty HOME, CI PASS in 761 s with THREADS=4, beside the last own script of the first release run of 1.3 and a routing test. On fresh clones of ddc4e3b (the last repair stage) and dd48122 (the split by groups), with an empty HOME and THREADS=4, CI PASS in 925 s and 809 s, beside a development make signoff and a routed ECO trial.
 - A make signoff from a clean checkout in one run of each release commit, 1.0 (f04084a) and 1.0.1 (34b28bf), with the same results (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), and of 1.1 (eeef690), whose databases are the same bytes as those of 1.0.1 (run record "Release run of 1.1").
 - In the release runs, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1.
 - Design assertions, from 1.1: 128 in 17 RTL files, each written from a statement of the specification and seen to fire on a planted fault (run record "Design assertions"). No bench run fires any of them on the design.
