@@ -108,4 +108,25 @@ It ran as ``make route THREADS=7`` in a clone of de01f6b with the changed file i
      - 12
      - 20
 
-No clock pin was over 60 ps at that extraction, against 71.3 ps in the release runs, and setup and hold were better; the second round repairs the 20 slew pins and upsizes the two clock drivers over 55 ps. What the second round's route and the last repair then left is not in this record: the trial was still in the second round's route when it was written.
+No clock pin was over 60 ps at that extraction, against 71.3 ps in the release runs, and setup and hold were better. The second round upsized the two clock drivers over 55 ps and repaired the slew pins, and routed the block again, clean (the stage took 6,700 s on 7 threads beside other runs). The extraction after it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction after the second round
+     - Release runs
+     - Trial
+   * - Setup at SS
+     - +5.4 ps
+     - +4.9 ps
+   * - Hold at FF
+     - +4.0 ps
+     - +3.2 ps
+   * - Clock sinks over 55 ps at SS, worst
+     - 5, 68.4 ps
+     - none
+   * - Pins over the slew limit
+     - 3 (register-file selects, up to 328.8 ps)
+     - 27 (26 SE pins of clock gate clones and wire9190/A, 320.1 to 327.9 ps)
+
+The trial's last repair stage was running when this record was written; its result, and the trial's sign-off, are not in this record.

@@ -125,7 +125,7 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch. A last repair after the rounds resizes the drivers that are still over the slew limit or over 55 ps of clock pin slew and routes their nets between the kept wires; since de01f6b it is a stage of its own (5_3_last), because in the routed ECO's session it routed the register-file select net with 9 pins up to 398.1 ps over the limit (second release run of 1.3, DR-46). As a stage of its own, on the second release run's routed ECO database in a development build, it left no slew violation and `signoff run` said SIGNOFF OPEN (27 passed; open: mutants), as release 1.2 did; it has not yet run in a release run from a clean checkout. Lane 0's round clock pins stay at 65.9 ps against 60 (`make clock-slew` fails): their wires through the solver fence, not their driver, set the slew. Moving that net's root buffer 15.5 um west, to where its longest wire distance is least, made it worse on the same database (70.2 ps at the buffer's own input and -0.3 ps of hold at FF, its nets routed between the kept wires with 68 and 91 um of wire for 20 and 21 um of distance; commit a0b5023, reverted in 5ba0b79). After four attempts the miss stands in signoff/pending under clock-slew. A fifth, from 588fa75, splits slow clock nets in the routed ECO's first round by groups of sinks, with the copy among its group (DR-47): in a trial from the second release run's detailed route, the extraction after the first round read 58.0 ps at worst against 71.3 ps, with setup (+11.2 ps) and hold (+3.9 ps at FF) better; the trial's final figures were not read when this was written.
+- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch. A last repair after the rounds resizes the drivers that are still over the slew limit or over 55 ps of clock pin slew and routes their nets between the kept wires; since de01f6b it is a stage of its own (5_3_last), because in the routed ECO's session it routed the register-file select net with 9 pins up to 398.1 ps over the limit (second release run of 1.3, DR-46). As a stage of its own, on the second release run's routed ECO database in a development build, it left no slew violation and `signoff run` said SIGNOFF OPEN (27 passed; open: mutants), as release 1.2 did; it has not yet run in a release run from a clean checkout. Lane 0's round clock pins stay at 65.9 ps against 60 (`make clock-slew` fails): their wires through the solver fence, not their driver, set the slew. Moving that net's root buffer 15.5 um west, to where its longest wire distance is least, made it worse on the same database (70.2 ps at the buffer's own input and -0.3 ps of hold at FF, its nets routed between the kept wires with 68 and 91 um of wire for 20 and 21 um of distance; commit a0b5023, reverted in 5ba0b79). After four attempts the miss stands in signoff/pending under clock-slew. A fifth, from 588fa75, splits slow clock nets in the routed ECO's first round by groups of sinks, with the copy among its group (DR-47): in a trial from the second release run's detailed route, the extraction after the first round read 58.0 ps at worst against 71.3 ps, with setup (+11.2 ps) and hold (+3.9 ps at FF) better; after its second round no clock sink was over 55 ps, with setup +4.9 ps at SS, hold +3.2 ps at FF and 27 pins over the slew limit (clock gate clones' SE pins, up to 327.9 ps) for the last repair, whose result was not read when this was written.
 - Release 1.3: its targets were met in its first and second release runs (46.02 mW against 52.4, 7,159.9 and 7,160.0 um2 against 7,530, 1,093 hold buffers against 1,200), but both failed the slew limit and the clock slew limit (above), so the release run, `signoff run --release`, runs/signoff.csv, the tag, the integration notes' figures and the worst paths of the record are still to come. The clock tree's skew at SS stays about 100 ps, against 60.6 ps in release 1.2 (DR-35), and the clock network draws 8.57 mW against 5.26 mW (DR-39).
 - runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
 
