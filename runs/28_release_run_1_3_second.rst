@@ -108,7 +108,7 @@ It ran as ``make route THREADS=7`` in a clone of de01f6b with the changed file i
      - 12
      - 20
 
-No clock pin was over 60 ps at that extraction, against 71.3 ps in the release runs, and setup and hold were better. The second round upsized the two clock drivers over 55 ps and repaired the slew pins, and routed the block again, clean (the stage took 6,700 s on 7 threads beside other runs). The extraction after it read:
+No clock pin was over 60 ps at that extraction, against 71.3 ps in the release runs, and setup and hold were better. The second round upsized the two clock drivers over 55 ps and repaired the slew pins, and routed the block again, clean (the stage took 6,417 s on 7 threads beside other runs). The extraction after it read:
 
 .. list-table::
    :header-rows: 1
