@@ -2323,6 +2323,63 @@ module fogbow_tb;
     wait_cycles(8);
     check(irq == 1'b0, "irq high after the events are cleared");
 
+    // HRESETN IN THE DATA PHASE OF A WRITE
+    // The master in reset no longer drives the write data, so a write whose data
+    // phase meets hresetn must leave the old value or the written one. Targets: a
+    // register, a preamble word through its high half, the holding register.
+    for (int target = 0; target < 3; target++)
+      for (offset = 0; offset < 2; offset++) begin
+        logic [15:0] low_address;
+        logic [15:0] cut_address;
+        logic [31:0] cut_data;
+        logic [31:0] first_low;
+        logic [31:0] before_low;
+        logic [31:0] before_high;
+        logic [31:0] after_low;
+        logic [31:0] after_high;
+
+        low_address = target == 0 ? ADDR_DIAG_LOAD : ADDR_PREAMBLE + 16'(8 * (8 + 2 * target + offset));
+        cut_address = target == 1 ? low_address + 16'h4 : low_address;
+        cut_data    = $urandom;
+        first_low   = $urandom;
+        bus_read(low_address, before_low);
+        bus_read(low_address + 16'h4, before_high);
+        if (target != 0) bus_write(low_address, first_low);
+
+        hresetn_pulse_busy = 1'b1;
+        bus_quiet_from     = 64'h3FFF_FFFF_FFFF_FFFF;
+        hclk_mid();
+        hsel   = 1'b1;
+        haddr  = cut_address;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hsize  = 3'd2;
+        hclk_mid();
+        if (offset != 0) @(negedge clk);
+        hresetn = 1'b0;
+        bus_idle();
+        hwdata = ~cut_data;
+        repeat (4) hclk_mid();
+        hresetn = 1'b1;
+        hresetn_pulse_busy = 1'b0;
+        bus_quiet_from     = cycle + 40;
+
+        if (target == 2) bus_write(low_address + 16'h4, $urandom);
+        bus_read(low_address, after_low);
+        bus_read(low_address + 16'h4, after_high);
+        case (target)
+          0: check(after_low[15:0] == before_low[15:0] || after_low[15:0] == cut_data[15:0],
+                   $sformatf("DIAG_LOAD reads %h after hresetn in the data phase of a write of %h over %h", after_low,
+                             cut_data, before_low));
+          1: check({after_high, after_low} == {before_high, before_low} || {after_high, after_low} == {cut_data, first_low},
+                   $sformatf("preamble word reads %h after hresetn in the data phase of a high-half write of %h (old %h)",
+                             {after_high, after_low}, {cut_data, first_low}, {before_high, before_low}));
+          default: check(after_low == first_low || after_low == cut_data,
+                         $sformatf("holding register gives %h after hresetn in the data phase of a low-half write of %h over %h",
+                                   after_low, cut_data, first_low));
+        endcase
+      end
+
     // RST_N IN EACH CYCLE OF A REGISTER WRITE, A REGISTER READ AND A WINDOW READ
     for (int kind = 0; kind < 3; kind++)
       for (offset = 0; offset < 20; offset++) begin
