@@ -308,3 +308,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - split_clock_net groups the sinks by where they stand and places the copy on the line to its group's centre where its longest wire is least. In a trial from the second release run's detailed route the extraction after the first round read 58.0 ps at worst against 71.3 ps, with setup and hold better.
      - The routed ECO's CLOCK lines and make clock-slew on the next release run; the trial's own end (run record "Second release run of 1.3").
+   * - DR-48
+     - hresetn may be asserted at any time (AMBA 3 AHB-Lite Protocol Specification, Reset), and a master in reset drives IDLE and no longer drives the write data. The AHB slave's transfer control acted only on the two-flop copy of hresetn, two hclk edges after it fell, so a write whose data phase closed with hresetn low still took the bus's data and raised its request, and the clk side made the write: a register, a preamble word or the holding register took a value that nobody wrote.
+     - serious
+     - From the first hclk edge that sees hresetn low the slave takes no transfer, loads no write data and raises no request, and drops the transfer it holds; the two-flop copy still resets the flip-flops (plan, Clocks, resets and modes). The assertion a_no_request_in_hresetn holds it, and the fault patch ahb_slave/15_request_in_hresetn.patch, which takes the mend out, fires it.
+     - The bench's section "HRESETN IN THE DATA PHASE OF A WRITE" in both resets runs, and make assertion-faults.

@@ -63,8 +63,9 @@ module fogbow_ahb_slave (
   end
 
   // WRITE DATA
+  // A master in reset no longer drives the write data.
   always_ff @(posedge hclk) begin
-    if (phase == WRITE_DATA) begin
+    if (phase == WRITE_DATA && hresetn) begin
       req_wdata <= hwdata;
     end
   end
@@ -77,6 +78,12 @@ module fogbow_ahb_slave (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
+    end else if (!hresetn) begin
+      // hresetn low ahead of hreset: the transfer is dropped and no request is raised.
+      phase <= IDLE;
+      req <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
     end else begin
       case (phase)
         IDLE: begin
@@ -210,6 +217,10 @@ module fogbow_ahb_slave (
   a_request_after_ack_low: assert property (@(posedge hclk) disable iff (hreset || !hresetn)
     $rose(req) |-> !$past(ack) && !hreadyout)
     else $error("request raised while the acknowledge is high or no transfer waits");
+
+  a_no_request_in_hresetn: assert property (@(posedge hclk)
+    !hresetn |=> !req && phase == IDLE)
+    else $error("request raised or transfer kept at an hclk edge that sees hresetn low");
 
   a_hreset_clears: assert property (@(posedge hclk)
     $past(hreset) |-> !req && hreadyout && !hresp && hrdata == '0 && !irq)
