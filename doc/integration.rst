@@ -128,9 +128,9 @@ Resets
      - Takes effect at the ``hclk`` edge at which the master leaves reset.
    * - both
      - the longer of the two
-     - The first transfer after ``hresetn`` rises is answered once ``rst_n`` has been high for 5 ``clk`` cycles.
+     - Every transfer ends with ERROR until the clk domain leaves reset, 4 or 5 ``clk`` cycles after ``rst_n`` rises, in whichever order the resets are released.
 
-At power-up the chip asserts both resets with the clocks running, holds them for at least 8 ``clk`` cycles, and may release them in either order. Bank and capture memory contents are kept through ``rst_n``, so the first window after a reset writes its bank without clearing it.
+At power-up the chip asserts both resets with the clocks running, holds them for at least 8 ``clk`` cycles, and may release them in either order. Bank, capture and preamble memory contents are kept through ``rst_n``, so the first window after a reset writes its bank without clearing it.
 
 Port timing
 -----------

@@ -101,7 +101,7 @@ A beat is taken on each clk edge at which smp_valid is high. A beat with smp_sof
      - a new window starts with this beat as beat 0
    * - a window is being captured
      - the window restarts with this beat as beat 0, SHORT_FRAMES counts one and the SHORT_FRAME event is set
-   * - a captured window is being swept
+   * - a captured window waits for its sweep or is being swept (from the edge after beat 255 until its last result set is taken)
      - the frame is dropped with all its beats, DROPPED_FRAMES counts one and the DROPPED_FRAME event is set
 
 Clearing ENABLE discards a window that is being captured, and capture is idle on the next cycle. A window that is fully captured is still swept and added to its bank, and a swap that it causes still starts the solve.
@@ -114,7 +114,7 @@ Tap ``t = (4 o + q) 3 + d`` is the coefficient of input rail ``q`` at delay ``d`
 AHB-Lite slave
 --------------
 
-Every transfer is a single word transfer. The block has no HBURST, HPROT or HMASTLOCK ports. A transfer is taken when hsel, htrans[1] and hready are high at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. A taken transfer inserts wait states while the access is made in the clk domain, 2 or 3 hclk cycles for a register and 3 to 5 for a memory window, and ends with OKAY or with the two-cycle ERROR response (hresp high with hreadyout low, then hresp high with hreadyout high).
+Every transfer is a single word transfer. The block has no HBURST, HPROT or HMASTLOCK ports. A transfer is taken when hsel, htrans[1] and hready are high at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. A taken transfer inserts wait states while the access is made in the clk domain, and ends with OKAY or with the two-cycle ERROR response (hresp high with hreadyout low, then hresp high with hreadyout high). A transfer that ends with OKAY takes 2 or 3 wait states for a register and 3 to 5 for a memory window. One that ends with ERROR may take fewer, never more.
 
 The block answers ERROR to:
 
@@ -122,6 +122,8 @@ The block answers ERROR to:
 - any transfer while the clk domain is in reset, including one that was waiting when the clk domain entered reset;
 - a write to a read-only register (ID, STATUS, SHORT_FRAMES, DROPPED_FRAMES, SOLVE_INFO, TAPS) or to the BANK or CAPTURE window;
 - any access to a memory window that is not granted.
+
+A transfer answered with ERROR has no effect, but a write that waits on the clk domain when it enters reset may have been made.
 
 An address that maps to nothing reads as zero and ignores writes, with OKAY. haddr[1:0] is ignored.
 
@@ -195,6 +197,39 @@ Registers
 BUSY is high while a window is captured or swept, bank writes are pending, a solve runs or the tap bus is loading. GRANTED is high when ENABLE is low and BUSY is low, so STATUS reads 0x20 after reset. ACTIVE_BANK is 0 after reset and toggles only at a swap, and enabling from idle restarts the active bank without toggling it. CORRELATING is high from the cycle after beat 255 is written until the last result set of the window is taken, and a frame start is dropped over that whole time. WINDOWS counts the windows added into the active bank, and saturates at 255. Reserved bits read as zero.
 
 An event bit is set by its event and cleared by writing 1 to it. SOLVE_DONE is set only by a solve that loads the taps, and SOLVE_FAIL only by one that stops. When a set and a clear of one bit fall in the same cycle, the bit stays set. irq is the OR of the events enabled in IRQ_ENABLE, registered on hclk.
+
+The status bits, events and counters follow the engine with the latencies below, counted in clk edges from the reference edge. A register read in the cycle after that many edges sees the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference edge
+     - Result
+     - clk edges
+   * - takes a frame start, capture idle
+     - CAPTURING high, and BUSY high if it was low
+     - 1
+   * - takes a frame start during a capture
+     - SHORT_FRAME set, SHORT_FRAMES counts one
+     - 2
+   * - takes a frame start that is dropped
+     - DROPPED_FRAME set, DROPPED_FRAMES counts one
+     - 2
+   * - raises tap_load
+     - SOLVING low
+     - 0
+   * - raises tap_load
+     - SOLVE_DONE set
+     - 1
+   * - raises tap_load
+     - BUSY low, if nothing else is busy
+     - 2
+   * - the swap, for a solve that stops at column k
+     - SOLVE_FAIL set and SOLVING low
+     - 63 + 44 k
+   * - the swap, for a solve that stops at column k
+     - BUSY low, if nothing else is busy
+     - 64 + 44 k
 
 SATURATED is set when a result set of a later window is added into the active bank and one of the correlations that it writes is clamped to the largest or smallest 32-bit value. The first window of a bank writes its sums instead of adding them, so it never clamps. SATURATED follows the bank write that clamped with the same delay as WINDOW_DONE follows the last bank write of the window. A clamp in the last result set of a window therefore sets SATURATED in the same cycle as WINDOW_DONE, and a clamp in an earlier set sets it earlier. The solve of that bank then runs on clamped correlations, and firmware can lower BURSTS and train again.
 

@@ -246,13 +246,13 @@ rst_n resets the clk domain. It is asynchronous at the pin and enters fogbow_res
      - Effect
    * - rst_n alone
      - 8 clk cycles
-     - The clk logic is in reset from the second clk edge after rst_n falls, and every clk register holds its reset value after the third: the engine is idle and disabled, both window counts are zero, the taps are zero and tap_load is low, the events and counters are clear. Bank and capture contents are kept, and the first window after reset writes its bank. A transfer that waits on the clk domain ends with the two-cycle ERROR response, and every transfer gets ERROR until the clk domain leaves reset, 4 or 5 clk cycles after rst_n rises.
+     - The clk logic is in reset from the second clk edge after rst_n falls, and every clk register holds its reset value after the third: the engine is idle and disabled, both window counts are zero, the taps are zero and tap_load is low, the events and counters are clear. Bank, capture and preamble contents are kept, and the first window after reset writes its bank. A transfer that waits on the clk domain ends with the two-cycle ERROR response, and every transfer gets ERROR until the clk domain leaves reset, 4 or 5 clk cycles after rst_n rises.
    * - hresetn alone
      - 4 hclk cycles
      - The AHB state, the request, reply and irq registers are cleared. From the first hclk edge that sees hresetn low, no transfer is taken and no request raised: a write whose write data would be taken at that edge is not made. A request in flight is dropped on the hclk side. The clk side completes an access it has started, a write included, but raises no acknowledge for it, and the next request is served once that access is over. irq rises again after reset if an enabled event is still pending in the clk domain.
    * - both
      - the longer of the two
-     - Both effects. The block answers the first transfer after hresetn rises once rst_n has been high for 5 clk cycles.
+     - Both effects. Every transfer ends with ERROR until the clk domain leaves reset, 4 or 5 clk cycles after rst_n rises, in whichever order the resets are released.
 
 Modes are ``func`` (clk 1.0 ns, hclk 2.0 ns, scan_en at 0) and ``shift`` (both clocks 10 ns, scan_en at 1). Scan is full scan in 16 chains, 15 of equal length on clk and one on hclk, none mixing clocks and none ending on a synchronizer's first stage. The flip-flops other than the reset synchronizer's have synchronous resets, so each can become a scan flip-flop, since ASAP7's scan flip-flop has no reset. Each clock gate wraps an LVT ICG cell with its test enable on scan_en.
 
