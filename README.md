@@ -6,6 +6,8 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
+**Main at e4c01e6 and after: the AHB slave's hresetn mend, and the third release run of 1.3.** The AHB slave now takes no transfer, loads no write data and raises no request from the first hclk edge that sees hresetn low, so a write whose data phase meets hresetn leaves its target with the old value or the written one (plan, Clocks, resets and modes; DR-48). The locked bench's section "HRESETN IN THE DATA PHASE OF A WRITE" failed both resets runs on the sources before it (6 errors each, DIAG_LOAD reading data that the master in reset drove) and passes on e4c01e6 with the rest of the bench (15 of 15). This changes the synthesized netlist, so release 1.3 needs a new layout: its third release run, `make signoff` of e4c01e6 from a fresh clone, started at 18:59 on 2026-12-28; until its record lands, the figures below are those of the first two runs, made from the sources before the mend. CI PASS in 672 s on a fresh clone of e4c01e6 (THREADS=4, empty HOME, beside that run's placement). The interface document, plan and integration notes also give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133).
+
 **Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run. The figures below come from the first and second release runs of 1.3 (commits bf409a9 and df00c74, run records "First release run of 1.3" and "Second release run of 1.3"), which printed the same figures for them; neither is a release, since make signoff failed in both.
 
 | Target | Limit | Release 1.2 | First release run of 1.3 (bf409a9) | Second release run of 1.3 (df00c74) | Status |
@@ -91,9 +93,15 @@ The ECO configuration has the same limits as the released design, and its own ta
 
 ## RTL freeze
 
-The RTL's logic is frozen at commit 8da61b7 (run record "make signoff from a clean checkout"). From here an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL's logic was frozen at commit 8da61b7 (run record "make signoff from a clean checkout"). From there an RTL change needs a reason from a report, a review finding or a failing test. The changes since, each with its reason:
 
-Release 1.1 adds 128 assertions to the RTL files, for the mutants check, whose six survivors change no port in a short run but break contracts that the specification states (run record "Design assertions"). Only assertion statements were added. Synthesis drops them, and `make frozen-netlist` shows that the synthesized netlist is that of 8da61b7 line for line once Yosys's source attributes (file and line) are taken out: 357,070 lines with the same SHA-256 digest. It is one of the own scripts of `make signoff`.
+| Commit | Change | Reason |
+|---|---|---|
+| 1508d2f | SATURATED event (EVENTS and IRQ_ENABLE bit 5), folded in from release 1.2's ECO | the interface document's Registers section |
+| 2f65d42, 76dcb34 | a clock gate (ICGx8DC) on each port of the accumulator banks | power report of release 1.2 (run record "Power and area recovery: analysis") |
+| e4c01e6 | the AHB slave takes no transfer, loads no write data and raises no request at an hclk edge that sees hresetn low | the locked bench's section "HRESETN IN THE DATA PHASE OF A WRITE" failed in both resets runs (6 errors each); DR-48 |
+
+Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose six survivors change no port in a short run but break contracts that the specification states (run record "Design assertions"); main has 129 with a_no_request_in_hresetn. Synthesis drops them, and `make frozen-netlist` compares the synthesized netlist, without Yosys's source attributes (file and line), with the digest in tests/netlist/frozen_netlist.sha256, renewed at each change above: 345,452 lines at e4c01e6. It is one of the own scripts of `make signoff`.
 
 ## What is closed and what is open
 
