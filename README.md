@@ -101,7 +101,7 @@ The RTL's logic was frozen at commit 8da61b7 (run record "make signoff from a cl
 | 2f65d42, 76dcb34 | a clock gate (ICGx8DC) on each port of the accumulator banks | power report of release 1.2 (run record "Power and area recovery: analysis") |
 | e4c01e6 | the AHB slave takes no transfer, loads no write data and raises no request at an hclk edge that sees hresetn low | the locked bench's section "HRESETN IN THE DATA PHASE OF A WRITE" failed in both resets runs (6 errors each); DR-48 |
 
-Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose six survivors change no port in a short run but break contracts that the specification states (run record "Design assertions"); main has 129 with a_no_request_in_hresetn. Synthesis drops them, and `make frozen-netlist` compares the synthesized netlist, without Yosys's source attributes (file and line), with the digest in tests/netlist/frozen_netlist.sha256, renewed at each change above: 345,452 lines at e4c01e6. It is one of the own scripts of `make signoff`.
+Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose six survivors change no port in a short run but break contracts that the specification states (run record "Design assertions"); main has 131, with the SATURATED event's two and a_no_request_in_hresetn. Synthesis drops them, and `make frozen-netlist` compares the synthesized netlist, without Yosys's source attributes (file and line), with the digest in tests/netlist/frozen_netlist.sha256, renewed at each change above: 345,452 lines at e4c01e6. It is one of the own scripts of `make signoff`.
 
 ## What is closed and what is open
 
