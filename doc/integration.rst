@@ -3,6 +3,15 @@ Fogbow-IQC integration notes
 
 ``fogbow_iqc`` is a flat hard macro in ASAP7. The chip places it twice, once for each receive channel, with its south edge against the datapath neighbour that takes the sample bus out and the tap bus in. These notes give what the chip needs to place, clock, power and test the block. The ports themselves are specified in the interface document, and the block's own budgets in the plan.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function, with the power and area that closure had spent taken back: 45.5 mW at the sustained workload against 55.2 mW, and 7,145 um2 of cells against 7,931 um2. Its figures below come from its release run (run record "Release run of 1.3"), printed by ``make integration-figures`` and the sign-off command. The outline, the pins and the pin order file are those of 1.2. Every other view is written from the new layout, so the chip must take the whole set again.
+
+Two changes reach the chip. An AHB write whose data phase meets ``hresetn`` is no longer made with the data that the master drives in reset: from the first ``hclk`` edge that sees ``hresetn`` low the block takes no transfer, loads no write data and raises no request (plan, Clocks, resets and modes). The pin phase budget between ``clk`` and ``hclk`` is carried as inter-clock uncertainty, no longer as a source latency of ``hclk`` (see Clocks), so the SDC views carry no source latency on ``hclk``.
+
+Inside the block, three buffer inputs of the ``clk`` tree in the solver's region see up to 80.6 ps of transition at SS, against the specification's 60 ps for every pin of the tree. At SS the slowest clock gate output is 44.9 ps, the slowest register clock pin 34.2 ps and the slowest SRAM clock pin 34.5 ps. The miss is listed in the release's pending items.
+
 Release 1.2
 -----------
 
@@ -79,7 +88,7 @@ Clocks
 
 ``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as inter-clock uncertainty on the paths between the two clocks, 80 ps for setup and 58 ps for hold (the 30 ps and 8 ps of each clock plus the 50 ps). Release 1.2's constraints carried it as a source latency of -50 ps early and +50 ps late on ``hclk``, which also set the AHB ports 100 ps apart from the ``hclk`` registers that they are timed against.
 
-The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run of 1.0.1 (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), printed by ``make integration-figures``; the release run of 1.0 and the earlier one of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised") printed the same. "The release run" below means that run.
+The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run of 1.3 (run record "Release run of 1.3"), printed by ``make integration-figures``. "The release run" below means that run.
 
 .. list-table::
    :header-rows: 1
@@ -89,25 +98,25 @@ The chip balances its own registers against the block's mean insertion delay, th
      - Range over all registers (ps)
      - Range over the port registers (ps)
    * - ``clk``, SS
-     - 333.2
-     - 285.0 to 382.4
-     - 295.4 to 367.2
+     - 345.6
+     - 292.3 to 401.5
+     - 301.7 to 382.8
    * - ``clk``, FF
-     - 204.1
-     - 176.4 to 230.9
-     - 186.3 to 226.9
+     - 210.7
+     - 177.2 to 244.5
+     - 184.2 to 232.2
    * - ``hclk``, SS
-     - 341.2
-     - 339.7 to 343.0
-     - 339.7 to 343.0
+     - 340.9
+     - 338.6 to 343.4
+     - 338.6 to 343.4
    * - ``hclk``, FF
-     - 191.1
-     - 189.8 to 192.8
-     - 189.8 to 192.8
+     - 191.2
+     - 189.4 to 193.4
+     - 189.4 to 193.4
 
-In that run ``hclk`` reaches its registers 8.0 ps after ``clk`` at SS and 13.0 ps before it at FF, within the 30 ps that the plan allows between the two trees. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should deliver the two clocks in phase at the pins, within the 50 ps either way. Every port register of ``clk`` lies within 37.8 ps of the mean at SS, against the block's own 50 ps.
+In that run ``hclk`` reaches its registers 4.7 ps before ``clk`` at SS and 19.5 ps before it at FF, within the 30 ps that the plan allows between the two trees. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should deliver the two clocks in phase at the pins, within the 50 ps either way. Every port register of ``clk`` lies within 44.0 ps of the mean at SS, against the block's own 50 ps.
 
-The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.1 ps at ``clk`` and 11.4 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every clock pin to 60 ps at every corner. In that run the slowest register clock pin was 35.2 ps (``make integration-figures``, both corners) and the slowest pin of the whole tree 56.2 ps at SS (``make clock-slew``).
+The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.1 ps at ``clk`` and 11.4 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every clock pin to 60 ps at every corner. In that run the slowest register clock pin was 34.5 ps (``make integration-figures``, both corners), and three buffer inputs of the tree in the solver's region were over the limit, the slowest at 80.6 ps at SS (``make clock-slew``).
 
 Resets
 ------
@@ -161,7 +170,7 @@ Budgets count from the mean clock arrival at the block's registers. Every input 
      - a fifth of the period / 0
      - 5
 
-The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +430.6 ps of setup slack at SS and +38.4 ps of hold slack at FF at the block pins (views of the release run, ``make views-check``).
+The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +333.6 ps of setup slack at SS and +38.2 ps of hold slack at FF at the block pins (views of the release run, ``make views-check``).
 
 Power
 -----
@@ -180,28 +189,28 @@ The static drop from the bumps to any cell is 3% of the supply. We give half of 
      - Measured, release run
    * - Block, from the M8 feed points to the cells
      - 1.5%
-     - 1.10% on VDD, 1.21% on VSS (8.5 mV at 0.7 V)
+     - 0.83% on VDD, 0.76% on VSS (5.8 mV at 0.7 V)
    * - Chip grid, from the bumps to the M8 feed points
      - 1.5%
      - not analysed here
 
 The chip must therefore hold every feed point within 1.5% of the supply (10.5 mV at 0.7 V) while both channels draw their power. The specification's limit for the block's own analysis stays at 3% on each rail, which the block meets with the margin above.
 
-The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 55.2 mW for one channel in the release run, at the typical corner. Of this, 16.0 mW is the specification's assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), which comes on top of the power of their Liberty views. Those views charge 1.345 pJ for each edge at a clock pin whatever the enables do, which was 24.2 mW of the 25.1 mW that they gave. The clock network took 5.3 mW and leakage 1.1 mW. Two channels draw about 110 mW.
+The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 45.5 mW for one channel in the release run, at the typical corner. Of this, 16.0 mW is the specification's assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), which comes on top of the power of their Liberty views. The SRAMs took 30.4 mW with it, most of it the 1.345 pJ that their Liberty views charge for each edge at a clock pin, and each port of the accumulator banks is clocked only while it is enabled. The clock network took 8.0 mW and leakage 1.0 mW. Two channels draw about 91 mW.
 
 Cells
 -----
 
-In the release run the block holds 60,636 placed cells: 51,473 LVT, 9,163 SLVT (15.1%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
+In the release run the block holds 58,993 placed cells: 47,171 LVT, 11,822 SLVT (20.0%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
 
 Scan
 ----
 
-The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the release run the ``clk`` chains held 419 or 420 flip-flops (chains 7 and 14 held 420) and the ``hclk`` chain 90, 6,377 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched again once the clock tree is built, clock gate by clock gate and leaf by leaf, so their order changes with every run.
+The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the release run the ``clk`` chains held 419 or 420 flip-flops (the even chains 2 to 14 held 420) and the ``hclk`` chain 90, 6,382 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched again once the clock tree is built, clock gate by clock gate and leaf by leaf, so their order changes with every run.
 
 The test controller changes ``scan_en`` only within 200 ps after a rising edge of ``clk``, and holds it for a whole test period, so that the next rising edge of either clock comes at least 9.8 ns after the change. Capture runs at the test period as well: ``scan_en`` falls just after the last shift edge, the capture edges follow 10 ns apart, and ``scan_en`` rises just after the last capture edge. Both timing modes hold ``scan_en`` constant, and the flow times it with a multicycle of 10 functional ``clk`` periods from such a launch, which this protocol meets. We chose this over timing ``scan_en`` at the functional period, which would need a 1 ns buffer tree on its more than 6,000 pins. The scan shift testbench applies the protocol with two captures on the final netlist and fails when ``scan_en`` changes on a clock edge or less than 9.8 ns before one.
 
-The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the release run that was every ``clk`` chain except 7 and 14, and the ``hclk`` chain does not invert. Release 1.2 inserts one flip-flop into each of chains 2, 3, 4, 8 and 9, which then hold 420 and no longer invert, so its ``clk`` chains hold 419 (inverting) or 420 (chains 2, 3, 4, 7, 8, 9 and 14) flip-flops, 6,382 in all with the ``hclk`` chain. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
+The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the release run that was the ``clk`` chains 0, 1, 3, 5, 7, 9, 11 and 13, and the ``hclk`` chain does not invert. The lengths, and so the parity, can change with every layout. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
 
 Hand-off views
 --------------
@@ -232,4 +241,4 @@ Each timing view is written with one corner loaded, from constraints without the
 
 The SDC files are those that sign-off reads, resolved into plain commands: ``scan_en`` held at 0 or 1, clocks propagated, and the port budgets counted from a register clock pin nearest the mean arrival, named with ``-reference_pin``. They need the block's netlist and serve timing of the block inside the chip's flat analysis.
 
-``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the release run the largest difference was 0.5 ps at SS and 0.3 ps at FF, from the linear reading of the output tables, and OpenROAD's router reached every pin of two instances from the die edge. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").
+``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the release run the largest difference was 0.7 ps at SS and 0.3 ps at FF, from the linear reading of the output tables, and OpenROAD's router reached every pin of two instances from the die edge. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").

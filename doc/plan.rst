@@ -236,7 +236,7 @@ Clocks, resets and modes
 
 hclk is divided by two from clk outside the block, and each rising edge of hclk falls on a rising edge of clk. The two clocks are timed together. Each path between them runs register to register in one clk cycle, so the request and reply cross as levels with an acknowledge (a four-phase handshake). The clk side detects the rising edge of the request, so a request acts once although an hclk level lasts two clk cycles. The hclk side raises a new request only when the acknowledge is low.
 
-rst_n resets the clk domain. It is asynchronous at the pin and enters fogbow_reset_sync, whose two flip-flops assert asynchronously and release on clk. Two plain flip-flops follow, so that the reset seen by the clk logic both asserts and releases on a clk edge. hresetn resets the hclk domain. AHB-Lite releases it synchronously to hclk but may assert it at any time, so the hclk flip-flops are reset while both hresetn and a two-flop copy of it on hclk are low. Assertion then takes effect on an hclk edge, two cycles after hresetn falls, and release takes effect on the edge at which the master leaves reset, so the first transfer after reset meets a slave that is out of reset. The transfer control does not wait for the copy: from the first hclk edge that sees hresetn low it takes no transfer, loads no write data and raises no request, and drops the transfer it holds, since a master in reset drives IDLE and no longer drives the write data. A write whose data phase meets hresetn is therefore made with the master's data when hresetn is high at the edge that takes its write data (the first edge of its data phase), and not made when hresetn is low at that edge, so its target keeps the old value or takes the written one. Every clock gate in front of flip-flops that reset is open while its reset is asserted.
+rst_n resets the clk domain. It is asynchronous at the pin and enters fogbow_reset_sync, whose two flip-flops assert asynchronously and release on clk. Two plain flip-flops follow, so that the reset seen by the clk logic both asserts and releases on a clk edge. hresetn resets the hclk domain. AHB-Lite releases it synchronously to hclk but may assert it at any time, so the hclk flip-flops are reset while both hresetn and a two-flop copy of it on hclk are low. Assertion then takes effect on an hclk edge, two cycles after hresetn falls, and release takes effect on the edge at which the master leaves reset, so the first transfer after reset meets a slave that is out of reset. The transfer control does not wait for the copy: from the first hclk edge that sees hresetn low it takes no transfer, loads no write data and raises no request, and drops the transfer it holds, since a master in reset drives IDLE and no longer drives the write data. A write whose data phase meets hresetn is therefore made with the master's data when hresetn is high at the edge that takes its write data (the first hclk edge after the edge that takes its address), and not made when hresetn is low at that edge, so its target keeps the old value or takes the written one. Every clock gate in front of flip-flops that reset is open while its reset is asserted.
 
 .. list-table::
    :header-rows: 1

@@ -450,6 +450,24 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 (drc 3 of 3)
      - 7,160.0 (sign-off)
      - Second release run of 1.3
+   * - Release run of 1.3 (e4c01e6, make signoff from a fresh clone, 14 threads)
+     - make signoff: final layout, views, signoff run (OPEN: mutants; electrical 13 of 13) and own scripts (clock-slew fails at 80.6 ps); signoff run --release
+     - +7.8 / +305.8 (sign-off)
+     - 0
+     - +18.4 / +4.5 (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 7,145.2 (sign-off)
+     - Release run of 1.3
+   * - Routed ECO of 1.3's detailed route with the split across the longer side (development clone, 7 threads)
+     - routed ECO, two rounds
+     - +8.6 / +310.2 (routed ECO after round 2)
+     - 0
+     - +18.0 / +4.0 (routed ECO after round 2)
+     - 0
+     - not run
+     -
+     - Release run of 1.3
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

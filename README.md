@@ -6,23 +6,59 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Main at e4c01e6 and after: the AHB slave's hresetn mend, and the third release run of 1.3.** The AHB slave now takes no transfer, loads no write data and raises no request from the first hclk edge that sees hresetn low, so a write whose data phase meets hresetn leaves its target with the old value or the written one (plan, Clocks, resets and modes; DR-48). The locked bench's section "HRESETN IN THE DATA PHASE OF A WRITE" failed both resets runs on the sources before it (6 errors each, DIAG_LOAD reading data that the master in reset drove) and passes on e4c01e6 with the rest of the bench (15 of 15). This changes the synthesized netlist, so release 1.3 needs a new layout: its third release run, `make signoff` of e4c01e6 from a fresh clone, started at 18:59 on 2026-12-28; until its record lands, the figures below are those of the first two runs, made from the sources before the mend. CI PASS in 672 s on a fresh clone of e4c01e6 (THREADS=4, empty HOME, beside that run's placement). The interface document, plan and integration notes also give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133).
+**Status: not signed off. Release 1.3 is commit e4c01e6 (tag v1.3): a new layout of release 1.2's function, with the AHB slave's hresetn mend, that meets the power, cell area and hold buffer targets of the release, with three misses listed.** Its release run (run record "Release run of 1.3") is one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of e4c01e6 in a fresh clone with an empty build folder and HOME (18:59 to 21:50 on 2026-12-28), then `signoff run --release` in the same clone with its own output folder. It built the design from synthesis to GDS and the views and ran the sign-off command and every own script. runs/signoff.csv holds its figures, and the record check compares later runs with them.
 
-**Main after release 1.2: work towards release 1.3.** Main holds release 1.2's design in its sources: the SATURATED event (EVENTS bit 5 and IRQ_ENABLE bit 5, interface, Registers) in the RTL, the model, the vectors and the testbench, which are now the locked copies. The ECO configuration, its patches and its make rules stay at tag v1.2, from which release 1.2 still builds. `make signoff` builds and signs off one layout from synthesis. Release 1.3 is to take back the power and area that closure spent, in a new layout of the same design. Its targets stand as goals in signoff/fogbow_iqc.toml and in `make hold-buffers`, set from release 1.2's figures before any changed run. The figures below come from the first and second release runs of 1.3 (commits bf409a9 and df00c74, run records "First release run of 1.3" and "Second release run of 1.3"), which printed the same figures for them; neither is a release, since make signoff failed in both.
+| Target of the release | Limit | Release 1.2 | Release 1.3 | Status |
+|---|---|---|---|---|
+| Power at the sustained workload (TT) | at most 52.4 mW | 55.19 mW | 45.46 mW: clock network 8.01, sequential 3.74, combinational 3.34, macros 30.38 (with the 16.0 assumed for the SRAMs), leakage 1.04 | met |
+| Cell area | at most 7,530 um2 | 7,930.8 um2 | 7,145.2 um2, 58,993 placed cells | met |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,080 (clock ECO stage 286, global route 764, routed ECO 30) | met |
 
-| Target | Limit | Release 1.2 | First release run of 1.3 (bf409a9) | Second release run of 1.3 (df00c74) | Status |
-|---|---|---|---|---|---|
-| power_mw at the sustained workload | at most 52.4 | 55.19 | 46.02 mW (clock network 8.57, sequential 3.74, combinational 3.33, macros 30.38 with the 16.0 assumed for the SRAMs, leakage 1.04) | 46.02 mW, the same by group | met on both runs (goals 5 of 5) |
-| cell_area_um2 | at most 7,530 | 7,929.6 | 7,159.9 um2, 59,052 placed cells | 7,160.0 um2, 59,052 placed cells | met on both runs |
-| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,093 (clock ECO stage 717, global route 316, routed ECO 60) | 1,093, the same by stage | met on both runs; the 60.48 um fence run had 1,333 |
+Verdicts: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+7.8 ps at SS, +4.5 ps of hold at FF), electrical 13 of 13, IR drop 0.83%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open, as for release 1.2; its record check passed 18 of 18. Of the own scripts, all pass but clock-slew and assertion-faults. The misses, each listed in signoff/pending:
 
-**Release 1.3 is not made.** Its first release run, one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of bf409a9 in a fresh clone with an empty build folder and HOME, alone on the machine (21:59 to 00:58), built the design from synthesis to the views and met all three targets of the release, with setup and hold met in both modes at every corner (setup +5.4 ps at SS, hold +4.0 ps at FF), IR drop 0.78%, SLVT 20.2%, port skew 42.5 ps, routing, DRC, LVS, equivalence, bench and gate simulation passing. It failed two limits that release 1.2 met: `signoff run` said SIGNOFF FAIL (26 passed; failed: electrical; open: mutants), for 3 register-file select pins at 323.8 to 328.8 ps against the 320 ps slew limit, and `make clock-slew` failed on three clock tree pins of lane 0's round clock in the solver fence, 62.2 to 68.4 ps against 60 ps. Both were left by the routed ECO's second round, which routes the block again after its repair with nothing after that route to repair what it moves. Its record, with the table against release 1.2 and the views' checksums, is the run record "First release run of 1.3" (runs/27_compare_1_2.rst, runs/27_make_signoff_summary.txt, runs/route_release_1_3_first.png). Two earlier starts of it stopped: one by hand in synthesis, to take the cell area goal's pending row out, and one in the global route stage (DPL-0017, then GRT-0228), mended in 80528ce.
+- Clock pin slew: three buffer inputs of the clk tree in the solver fence, leaf_copy_25, 26 and 27, at up to 80.6 ps at SS against 60 ps (`make clock-slew`). They hang on one net of the clock-tree stage whose wires through the packed fence, not its driver, set the slew. Six attempts missed it (signoff/pending). The last, the routed ECO's split by groups of sinks (588fa75, DR-47), left 80.6 ps. A trial of the earlier split from the same detailed route left 151.6 ps after the first round and 75.4 ps after the second, so neither split meets the limit on this layout. The last repair's resize of the net's driver did not route (DRT-1231 at a neighbouring pin), so the stage kept the database before it.
+- Mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%), the six survivors of releases 1.1 and 1.2, unchanged (see Earlier releases).
+- assertion-faults: 134 of 137 fault patches fire their assertion; the three that copy surviving mutants reach no bench run.
 
-The second release run, the same command on df00c74 in a fresh clone, alone (03:05 to 06:25 on 2026-12-28), added a last repair after the routed ECO's rounds (resizing only, the resized cells' nets routed between the kept wires) and listed the clock pin slew miss in signoff/pending after four attempts. Its placed, detailed-routed and second-round routed ECO databases were the same bytes as the first run's (the clock-tree stage's differed by one cell mirrored in legalization), but the last repair, run in the routed ECO's session, routed the register-file select net with 9 pins over the slew limit (worst 398.1 ps), where the same repair of the same database in a session of its own had left none: `signoff run` said SIGNOFF FAIL (26 passed; failed: electrical; open: mutants), and `make clock-slew` failed at 67.5 ps (run record "Second release run of 1.3", runs/28_make_signoff_summary.txt, runs/28_compare_first_second.rst). The last repair is now a stage of its own that reads the routed ECO's database from its file (de01f6b, DR-46). So in neither run was `signoff run --release` run; runs/signoff.csv still holds release 1.2's figures and no v1.3 tag was set.
+Release 1.3 differs from release 1.2 in its RTL by the bank clock gates (2f65d42, 76dcb34) and the hresetn mend (e4c01e6; see RTL freeze), in its constraints by the hclk pin phase carried as inter-clock uncertainty, and in its flow from synthesis on. The run record "Release run of 1.3" gives the stages, the routed ECO's rounds, the tables against release 1.2 and the second release run (runs/29_compare_1_2.rst, runs/29_compare_second_release.rst), the worst paths, the views' checksums and the layout picture (runs/route_release_1_3.png). The integration notes give its insertion delays, transitions, IR drop, power, Vt mix and scan chains. The pin order file is the same bytes as release 1.2's; every other view is new.
+
+Main after v1.3 holds documentation changes and the release's records: the interface document, plan and integration notes give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133), and flow/analysis/release_compare.py can read its earlier column from a committed table. None of them changes a build input.
 
 The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). For the area, synthesis and repair use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2, with the frozen outline and the solver fence set directly and a placement target of 0.55 (DR-34 to DR-41). The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate. The routed ECO stage routes the block again in full after a round that changes a clock net, and only the touched nets otherwise, with repair margins of 10% of slew and 5 ps of hold (run record "The routed ECO on the low-drive layout"). The clock-tree stage splits clock nets by length as well as by estimated slew and places driver copies between driver and sinks (DR-42), and the global route stage shifts solver cells that repair pushed out of the fence back inside, pads scan links before hold repair and routes every net again when an incremental route fails (DR-43, DR-44).
 
-**Status: not signed off. Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
+Two release runs of 1.3 before the hresetn mend, of bf409a9 and df00c74, met the same targets (46.02 mW, 7,160 um2, 1,093 hold buffers) but failed the slew limit, 3 and 9 register-file select pins over 320 ps left by the routed ECO's route, and clock pin slew at 68.4 and 67.5 ps (run records "First release run of 1.3" and "Second release run of 1.3"). The last repair became a stage of its own after them (de01f6b, DR-46).
+
+## Targets
+
+Figures come from the release run of 1.3 (commit e4c01e6, run record "Release run of 1.3").
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| clk setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | +7.8 ps WNS, TNS 0 (func); TT +211.2 ps, FF +305.8 ps | met |
+| hclk | 500 MHz | met in both modes at every corner | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +18.4 ps at SS, +11.1 ps at TT, +4.5 ps at FF, both modes | met |
+| window_cycles (bench, at the ports) | at most 43,500 | 43,073 in the RTL bench and on the final netlist (`make netlist-cycles`) | met |
+| solve_cycles (bench, at the ports) | at most 2,500 | 1,550 in the RTL bench and on the final netlist (`make netlist-cycles`) | met |
+| Register-file read, registered address to operand register | one cycle | one cycle, from one-hot select registers; met in timing | met |
+| Multiply-subtract result readable after its operands are read | at most 6 cycles | 5 (`make msub-dependency`, final netlist) | met |
+| SLVT share of cells | at most 35% | 20.0% of 58,993 cells (`make slvt-share`, final layout) | met |
+| Clock pin slew | 60 ps at every pin of the tree, every corner and mode | signoff: 29.6 ps at TT on 6,384 register pins; `make clock-slew`: 3 of 13,221 pins over, worst 80.6 ps at SS | open, listed after six attempts |
+| Port register skew | 50 ps (clk), 100 ps (hclk) | clk 44.0 ps at SS (signoff and `make port-skew`); hclk 2.5 ps | met |
+| hclk insertion matched to clk at SS and FF | 30 ps between the means (plan) | hclk 4.7 ps before clk at SS, 19.5 ps before it at FF | met |
+| Static IR drop per rail | within 3% (block share 1.5% in the plan) | 0.83% VDD, 0.76% VSS | met |
+| Max slew, capacitance and fanout (Liberty) | no violation | 0 pins over at every corner (electrical 13 of 13) | met |
+| Routing, LVS | no open, short or missing wire | routing 5 of 5, LVS 7 of 7 | met |
+| DRC | no marker beyond a stock block's | none in the 58 windows that the deck ran | met |
+| Cells | about 50,000 (requirements); planned about 60,000 to 65,000 in the final layout; ceiling 100,000 | 48,901 logic cells (the synthesized netlist without its buffers and tie cells), 51,849 synthesized, 58,993 placed in the final layout | within the plan |
+| Outline, 2:1 at 52% starting utilization | die area at most 27,334 um2 | die 231.66 x 117.99 um (27,334 um2), core 227.34 x 113.67 um, 47.61% at the floorplan with the low-drive cells | met, frozen |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80%, 85% | open, listed after four attempts |
+| Coverage of lines and branches | 90% | 98.1% of lines, 97.6% of branches | met |
+
+The block is flat, so its flat timing is its own timing.
+
+## Earlier releases
+
+**Release 1.2 is commit 730c7c6 (tag v1.2): release 1.1 with a SATURATED event added as an ECO on its layout, with one miss of the sign-off command listed in each configuration.** Its release run (run record "Release run of 1.2") is one `make signoff` of 730c7c6 in a fresh clone with an empty build folder and HOME (20:03 to 00:19): it rebuilt release 1.1 to GDS and views, applied the ECO to 1.1's final database, wrote the ECO's views, ran `signoff run` on both configurations, `signoff/fogbow_iqc.toml` (the released design) and `signoff/fogbow_iqc_eco.toml` (the ECO), and the own scripts on both final netlists and databases. Its run of the command on the ECO configuration did not end: the out-of-memory killer stopped it some six minutes in, while the two `--release` runs, started beside make, made four runs of the command on the machine at once. That command was run again in the same clone on make's files, and the ECO configuration's `--release` run also ran every check to its end. An earlier release run of 730c7c6 took two invocations of make in one clone, the first on 9053683, whose recipe stopped at the sign-off command. Both configurations pass every check of the command but mutants. Setup and hold are met in both modes at every corner, clock pin slew and port skew are within the specification, and routing, DRC, LVS, electrical, IR drop, power, equivalence and gate simulation pass, on both layouts. The one miss, in both:
 
 - mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%). The six survivors have had three attempts each from the ports (run record "Surviving mutants: one more attempt each") and a fourth in 1.1, assertions in every unit of the RTL (run record "Design assertions"). Four of the six (2, 15, 17 and 29) fire a design assertion in the RTL bench, but the command simulates each mutant as a Yosys netlist of the RTL read without assertions, so the figure is unchanged. The ECO's draw has the same survivors. They stand in signoff/pending.
 
@@ -32,7 +68,7 @@ Release 1.2 (EVENTS bit 5, SATURATED, and IRQ_ENABLE bit 5; interface, Registers
 
 Release 1.1 is commit eeef690 (tag v1.1). It has the layout of release 1.0.1 (commit 34b28bf, tag v1.0.1): the final database and the netlist, LEF, Liberty and SDC views are the same bytes. It added the RTL's assertions, the bench's per-cycle port rules, and the own scripts frozen-netlist and assertion-faults (run record "Release run of 1.1"). Release 1.0 (commit f04084a, tag v1.0) has the same layout, but its LEF view cannot be reached by OpenROAD's router at the chip (run record "Pin access at the chip").
 
-## Targets
+### Release 1.1's targets
 
 Figures come from the release run of 1.1 (commit eeef690, run record "Release run of 1.1"). The first release run of 1.2 rebuilt the same databases, byte for byte, and printed the same figures for 1.1; its one-run release run, on another machine, printed the same figures and wrote the same views (run record "Release run of 1.2"). Those of 1.1 are the same bytes as those of the release run of 1.0.1 (commit 34b28bf, RTL logic of commit 8da61b7, run record "Release runs from clean checkouts: 1.0 and 1.0.1"). That run reproduced, check for check and figure for figure, the earlier release run of the flow of 81dd8c5 (run record "Release run: make signoff with the late clock gate raised"), whose record lists the worst paths and the figures in full.
 
@@ -106,36 +142,36 @@ Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
-- The RTL at full size with 12 lanes, frozen, and the self-checking testbench with eleven runs.
+- The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with eleven runs.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (on the low-drive layout its first round does not yet end in a usable time; see Open), and a final stage that rewrites the short wire ends that the GDS reader would drop.
-- `make signoff`, which runs the whole flow, `signoff run` and the own scripts in about 2 h 15 min on 8 threads, and fails unless all pass. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
+- `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass: 2 h 51 min on 14 threads in the release run of 1.3. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
 - From release 1.0.1, `make final` runs again in a build folder that already holds the views: the block's LEF view is written to build/flow/abstract, away from the DEF that the GDS stream reads (run record "GDS stream in a folder that holds the views"). In 1.0 it stopped at the GDS.
 - CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route. On a fresh clone of b485218, CI PASS in 931 s; of 51aeba3 (the 60.48 um fence), CI PASS in 503 s with THREADS=4, beside the fence run's routed ECO. On a fresh clone of 4049bcb, with the global route stage's mends and an empty HOME, CI PASS in 761 s with THREADS=4, beside the last own script of the first release run of 1.3 and a routing test. On fresh clones of ddc4e3b (the last repair stage) and dd48122 (the split by groups), with an empty HOME and THREADS=4, CI PASS in 925 s and 809 s, beside a development make signoff and a routed ECO trial.
 - A make signoff from a clean checkout in one run of each release commit, 1.0 (f04084a) and 1.0.1 (34b28bf), with the same results (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), and of 1.1 (eeef690), whose databases are the same bytes as those of 1.0.1 (run record "Release run of 1.1").
-- In the release runs, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1.
-- Design assertions, from 1.1: 128 in 17 RTL files, each written from a statement of the specification and seen to fire on a planted fault (run record "Design assertions"). No bench run fires any of them on the design.
+- In the release runs of 1.0 to 1.2, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1. In the release run of 1.3, the same but clock-slew, with frozen-netlist and hold-buffers.
+- Design assertions, from 1.1: 128 in 17 RTL files, 131 in main, each written from a statement of the specification and seen to fire on a planted fault (run record "Design assertions"). No bench run fires any of them on the design.
 - The bench checks its outputs in every cycle where the interface specification says what they show (AHB-Lite responses and wait states, hclk-edge outputs, every OKAY read, irq, tap_data and tap_load), each rule seen to fail on a planted fault.
-- The synthesized netlist of 1.1 is that of the RTL freeze apart from source attributes (`make frozen-netlist`, seen to fail on a changed netlist).
+- The synthesized netlist is the one whose digest tests/netlist/frozen_netlist.sha256 records, apart from source attributes (`make frozen-netlist`, seen to fail on a changed netlist); the digest was renewed at each RTL change listed under RTL freeze.
 - Release 1.2's functional ECO, a SATURATED event: the change in the interface document, the model and its vectors, the RTL with two design assertions and three fault patches (`make eco-assertion-faults`, 3 of 3 fire), and the bench, as patches under eco/patches on a copy of the frozen sources; the review of the change (doc/design_review.rst, DR-24 to DR-27); eco/netlist_patch.py, which proves every released net that it reuses; the ECO stage eco/eco.tcl and its views (`make eco`, `make eco-views`); and the ECO's configuration, signoff/fogbow_iqc_eco.toml, with its [frozen] table and targets, all met (run record "Functional ECO: the SATURATED event").
 - At tag v1.2, CI ran the patched model's unit tests and checked its vectors (`make eco-model-test`), and `make signoff` built release 1.1 and the ECO on it and ran the sign-off command and the own scripts on both. In main the design is folded, the ECO's fault patches are with the design's (`make assertion-faults` has 136), and `make signoff` builds one layout.
 - The plan's solve cycle count is the measured 1,550, counted from the edge that samples solve_start, the bank swap, to the edge that raises tap_load, with the tap output's one-cycle register in its parts.
-- The integration notes give the release run's figures: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains. The release runs of 1.0 and 1.0.1 and the earlier release run of 81dd8c5 printed the same figures. `make integration-figures` was not run on 1.1, whose final database is the same bytes as that of 1.0.1.
+- The integration notes give the figures of the release run of 1.3: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains (`make integration-figures` and the sign-off command's report).
 
 Open:
 - A `make signoff` of release 1.2 (730c7c6) in which both runs of the command end within the one invocation: in the release run, make's run on the ECO configuration was stopped by the out-of-memory killer, with four runs of the command on the machine, and was run again by hand in the same clone (run record "Release run of 1.2"). Run alone, `make signoff` runs two at once.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts from the ports, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it. The fourth attempt, in 1.1, is the design assertions: the changes of 2, 15, 17 and 29 fire one in the RTL bench, but the command reads the RTL for its mutants with `--ignore-assertions` and `chformal -remove`, so no mutant run carries an assertion (run record "Design assertions").
-- `make assertion-faults` fails on three of its 136 patches (133 fire on main's sources, with three patches made again for the folded RTL), the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
+- `make assertion-faults` fails on three of its 137 patches (134 fire in the release run of 1.3), the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
 - The ECO's worst hold is +0.7 ps at FF, on a new scan link that its repair, which reads estimated parasitics for the touched nets, did not see. A repair round on extracted parasitics was not written.
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- The routed ECO stage routes the whole block again after a round that changes a clock net, and each such route moves the slews and holds of nets that the round did not touch. A last repair after the rounds resizes the drivers that are still over the slew limit or over 55 ps of clock pin slew and routes their nets between the kept wires; since de01f6b it is a stage of its own (5_3_last), because in the routed ECO's session it routed the register-file select net with 9 pins up to 398.1 ps over the limit (second release run of 1.3, DR-46). As a stage of its own, on the second release run's routed ECO database in a development build, it left no slew violation and `signoff run` said SIGNOFF OPEN (27 passed; open: mutants), as release 1.2 did; it has not yet run in a release run from a clean checkout. Lane 0's round clock pins stay at 65.9 ps against 60 (`make clock-slew` fails): their wires through the solver fence, not their driver, set the slew. Moving that net's root buffer 15.5 um west, to where its longest wire distance is least, made it worse on the same database (70.2 ps at the buffer's own input and -0.3 ps of hold at FF, its nets routed between the kept wires with 68 and 91 um of wire for 20 and 21 um of distance; commit a0b5023, reverted in 5ba0b79). After four attempts the miss stands in signoff/pending under clock-slew. A fifth, from 588fa75, splits slow clock nets in the routed ECO's first round by groups of sinks, with the copy among its group (DR-47): in a trial from the second release run's detailed route, the extraction after the first round read 58.0 ps at worst against 71.3 ps, with setup (+11.2 ps) and hold (+3.9 ps at FF) better; after its second round no clock sink was over 55 ps, with setup +4.9 ps at SS, hold +3.2 ps at FF and 27 pins over the slew limit (clock gate clones' SE pins, up to 327.9 ps) for the last repair, whose result was not read when this was written.
-- Release 1.3: its targets were met in its first and second release runs (46.02 mW against 52.4, 7,159.9 and 7,160.0 um2 against 7,530, 1,093 hold buffers against 1,200), but both failed the slew limit and the clock slew limit (above), so the release run, `signoff run --release`, runs/signoff.csv, the tag, the integration notes' figures and the worst paths of the record are still to come. The clock tree's skew at SS stays about 100 ps, against 60.6 ps in release 1.2 (DR-35), and the clock network draws 8.57 mW against 5.26 mW (DR-39).
-- runs/signoff.csv holds the figures of the release runs (both wrote the same file), and the record check compares later runs with them.
+- Clock pin slew (signoff/pending, clock-slew): in the release run of 1.3, three buffer inputs of the clk tree in the solver fence at up to 80.6 ps at SS against 60 ps. The routed ECO stage routes the whole block again after a round that changes a clock net, and the last repair stage (5_3_last), which resizes what is still over a limit and routes its nets between the kept wires, cannot move a wire that the block's route has laid: on the release run its route of the resized driver stopped with DRT-1231 (no access point on a neighbouring flop's SE pin) and it kept the database before it. The net's wires through the packed solver fence, from a buffer that the clock-tree stage placed between groups of sinks east and west of it, set the slew. On the layouts before the hresetn mend the same limit was missed on lane 0's round clock at 65.9 to 68.4 ps. Six attempts are listed in signoff/pending. On the release run's detailed route the split across the longer side, tried against the split by groups (588fa75), left 151.6 ps after the first round against 86.0 ps, and 75.4 ps after the second against 80.6 ps (run record "Release run of 1.3"). Not yet tried: keeping the clock-tree stage from placing a driver between far groups of sinks in the fence, and a last repair that legalizes a resized cell where its neighbours keep their pin access.
+- Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed (see the status above).
+- runs/signoff.csv holds the figures of the release run of 1.3 (written by its `--record` run), and the record check compares later runs with them.
 
 ## Use
 
