@@ -9,6 +9,8 @@ Commit e4c01e6 differs from df00c74, the commit of the second release run (run r
 - The last repair is a stage of its own, 5_3_last, that reads the routed ECO's database from its file (de01f6b, DR-46).
 - The routed ECO's first round splits a slow clock net by groups of sinks, with the copy on the line to its group (588fa75, DR-47).
 
+On the sources before the mend, with the locked bench copied in (e2541d4), both resets runs failed the bench's section "HRESETN IN THE DATA PHASE OF A WRITE" with 6 errors each (the first: DIAG_LOAD read 0xb843, the data that the master in reset drove, after a write cut by hresetn over 0x1234). The pending rows that e2541d4 added for the two runs are wrong: their keys name the runs as bench:test=resets,seed=1 where the command's items are run/test=resets,seed=1, and the second row's reason is under three words, so ``signoff run`` on e2541d4 stops with SIGNOFF ERROR. e4c01e6 took both rows out with the mend, and on it the bench passes 15 of 15.
+
 The machine was not idle. CI on a fresh clone of e4c01e6 ran beside synthesis and placement (672 s, THREADS=4), with a bench run of the sources before the mend and a run of the AHB slave's fault patches on 3 jobs. From 20:52 a routed ECO trial ran at 7 threads under nice 10 (section "The split across the longer side on this layout"), and the integration figures and the layout picture were read from the final database during ``signoff run``. Stage times are therefore not those of a machine alone. The stages' results do not depend on the load, since each runs at a fixed thread count.
 
 Stages
@@ -190,7 +192,7 @@ To see whether the split by groups (588fa75) helped on this layout, the routed E
      - 4 clock sinks over 55 ps, worst 80.6 ps; setup +7.8 ps, hold +4.5 ps; no slew violation
      - 2 clock sinks over 55 ps, worst 75.4 ps; setup +8.6 ps, hold +4.0 ps; no slew violation
 
-The split by groups halves the miss after the first round, but the second round, which upsizes each slow net's driver once, brought the trial's nets lower. Neither meets 60 ps on this layout, and the 5.2 ps between them after the second round does not show one split to be better than the other. The trial's stage took 4,727 s at 7 threads beside the sign-off command. Its last repair stage had not ended when this record was written.
+The split by groups halves the miss after the first round, but the second round, which upsizes each slow net's driver once, brought the trial's nets lower. Neither meets 60 ps on this layout, and the 5.2 ps between them after the second round does not show one split to be better than the other. The trial's stage took 4,727 s at 7 threads beside the sign-off command. Its last repair stage resized clk_copy_13 from BUFx12f to BUFx16f and routed its two nets clean (814 s), after which the worst clock sink read 76.1 ps, setup +8.6 ps at SS and hold +4.0 ps at FF. The trial went no further than that stage.
 
 What this run leaves open
 -------------------------

@@ -463,7 +463,7 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - routed ECO, two rounds
      - +8.6 / +310.2 (routed ECO after round 2)
      - 0
-     - +18.0 / +4.0 (routed ECO after round 2)
+     - +18.0 / +4.0 (routed ECO after round 2; the last repair stage left them and read 76.1 ps at the worst clock sink)
      - 0
      - not run
      -

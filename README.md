@@ -22,7 +22,7 @@ Verdicts: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants)
 
 Release 1.3 differs from release 1.2 in its RTL by the bank clock gates (2f65d42, 76dcb34) and the hresetn mend (e4c01e6; see RTL freeze), in its constraints by the hclk pin phase carried as inter-clock uncertainty, and in its flow from synthesis on. The run record "Release run of 1.3" gives the stages, the routed ECO's rounds, the tables against release 1.2 and the second release run (runs/29_compare_1_2.rst, runs/29_compare_second_release.rst), the worst paths, the views' checksums and the layout picture (runs/route_release_1_3.png). The integration notes give its insertion delays, transitions, IR drop, power, Vt mix and scan chains. The pin order file is the same bytes as release 1.2's; every other view is new.
 
-Main after v1.3 holds documentation changes and the release's records: the interface document, plan and integration notes give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133), and flow/analysis/release_compare.py can read its earlier column from a committed table. None of them changes a build input.
+Main after v1.3 holds documentation changes and the release's records: the interface document, plan and integration notes give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133), and flow/analysis/release_compare.py can read its earlier column from a committed table. None of them changes a build input. CI PASS in 672 s on a fresh clone of e4c01e6 (beside the release run's placement) and in 491 s on 2ffe41a (beside a routed ECO trial), THREADS=4 and an empty HOME.
 
 The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). For the area, synthesis and repair use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2, with the frozen outline and the solver fence set directly and a placement target of 0.55 (DR-34 to DR-41). The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate. The routed ECO stage routes the block again in full after a round that changes a clock net, and only the touched nets otherwise, with repair margins of 10% of slew and 5 ps of hold (run record "The routed ECO on the low-drive layout"). The clock-tree stage splits clock nets by length as well as by estimated slew and places driver copies between driver and sinks (DR-42), and the global route stage shifts solver cells that repair pushed out of the fence back inside, pads scan links before hold repair and routes every net again when an incremental route fails (DR-43, DR-44).
 
