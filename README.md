@@ -145,7 +145,7 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with eleven runs.
-- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (on the low-drive layout its first round does not yet end in a usable time; see Open), and a final stage that rewrites the short wire ends that the GDS reader would drop.
+- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that resizes the drivers still over a limit and routes their nets between the kept wires, and a final stage that rewrites the short wire ends that the GDS reader would drop.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass: 2 h 51 min on 14 threads in the release run of 1.3. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
@@ -157,7 +157,7 @@ Closed:
 - The bench checks its outputs in every cycle where the interface specification says what they show (AHB-Lite responses and wait states, hclk-edge outputs, every OKAY read, irq, tap_data and tap_load), each rule seen to fail on a planted fault.
 - The synthesized netlist is the one whose digest tests/netlist/frozen_netlist.sha256 records, apart from source attributes (`make frozen-netlist`, seen to fail on a changed netlist); the digest was renewed at each RTL change listed under RTL freeze.
 - Release 1.2's functional ECO, a SATURATED event: the change in the interface document, the model and its vectors, the RTL with two design assertions and three fault patches (`make eco-assertion-faults`, 3 of 3 fire), and the bench, as patches under eco/patches on a copy of the frozen sources; the review of the change (doc/design_review.rst, DR-24 to DR-27); eco/netlist_patch.py, which proves every released net that it reuses; the ECO stage eco/eco.tcl and its views (`make eco`, `make eco-views`); and the ECO's configuration, signoff/fogbow_iqc_eco.toml, with its [frozen] table and targets, all met (run record "Functional ECO: the SATURATED event").
-- At tag v1.2, CI ran the patched model's unit tests and checked its vectors (`make eco-model-test`), and `make signoff` built release 1.1 and the ECO on it and ran the sign-off command and the own scripts on both. In main the design is folded, the ECO's fault patches are with the design's (`make assertion-faults` has 136), and `make signoff` builds one layout.
+- At tag v1.2, CI ran the patched model's unit tests and checked its vectors (`make eco-model-test`), and `make signoff` built release 1.1 and the ECO on it and ran the sign-off command and the own scripts on both. In main the design is folded, the ECO's fault patches are with the design's (`make assertion-faults` has 137 with the hresetn mend's), and `make signoff` builds one layout.
 - The plan's solve cycle count is the measured 1,550, counted from the edge that samples solve_start, the bank swap, to the edge that raises tap_load, with the tap output's one-cycle register in its parts.
 - The integration notes give the figures of the release run of 1.3: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains (`make integration-figures` and the sign-off command's report).
 
