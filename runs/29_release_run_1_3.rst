@@ -194,10 +194,26 @@ To see whether the split by groups (588fa75) helped on this layout, the routed E
 
 The split by groups halves the miss after the first round, but the second round, which upsizes each slow net's driver once, brought the trial's nets lower. Neither meets 60 ps on this layout, and the 5.2 ps between them after the second round does not show one split to be better than the other. The trial's stage took 4,727 s at 7 threads beside the sign-off command. Its last repair stage resized clk_copy_13 from BUFx12f to BUFx16f and routed its two nets clean (814 s), after which the worst clock sink read 76.1 ps, setup +8.6 ps at SS and hold +4.0 ps at FF. The trial went no further than that stage.
 
+A split in the second round too
+-------------------------------
+
+After the release run, a second trial from the same detailed route let the routed ECO's second round split a slow net as the first does, in place of only upsizing its driver (route_eco.tcl calling repair_clock_slew with splits in both rounds; development clone, 14 threads, not committed). Its first round was the release run's. In the second, clk_copy_12's net was split by groups: its three eastern sinks went to a copy at (208.4, 77.0) um, with a longest wire distance of 20.5 um.
+
+.. code-block:: text
+
+   ECO clock pin leaf_copy_26/A at 86.0 ps: clk_copy_12 copied as clk_split_5 for 3 of 4 sinks at (208.4, 77.0), longest wire distance 20.5 um
+   TIMING routed ECO after round 2, extracted, slow: setup WNS 5.2 ps TNS 0.0 ps, hold WNS 18.2 ps TNS 0.0 ps
+   TIMING routed ECO after round 2, extracted, fast: setup WNS 311.0 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+   CLOCK routed ECO after round 2, extracted, 0 clock sinks over 55 ps at SS, worst 0.0 ps
+   ELECTRICAL routed ECO after round 2, extracted, 12 max slew and 0 max capacitance violations
+   LAST REPAIR wire8745 (BUFx24_ASAP7_75t_L) on net8729: no larger cell
+
+No clock sink was left over 55 ps, with setup and hold met, in 2,671 s. But the block's route after the round left 12 pins of one scan_en branch over the 320 ps slew limit (321.2 to 330.5 ps at SS): the SE pins of register-file clock gates and their clones in the solver fence, and the input of a repair buffer on that branch. Their driver is a BUFx24, which the last repair cannot resize, so the stage changed nothing. Sign-off's electrical check would fail on that database, so the trial is not a candidate layout. The same branch was left over the limit after the second round of the split-by-groups trial on the second release run's detailed route (27 SE pins up to 327.9 ps). It needs a buffer, not a larger driver, after the last route.
+
 What this run leaves open
 -------------------------
 
-- Clock pin slew: three tree pins in the solver fence at up to 80.6 ps against 60 ps, listed in signoff/pending after six attempts. The last repair's route of a resized driver can fail on a neighbour's pin access (DRT-1231), and then mends nothing.
+- Clock pin slew: three tree pins in the solver fence at up to 80.6 ps against 60 ps, listed in signoff/pending after six attempts. The last repair's route of a resized driver can fail on a neighbour's pin access (DRT-1231), and then mends nothing. A split in the second round cleared every clock sink in a trial but left a scan_en branch over the slew limit, which the last repair, resizing only, cannot mend.
 - Mutants: 80% of 30 against 85% (signoff/pending).
 - assertion-faults: 134 of 137 (signoff/pending).
 - The integration notes' figures were renewed from this run (make integration-figures and the sign-off command's report). Views were not compared with release 1.2's.

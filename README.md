@@ -169,7 +169,7 @@ Open:
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- Clock pin slew (signoff/pending, clock-slew): in the release run of 1.3, three buffer inputs of the clk tree in the solver fence at up to 80.6 ps at SS against 60 ps. The routed ECO stage routes the whole block again after a round that changes a clock net, and the last repair stage (5_3_last), which resizes what is still over a limit and routes its nets between the kept wires, cannot move a wire that the block's route has laid: on the release run its route of the resized driver stopped with DRT-1231 (no access point on a neighbouring flop's SE pin) and it kept the database before it. The net's wires through the packed solver fence, from a buffer that the clock-tree stage placed between groups of sinks east and west of it, set the slew. On the layouts before the hresetn mend the same limit was missed on lane 0's round clock at 65.9 to 68.4 ps. Six attempts are listed in signoff/pending. On the release run's detailed route the split across the longer side, tried against the split by groups (588fa75), left 151.6 ps after the first round against 86.0 ps, and 75.4 ps after the second against 80.6 ps (run record "Release run of 1.3"). Not yet tried: keeping the clock-tree stage from placing a driver between far groups of sinks in the fence, and a last repair that legalizes a resized cell where its neighbours keep their pin access.
+- Clock pin slew (signoff/pending, clock-slew): in the release run of 1.3, three buffer inputs of the clk tree in the solver fence at up to 80.6 ps at SS against 60 ps. The routed ECO stage routes the whole block again after a round that changes a clock net, and the last repair stage (5_3_last), which resizes what is still over a limit and routes its nets between the kept wires, cannot move a wire that the block's route has laid: on the release run its route of the resized driver stopped with DRT-1231 (no access point on a neighbouring flop's SE pin) and it kept the database before it. The net's wires through the packed solver fence, from a buffer that the clock-tree stage placed between groups of sinks east and west of it, set the slew. On the layouts before the hresetn mend the same limit was missed on lane 0's round clock at 65.9 to 68.4 ps. Six attempts are listed in signoff/pending. On the release run's detailed route the split across the longer side, tried against the split by groups (588fa75), left 151.6 ps after the first round against 86.0 ps, and 75.4 ps after the second against 80.6 ps (run record "Release run of 1.3"). A trial that also splits in the routed ECO's second round, from the same detailed route, left no clock sink over 55 ps, with setup +5.2 ps at SS and hold +5.2 ps at FF, but 12 SE pins of a scan_en branch in the solver fence at up to 330.5 ps against the 320 ps slew limit, whose BUFx24 driver the last repair cannot resize; it is not in the flow. Not yet tried: a last repair that buffers such a branch instead of resizing its driver, which with the second-round split would answer both limits, and one that legalizes a resized cell where its neighbours keep their pin access.
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed (see the status above).
 - runs/signoff.csv holds the figures of the release run of 1.3 (written by its `--record` run), and the record check compares later runs with them.
 
