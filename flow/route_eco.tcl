@@ -17,10 +17,9 @@ set db [ord::get_db]
 # repair round: the new and resized cells are legalized with every other cell
 # locked, and the block is routed again, in full where the round changed a
 # clock net and otherwise only its touched nets (see WIRES). At most two
-# rounds. The clock tree is rebuilt in places in the first round only, so
-# that the second repairs hold against the arrivals of the routed tree. The
-# stage reports what is left and does not fail on it, since sign-off judges
-# the result.
+# rounds. Each round repairs hold after its changes to the clock tree, against
+# the arrivals that those changes estimate. The stage reports what is left and
+# does not fail on it, since sign-off judges the result.
 proc corner_slack {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
@@ -189,18 +188,19 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
 
   # CLOCK PIN SLEW
-  # The first round splits slow nets over 55 ps at SS; the second only
-  # upsizes the drivers of nets still over 55 ps, which moves their arrivals by
-  # a few ps ahead of its hold repair. The second round's limit was 60 ps, but
-  # the block's route after the round moves slews by several ps: in the 60.48
-  # um fence run lane 0's add clock root net, upsized at 62.1 ps, read 65.8 ps
-  # afterwards, and 8 clock sinks were over 55 ps after that route against 7
-  # before it.
-  if {$round == 1} {
-    repair_clock_slew $clock_slew_limit 1 ECO
-  } else {
-    repair_clock_slew $clock_slew_limit 0 ECO
-  }
+  # Both rounds split slow nets over 55 ps at SS (clock_nets.tcl), ahead of
+  # the round's hold repair. A net's sinks can stand far apart in the packed
+  # solver fence, where its wire, not its driver, sets the slew: in the
+  # release run of 1.3, where the second round only upsized drivers, the
+  # clock-tree stage's net from clk_copy_12 still had three leaf copies 20 um
+  # east of the driver and one 15 um west of it after the first round's split,
+  # routed with a detour through the fence, and read 80.6 ps at SS after the
+  # driver went from BUFx12 to BUFx12f. Split again in the second round, from
+  # the same detailed route, no clock sink was over 55 ps, and setup was +5.2
+  # ps at SS and hold +5.2 ps at FF (run record "Release run of 1.3"). The
+  # second round's limit was 60 ps once, but the block's route after the round
+  # moves slews by several ps, so both rounds repair from 55 ps.
+  repair_clock_slew $clock_slew_limit 1 ECO
 
   foreach entry $early_gates {
     lassign $entry gate most least
