@@ -313,3 +313,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - From the first hclk edge that sees hresetn low the slave takes no transfer, loads no write data and raises no request, and drops the transfer it holds; the two-flop copy still resets the flip-flops (plan, Clocks, resets and modes). The assertion a_no_request_in_hresetn holds it, and the fault patch ahb_slave/15_request_in_hresetn.patch, which takes the mend out, fires it.
      - The bench's section "HRESETN IN THE DATA PHASE OF A WRITE" in both resets runs, and make assertion-faults.
+   * - DR-49
+     - In the release run of 1.3 the routed ECO's second round only upsized a slow clock net's driver, and clk_copy_12's net in the solver fence, three leaf copies 20 um east of the driver and one 15 um west of it, kept them at up to 80.6 ps at SS against the 60 ps clock pin slew limit, through wires that detour in the packed fence. Split in the second round too, the net met the limit, but the block's route after the round left a scan_en branch, 72 clock-gate SE pins along a 47 um column from a BUFx24, at up to 330.5 ps against the 320 ps slew limit, and the last repair, which only resized, could not mend it. The last repair's route had also stopped with DRT-1231 at a neighbouring flop's SE pin that it had not touched.
+     - serious
+     - Both rounds of the routed ECO split slow clock nets (flow/route_eco.tcl). The last repair gives a signal net whose driver has no larger cell a buffer for its farther group of sinks, placed where the longer of its input and output distances is least, and a route stopped by DRT-1231 is tried again without the wire of the named pin's net (flow/last_repair.tcl).
+     - make clock-slew at every corner and mode and sign-off's electrical check on the layout of this flow (run record "Clock pin slew in the solver fence").

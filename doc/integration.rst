@@ -6,11 +6,11 @@ Fogbow-IQC integration notes
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of release 1.2's function, with the power and area that closure had spent taken back: 45.5 mW at the sustained workload against 55.2 mW, and 7,145 um2 of cells against 7,931 um2. Its figures below come from its release run (run record "Release run of 1.3"), printed by ``make integration-figures`` and the sign-off command. The outline, the pins and the pin order file are those of 1.2. Every other view is written from the new layout, so the chip must take the whole set again.
+Release 1.3 is a new layout of release 1.2's function, with the power and area that closure had spent taken back: 45.5 mW at the sustained workload against 55.2 mW, and 7,145 um2 of cells against 7,931 um2. The figures below come from the layout run of commit b898f53 (run record "Clock pin slew in the solver fence"), printed by ``make integration-figures`` and the sign-off command. That run has release 1.3's RTL and constraints, and the same stages up to detailed routing, and lays out the last stages again so that every pin of the clock trees meets its transition limit. The outline, the pins and the pin order file are those of 1.2. Every other view is written from that layout, so the chip must take the whole set again; those of release 1.3's own release run (run record "Release run of 1.3") differ from them.
 
 Two changes reach the chip. An AHB write whose data phase meets ``hresetn`` is no longer made with the data that the master drives in reset: from the first ``hclk`` edge that sees ``hresetn`` low the block takes no transfer, loads no write data and raises no request (plan, Clocks, resets and modes). The pin phase budget between ``clk`` and ``hclk`` is carried as inter-clock uncertainty, no longer as a source latency of ``hclk`` (see Clocks), so the SDC views carry no source latency on ``hclk``.
 
-Inside the block, three buffer inputs of the ``clk`` tree in the solver's region see up to 80.6 ps of transition at SS, against the specification's 60 ps for every pin of the tree. At SS the slowest clock gate output is 44.9 ps, the slowest register clock pin 34.2 ps and the slowest SRAM clock pin 34.5 ps. The miss is listed in the release's pending items.
+Inside the block every pin of the clock trees is within the specification's 60 ps of transition at every corner and mode. At SS the slowest is a leaf buffer input at 53.6 ps, the slowest clock gate output 44.9 ps, the slowest register clock pin 34.2 ps and the slowest SRAM clock pin 34.5 ps.
 
 Release 1.2
 -----------
@@ -88,7 +88,7 @@ Clocks
 
 ``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as inter-clock uncertainty on the paths between the two clocks, 80 ps for setup and 58 ps for hold (the 30 ps and 8 ps of each clock plus the 50 ps). Release 1.2's constraints carried it as a source latency of -50 ps early and +50 ps late on ``hclk``, which also set the AHB ports 100 ps apart from the ``hclk`` registers that they are timed against.
 
-The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the release run of 1.3 (run record "Release run of 1.3"), printed by ``make integration-figures``. "The release run" below means that run.
+The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), printed by ``make integration-figures``. "The layout run" below means that run.
 
 .. list-table::
    :header-rows: 1
@@ -98,25 +98,25 @@ The chip balances its own registers against the block's mean insertion delay, th
      - Range over all registers (ps)
      - Range over the port registers (ps)
    * - ``clk``, SS
-     - 345.6
-     - 292.3 to 401.5
-     - 301.7 to 382.8
+     - 345.8
+     - 292.3 to 402.4
+     - 301.5 to 383.5
    * - ``clk``, FF
-     - 210.7
-     - 177.2 to 244.5
-     - 184.2 to 232.2
+     - 210.8
+     - 177.3 to 245.4
+     - 184.2 to 233.6
    * - ``hclk``, SS
-     - 340.9
-     - 338.6 to 343.4
-     - 338.6 to 343.4
+     - 341.1
+     - 338.8 to 343.6
+     - 338.8 to 343.6
    * - ``hclk``, FF
-     - 191.2
-     - 189.4 to 193.4
-     - 189.4 to 193.4
+     - 191.3
+     - 189.6 to 193.5
+     - 189.6 to 193.5
 
-In that run ``hclk`` reaches its registers 4.7 ps before ``clk`` at SS and 19.5 ps before it at FF, within the 30 ps that the plan allows between the two trees. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should deliver the two clocks in phase at the pins, within the 50 ps either way. Every port register of ``clk`` lies within 44.0 ps of the mean at SS, against the block's own 50 ps.
+In that run ``hclk`` reaches its registers 4.7 ps before ``clk`` at SS and 19.5 ps before it at FF, within the 30 ps that the plan allows between the two trees. Paths between the clocks met timing with the 50 ps pin budget on top. The chip should deliver the two clocks in phase at the pins, within the 50 ps either way. Every port register of ``clk`` lies within 44.3 ps of the mean at SS, against the block's own 50 ps.
 
-The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.1 ps at ``clk`` and 11.4 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every clock pin to 60 ps at every corner. In that run the slowest register clock pin was 34.5 ps (``make integration-figures``, both corners), and three buffer inputs of the tree in the solver's region were over the limit, the slowest at 80.6 ps at SS (``make clock-slew``).
+The block's timing assumes each clock pin driven by a ``BUFx2_ASAP7_75t_R``, which gives a transition of 15.1 ps at ``clk`` and 11.4 ps at ``hclk`` in that run, and the chip's clock should reach the pins no slower. Inside the block the specification holds every clock pin to 60 ps at every corner. In that run the slowest clock pin of a register or SRAM was 34.5 ps (``make integration-figures``, both corners), and the slowest pin of the whole tree 53.6 ps at SS (``make clock-slew``).
 
 Resets
 ------
@@ -170,7 +170,7 @@ Budgets count from the mean clock arrival at the block's registers. Every input 
      - a fifth of the period / 0
      - 5
 
-The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +333.6 ps of setup slack at SS and +38.2 ps of hold slack at FF at the block pins (views of the release run, ``make views-check``).
+The Liberty views give these budgets as setup and hold checks at the pins, counted from the clock edge at the pin rather than from the mean arrival. Two instances timed from the views with the budgets above, moved by the middle of each clock's insertion delay, showed +332.7 ps of setup slack at SS and +38.6 ps of hold slack at FF at the block pins (views of the layout run, ``make views-check``).
 
 Power
 -----
@@ -186,31 +186,31 @@ The static drop from the bumps to any cell is 3% of the supply. We give half of 
 
    * - Level
      - Share
-     - Measured, release run
+     - Measured, layout run
    * - Block, from the M8 feed points to the cells
      - 1.5%
-     - 0.83% on VDD, 0.76% on VSS (5.8 mV at 0.7 V)
+     - 0.82% on VDD, 0.76% on VSS (5.8 mV at 0.7 V)
    * - Chip grid, from the bumps to the M8 feed points
      - 1.5%
      - not analysed here
 
 The chip must therefore hold every feed point within 1.5% of the supply (10.5 mV at 0.7 V) while both channels draw their power. The specification's limit for the block's own analysis stays at 3% on each rail, which the block meets with the margin above.
 
-The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 45.5 mW for one channel in the release run, at the typical corner. Of this, 16.0 mW is the specification's assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), which comes on top of the power of their Liberty views. The SRAMs took 30.4 mW with it, most of it the 1.345 pJ that their Liberty views charge for each edge at a clock pin, and each port of the accumulator banks is clocked only while it is enabled. The clock network took 8.0 mW and leakage 1.0 mW. Two channels draw about 91 mW.
+The power at the sustained workload's activity, which runs ``clk`` at 1.0 GHz on the final netlist, was 45.5 mW for one channel in the layout run, at the typical corner. Of this, 16.0 mW is the specification's assumed load of the seven SRAMs (3.0 mW for each capture SRAM, 1.5 mW for each bank and 1.0 mW for the preamble SRAM), which comes on top of the power of their Liberty views. The SRAMs took 30.4 mW with it, most of it the 1.345 pJ that their Liberty views charge for each edge at a clock pin, and each port of the accumulator banks is clocked only while it is enabled. The clock network took 8.0 mW and leakage 1.0 mW. Two channels draw about 91 mW.
 
 Cells
 -----
 
-In the release run the block holds 58,993 placed cells: 47,171 LVT, 11,822 SLVT (20.0%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
+In the layout run the block holds 58,995 placed cells: 47,173 LVT, 11,822 SLVT (20.0%, against at most 35%) and no RVT. The flip-flops and clock buffers are LVT.
 
 Scan
 ----
 
-The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the release run the ``clk`` chains held 419 or 420 flip-flops (the even chains 2 to 14 held 420) and the ``hclk`` chain 90, 6,382 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched again once the clock tree is built, clock gate by clock gate and leaf by leaf, so their order changes with every run.
+The block has full scan in 16 chains. Chains 0 to 14 are clocked by ``clk`` and have equal lengths, within one flip-flop, and chain 15 holds every ``hclk`` register. In the final layout of the layout run the ``clk`` chains held 419 or 420 flip-flops (the even chains 2 to 14 held 420) and the ``hclk`` chain 90, 6,382 in all. No chain mixes clocks, so no lockup latch is needed. ``scan_en`` high selects shift, at 10 ns on both clocks. The chains are stitched again once the clock tree is built, clock gate by clock gate and leaf by leaf, so their order changes with every run.
 
 The test controller changes ``scan_en`` only within 200 ps after a rising edge of ``clk``, and holds it for a whole test period, so that the next rising edge of either clock comes at least 9.8 ns after the change. Capture runs at the test period as well: ``scan_en`` falls just after the last shift edge, the capture edges follow 10 ns apart, and ``scan_en`` rises just after the last capture edge. Both timing modes hold ``scan_en`` constant, and the flow times it with a multicycle of 10 functional ``clk`` periods from such a launch, which this protocol meets. We chose this over timing ``scan_en`` at the functional period, which would need a 1 ns buffer tree on its more than 6,000 pins. The scan shift testbench applies the protocol with two captures on the final netlist and fails when ``scan_en`` changes on a clock edge or less than 9.8 ns before one.
 
-The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the release run that was the ``clk`` chains 0, 1, 3, 5, 7, 9, 11 and 13, and the ``hclk`` chain does not invert. The lengths, and so the parity, can change with every layout. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
+The scan flip-flop of the library has only an inverted output, so each stage inverts the data it shifts. A value shifted in through ``scan_in[k]`` therefore reaches ``scan_out[k]`` inverted when chain ``k`` has an odd length. In the layout run that was the ``clk`` chains 0, 1, 3, 5, 7, 9, 11 and 13, and the ``hclk`` chain does not invert. The lengths, and so the parity, can change with every layout. The reset synchronizer's two flip-flops have an asynchronous reset and are not scanned.
 
 Hand-off views
 --------------
@@ -241,4 +241,4 @@ Each timing view is written with one corner loaded, from constraints without the
 
 The SDC files are those that sign-off reads, resolved into plain commands: ``scan_en`` held at 0 or 1, clocks propagated, and the port budgets counted from a register clock pin nearest the mean arrival, named with ``-reference_pin``. They need the block's netlist and serve timing of the block inside the chip's flat analysis.
 
-``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the release run the largest difference was 0.7 ps at SS and 0.3 ps at FF, from the linear reading of the output tables, and OpenROAD's router reached every pin of two instances from the die edge. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").
+``make views-check`` checks the set against itself, and ``make signoff`` runs it. The views agree with the block's netlist and SPEF within 2 ps on every setup, hold and clock-to-output arc. In the layout run the largest difference was 0.7 ps at SS and 0.3 ps at FF, from the linear reading of the output tables, and OpenROAD's router reached every pin of two instances from the die edge. On the views of the 04d6a2d run, a view written with the port driver kept was 6.6 ps off on setup and 10.8 ps on clock-to-output (run record "Hand-off views check").

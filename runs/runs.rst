@@ -468,6 +468,24 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - not run
      -
      - Release run of 1.3
+   * - Routed ECO of 1.3's detailed route with a split in the second round too (development clone, 14 threads)
+     - routed ECO, two rounds; last repair stage (no cell could be resized)
+     - +5.2 / +311.0 (routed ECO after round 2)
+     - 0
+     - +18.2 / +5.2 (routed ECO after round 2; 0 clock sinks over 55 ps, 12 pins of a scan_en branch over the 320 ps slew limit)
+     - 0
+     - not run
+     -
+     - Release run of 1.3
+   * - Layout run of b898f53 on the release run of 1.3's databases through detailed route (14 threads)
+     - routed ECO, last repair (a buffer on the scan_en branch), fill, final, views, signoff run (OPEN: mutants; electrical 13 of 13) and own scripts (clock-slew passes at 53.6 ps)
+     - +5.3 / +311.0 (sign-off)
+     - 0
+     - +18.6 / +5.2 (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 7,145.8 (sign-off)
+     - Clock pin slew in the solver fence
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

@@ -6,23 +6,28 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Release 1.3 is commit e4c01e6 (tag v1.3): a new layout of release 1.2's function, with the AHB slave's hresetn mend, that meets the power, cell area and hold buffer targets of the release, with three misses listed.** Its release run (run record "Release run of 1.3") is one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of e4c01e6 in a fresh clone with an empty build folder and HOME (18:59 to 21:50 on 2026-12-28), then `signoff run --release` in the same clone with its own output folder. It built the design from synthesis to GDS and the views and ran the sign-off command and every own script. runs/signoff.csv holds its figures, and the record check compares later runs with them.
+**Status: not signed off. Main's layout, from the layout run of b898f53 (run record "Clock pin slew in the solver fence"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** That run has release 1.3's RTL, constraints and stages through detailed route, and main's routed ECO and last repair stages, which bring every clock pin within 60 ps. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
-| Target of the release | Limit | Release 1.2 | Release 1.3 | Status |
-|---|---|---|---|---|
-| Power at the sustained workload (TT) | at most 52.4 mW | 55.19 mW | 45.46 mW: clock network 8.01, sequential 3.74, combinational 3.34, macros 30.38 (with the 16.0 assumed for the SRAMs), leakage 1.04 | met |
-| Cell area | at most 7,530 um2 | 7,930.8 um2 | 7,145.2 um2, 58,993 placed cells | met |
-| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,080 (clock ECO stage 286, global route 764, routed ECO 30) | met |
+The layout run: in a fresh clone whose build folder held the release run of 1.3's databases, logs and input stamps up to the detailed route (stages whose inputs are the same bytes at b898f53), `make build/flow/5_3_eco.odb THREADS=14` at 1028f42, then `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` at b898f53 (05:14 to 06:20 on 2026-12-29) and `signoff run --release` in the same clone. Between the two commits only the last repair script and the plan changed, neither an input of the routed ECO. It is not a release run, since its first stages were not run again. runs/signoff.csv holds its figures, and the record check compares later runs with them.
 
-Verdicts: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+7.8 ps at SS, +4.5 ps of hold at FF), electrical 13 of 13, IR drop 0.83%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open, as for release 1.2; its record check passed 18 of 18. Of the own scripts, all pass but clock-slew and assertion-faults. The misses, each listed in signoff/pending:
+| Target of the release | Limit | Release 1.2 | Release 1.3 | Main (b898f53) | Status |
+|---|---|---|---|---|---|
+| Power at the sustained workload (TT) | at most 52.4 mW | 55.19 mW | 45.46 mW | 45.46 mW: clock network 8.01, sequential 3.74, combinational 3.34, macros 30.38 (with the 16.0 assumed for the SRAMs), leakage 1.04 | met |
+| Cell area | at most 7,530 um2 | 7,930.8 um2 | 7,145.2 um2 | 7,145.8 um2, 58,995 placed cells | met |
+| Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,080 | 1,080 (clock ECO stage 286, global route 764, routed ECO 30) | met |
 
-- Clock pin slew: three buffer inputs of the clk tree in the solver fence, leaf_copy_25, 26 and 27, at up to 80.6 ps at SS against 60 ps (`make clock-slew`). They hang on one net of the clock-tree stage whose wires through the packed fence, not its driver, set the slew. Six attempts missed it (signoff/pending). The last, the routed ECO's split by groups of sinks (588fa75, DR-47), left 80.6 ps. A trial of the earlier split from the same detailed route left 151.6 ps after the first round and 75.4 ps after the second, so neither split meets the limit on this layout. The last repair's resize of the net's driver did not route (DRT-1231 at a neighbouring pin), so the stage kept the database before it.
-- Mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%), the six survivors of releases 1.1 and 1.2, unchanged (see Earlier releases).
+Verdicts of the layout run: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open; its record check passed 18 of 18. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
+
+- Mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%), the six survivors of releases 1.1 to 1.3, unchanged (see Earlier releases).
 - assertion-faults: 134 of 137 fault patches fire their assertion; the three that copy surviving mutants reach no bench run.
+
+Clock pin slew is met by main's flow: both rounds of the routed ECO split the clock nets over 55 ps at SS, and the last repair gives a signal net whose driver has no larger cell a buffer for its farther sinks (DR-49; the run record gives the nets). No ECO or metal-change script was made for this change, since the layout comes from the flow's own stages, so none is kept.
+
+Release 1.3's release run is one `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` of e4c01e6 in a fresh clone with an empty build folder and HOME (18:59 to 21:50 on 2026-12-28), then `signoff run --release` in the same clone. It met the three targets of the release, and `signoff run` said SIGNOFF OPEN (27 passed; open: mutants) within make and SIGNOFF FAIL (28 passed; failed: mutants) with `--release`; of the own scripts, clock-slew (80.6 ps at SS) and assertion-faults (134 of 137) failed.
 
 Release 1.3 differs from release 1.2 in its RTL by the bank clock gates (2f65d42, 76dcb34) and the hresetn mend (e4c01e6; see RTL freeze), in its constraints by the hclk pin phase carried as inter-clock uncertainty, and in its flow from synthesis on. The run record "Release run of 1.3" gives the stages, the routed ECO's rounds, the tables against release 1.2 and the second release run (runs/29_compare_1_2.rst, runs/29_compare_second_release.rst), the worst paths, the views' checksums and the layout picture (runs/route_release_1_3.png). The integration notes give its insertion delays, transitions, IR drop, power, Vt mix and scan chains. The pin order file is the same bytes as release 1.2's; every other view is new.
 
-Main after v1.3 holds documentation changes and the release's records: the interface document, plan and integration notes give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133), and flow/analysis/release_compare.py can read its earlier column from a committed table. None of them changes a build input. CI PASS in 672 s on a fresh clone of e4c01e6 (beside the release run's placement) and in 491 s on 2ffe41a (beside a routed ECO trial), THREADS=4 and an empty HOME.
+Main after v1.3 holds documentation changes and the release's records: the interface document, plan and integration notes give the status and event latencies and close five gaps in the reset and bus descriptions (3dd9133), and flow/analysis/release_compare.py can read its earlier column from a committed table. Its build inputs differ from v1.3's only in the routed ECO (1028f42) and last repair (b898f53) scripts. CI PASS in 672 s on a fresh clone of e4c01e6, in 491 s on 2ffe41a and in 762 s on b898f53 (beside the layout run's sign-off command), THREADS=4 and an empty HOME.
 
 The analysis of release 1.2 is in the run record "Power and area recovery: analysis". Most of the power that closure did not need went to the accumulator banks' clock pins, clocked in every cycle while enabled in under 0.4% of them (10.8 mW), and most hold buffers sat on port paths (2,219 on the sample bus, 864 on the AHB ports). Main has the fixes: a clock gate on each bank port, the hclk pin phase as inter-clock uncertainty, HB4xp67 delay cells as sample-bus port buffers, hold repair with the kit's delay cells after the clock ECO stage, and margins at global route derived from estimate and extraction (design review DR-28 to DR-33). For the area, synthesis and repair use the kit's low-drive cells, which take the synthesized cells from 6,563 to 5,428 um2, with the frozen outline and the solver fence set directly and a placement target of 0.55 (DR-34 to DR-41). The solver fence is 60.48 um wide instead of 54.108 um, since the low-drive cells filled it to 58.3% and its clock routes came out at up to three times their global-route estimate. The routed ECO stage routes the block again in full after a round that changes a clock net, and only the touched nets otherwise, with repair margins of 10% of slew and 5 ps of hold (run record "The routed ECO on the low-drive layout"). The clock-tree stage splits clock nets by length as well as by estimated slew and places driver copies between driver and sinks (DR-42), and the global route stage shifts solver cells that repair pushed out of the fence back inside, pads scan links before hold repair and routes every net again when an incremental route fails (DR-43, DR-44).
 
@@ -30,26 +35,26 @@ Two release runs of 1.3 before the hresetn mend, of bf409a9 and df00c74, met the
 
 ## Targets
 
-Figures come from the release run of 1.3 (commit e4c01e6, run record "Release run of 1.3").
+Figures come from the layout run of b898f53 (run record "Clock pin slew in the solver fence"). Release 1.3's are in its run record ("Release run of 1.3"); the two differ by under 3 ps in slack and under 1% elsewhere but for clock pin slew (runs/30_compare_1_3.rst).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| clk setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | +7.8 ps WNS, TNS 0 (func); TT +211.2 ps, FF +305.8 ps | met |
+| clk setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz | +5.3 ps WNS, TNS 0 (func); TT +214.9 ps, FF +311.0 ps | met |
 | hclk | 500 MHz | met in both modes at every corner | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +18.4 ps at SS, +11.1 ps at TT, +4.5 ps at FF, both modes | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +18.6 ps at SS, +10.0 ps at TT, +5.2 ps at FF, both modes | met |
 | window_cycles (bench, at the ports) | at most 43,500 | 43,073 in the RTL bench and on the final netlist (`make netlist-cycles`) | met |
 | solve_cycles (bench, at the ports) | at most 2,500 | 1,550 in the RTL bench and on the final netlist (`make netlist-cycles`) | met |
 | Register-file read, registered address to operand register | one cycle | one cycle, from one-hot select registers; met in timing | met |
 | Multiply-subtract result readable after its operands are read | at most 6 cycles | 5 (`make msub-dependency`, final netlist) | met |
-| SLVT share of cells | at most 35% | 20.0% of 58,993 cells (`make slvt-share`, final layout) | met |
-| Clock pin slew | 60 ps at every pin of the tree, every corner and mode | signoff: 29.6 ps at TT on 6,384 register pins; `make clock-slew`: 3 of 13,221 pins over, worst 80.6 ps at SS | open, listed after six attempts |
-| Port register skew | 50 ps (clk), 100 ps (hclk) | clk 44.0 ps at SS (signoff and `make port-skew`); hclk 2.5 ps | met |
+| SLVT share of cells | at most 35% | 20.0% of 58,995 cells (`make slvt-share`, final layout) | met |
+| Clock pin slew | 60 ps at every pin of the tree, every corner and mode | signoff: 29.6 ps at TT on 6,384 register pins; `make clock-slew`: worst 53.6 ps at SS over 13,223 pins of the tree (46.7 ps at TT, 45.8 ps at FF) | met |
+| Port register skew | 50 ps (clk), 100 ps (hclk) | clk 44.3 ps at SS (signoff and `make port-skew`); hclk 2.4 ps | met |
 | hclk insertion matched to clk at SS and FF | 30 ps between the means (plan) | hclk 4.7 ps before clk at SS, 19.5 ps before it at FF | met |
-| Static IR drop per rail | within 3% (block share 1.5% in the plan) | 0.83% VDD, 0.76% VSS | met |
+| Static IR drop per rail | within 3% (block share 1.5% in the plan) | 0.82% VDD, 0.76% VSS | met |
 | Max slew, capacitance and fanout (Liberty) | no violation | 0 pins over at every corner (electrical 13 of 13) | met |
 | Routing, LVS | no open, short or missing wire | routing 5 of 5, LVS 7 of 7 | met |
 | DRC | no marker beyond a stock block's | none in the 58 windows that the deck ran | met |
-| Cells | about 50,000 (requirements); planned about 60,000 to 65,000 in the final layout; ceiling 100,000 | 48,901 logic cells (the synthesized netlist without its buffers and tie cells), 51,849 synthesized, 58,993 placed in the final layout | within the plan |
+| Cells | about 50,000 (requirements); planned about 60,000 to 65,000 in the final layout; ceiling 100,000 | 48,901 logic cells (the synthesized netlist without its buffers and tie cells), 51,849 synthesized, 58,995 placed in the final layout | within the plan |
 | Outline, 2:1 at 52% starting utilization | die area at most 27,334 um2 | die 231.66 x 117.99 um (27,334 um2), core 227.34 x 113.67 um, 47.61% at the floorplan with the low-drive cells | met, frozen |
 | Mutants caught | 85% of 30, 70% of 20 in control | 80%, 85% | open, listed after four attempts |
 | Coverage of lines and branches | 90% | 98.1% of lines, 97.6% of branches | met |
@@ -142,36 +147,37 @@ Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend, DR-49 for the clock pin slew in the solver fence).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with eleven runs.
-- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that resizes the drivers still over a limit and routes their nets between the kept wires, and a final stage that rewrites the short wire ends that the GDS reader would drop.
+- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that splits the clock nets over 55 ps at SS, raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that resizes the drivers still over a limit, gives a signal net whose driver has no larger cell a buffer for its farther sinks, routes their nets between the kept wires and tries the route again without a pin's wire when it stops at that pin (DRT-1231), and a final stage that rewrites the short wire ends that the GDS reader would drop.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass: 2 h 51 min on 14 threads in the release run of 1.3. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
 - From release 1.0.1, `make final` runs again in a build folder that already holds the views: the block's LEF view is written to build/flow/abstract, away from the DEF that the GDS stream reads (run record "GDS stream in a folder that holds the views"). In 1.0 it stopped at the GDS.
 - CI in about 15 minutes, with the function checks beside the flow (run record "CI time"). On fresh clones during the release run of 1.2, each beside a run of the sign-off command: CI PASS in 899 s (781483e) and 1,100 s (05907bb), within the 20-minute bound but with less room than before. On a fresh clone of d65f254, with the low-drive cells, CI PASS in 875 s with THREADS=4 beside a detailed route. On a fresh clone of b485218, CI PASS in 931 s; of 51aeba3 (the 60.48 um fence), CI PASS in 503 s with THREADS=4, beside the fence run's routed ECO. On a fresh clone of 4049bcb, with the global route stage's mends and an empty HOME, CI PASS in 761 s with THREADS=4, beside the last own script of the first release run of 1.3 and a routing test. On fresh clones of ddc4e3b (the last repair stage) and dd48122 (the split by groups), with an empty HOME and THREADS=4, CI PASS in 925 s and 809 s, beside a development make signoff and a routed ECO trial.
 - A make signoff from a clean checkout in one run of each release commit, 1.0 (f04084a) and 1.0.1 (34b28bf), with the same results (run record "Release runs from clean checkouts: 1.0 and 1.0.1"), and of 1.1 (eeef690), whose databases are the same bytes as those of 1.0.1 (run record "Release run of 1.1").
-- In the release runs of 1.0 to 1.2, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1. In the release run of 1.3, the same but clock-slew, with frozen-netlist and hold-buffers.
+- In the release runs of 1.0 to 1.2, every check of `signoff run` but mutants, and every own script (reset-x, scan-shift, msub-dependency, netlist-cycles, slvt-share, outline, port-skew, clock-slew, views-check), with frozen-netlist in 1.1. In the release run of 1.3, the same but clock-slew, with frozen-netlist and hold-buffers; in the layout run of b898f53, all of them.
 - Design assertions, from 1.1: 128 in 17 RTL files, 131 in main, each written from a statement of the specification and seen to fire on a planted fault (run record "Design assertions"). No bench run fires any of them on the design.
 - The bench checks its outputs in every cycle where the interface specification says what they show (AHB-Lite responses and wait states, hclk-edge outputs, every OKAY read, irq, tap_data and tap_load), each rule seen to fail on a planted fault.
 - The synthesized netlist is the one whose digest tests/netlist/frozen_netlist.sha256 records, apart from source attributes (`make frozen-netlist`, seen to fail on a changed netlist); the digest was renewed at each RTL change listed under RTL freeze.
 - Release 1.2's functional ECO, a SATURATED event: the change in the interface document, the model and its vectors, the RTL with two design assertions and three fault patches (`make eco-assertion-faults`, 3 of 3 fire), and the bench, as patches under eco/patches on a copy of the frozen sources; the review of the change (doc/design_review.rst, DR-24 to DR-27); eco/netlist_patch.py, which proves every released net that it reuses; the ECO stage eco/eco.tcl and its views (`make eco`, `make eco-views`); and the ECO's configuration, signoff/fogbow_iqc_eco.toml, with its [frozen] table and targets, all met (run record "Functional ECO: the SATURATED event").
 - At tag v1.2, CI ran the patched model's unit tests and checked its vectors (`make eco-model-test`), and `make signoff` built release 1.1 and the ECO on it and ran the sign-off command and the own scripts on both. In main the design is folded, the ECO's fault patches are with the design's (`make assertion-faults` has 137 with the hresetn mend's), and `make signoff` builds one layout.
 - The plan's solve cycle count is the measured 1,550, counted from the edge that samples solve_start, the bank swap, to the edge that raises tap_load, with the tap output's one-cycle register in its parts.
-- The integration notes give the figures of the release run of 1.3: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains (`make integration-figures` and the sign-off command's report).
+- The integration notes give the figures of the layout run of b898f53: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains (`make integration-figures` and the sign-off command's report).
 
 Open:
 - A `make signoff` of release 1.2 (730c7c6) in which both runs of the command end within the one invocation: in the release run, make's run on the ECO configuration was stopped by the out-of-memory killer, with four runs of the command on the machine, and was run again by hand in the same clone (run record "Release run of 1.2"). Run alone, `make signoff` runs two at once.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts from the ports, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it. The fourth attempt, in 1.1, is the design assertions: the changes of 2, 15, 17 and 29 fire one in the RTL bench, but the command reads the RTL for its mutants with `--ignore-assertions` and `chformal -remove`, so no mutant run carries an assertion (run record "Design assertions").
-- `make assertion-faults` fails on three of its 137 patches (134 fire in the release run of 1.3), the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
+- `make assertion-faults` fails on three of its 137 patches (134 fire in the release run of 1.3 and in the layout run of b898f53), the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
 - The ECO's worst hold is +0.7 ps at FF, on a new scan link that its repair, which reads estimated parasitics for the touched nets, did not see. A repair round on extracted parasitics was not written.
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- Clock pin slew (signoff/pending, clock-slew): in the release run of 1.3, three buffer inputs of the clk tree in the solver fence at up to 80.6 ps at SS against 60 ps. The routed ECO stage routes the whole block again after a round that changes a clock net, and the last repair stage (5_3_last), which resizes what is still over a limit and routes its nets between the kept wires, cannot move a wire that the block's route has laid: on the release run its route of the resized driver stopped with DRT-1231 (no access point on a neighbouring flop's SE pin) and it kept the database before it. The net's wires through the packed solver fence, from a buffer that the clock-tree stage placed between groups of sinks east and west of it, set the slew. On the layouts before the hresetn mend the same limit was missed on lane 0's round clock at 65.9 to 68.4 ps. Six attempts are listed in signoff/pending. On the release run's detailed route the split across the longer side, tried against the split by groups (588fa75), left 151.6 ps after the first round against 86.0 ps, and 75.4 ps after the second against 80.6 ps (run record "Release run of 1.3"). A trial that also splits in the routed ECO's second round, from the same detailed route, left no clock sink over 55 ps, with setup +5.2 ps at SS and hold +5.2 ps at FF, but 12 SE pins of a scan_en branch in the solver fence at up to 330.5 ps against the 320 ps slew limit, whose BUFx24 driver the last repair cannot resize; it is not in the flow. Not yet tried: a last repair that buffers such a branch instead of resizing its driver, which with the second-round split would answer both limits, and one that legalizes a resized cell where its neighbours keep their pin access.
-- Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed (see the status above).
-- runs/signoff.csv holds the figures of the release run of 1.3 (written by its `--record` run), and the record check compares later runs with them.
+- Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout run of b898f53 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
+- The last repair's retry after DRT-1231 has not run on a route that stopped: the layout run's route ended clean at its first attempt.
+- Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
+- runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run), and the record check compares later runs with them.
 
 ## Use
 
