@@ -306,7 +306,7 @@ Timing budgets
 
 The hclk tree is much shallower than the clk tree, so buffers at its root, put in by the clock-tree stage after the buffer at the clk pin, bring its mean arrival to that of clk. A gap between the two means takes the same amount from the hold margin of the crossings in one direction and from their setup in the other. Setup on these register-to-register hops has hundreds of ps to spare, so the gap is held to 30 ps (3% of the clk period) for the hold padding it costs. The clock-tree stage matches the means to within 8 ps at SS, which leaves the rest for the fast corner and for the change from estimated to extracted wires. ``make port-skew`` measures the gap on the final layout at SS and FF and fails above 30 ps.
 
-Clock pin slew is judged at SS on extracted wires, and the clock-tree stage's placement estimates read long clock nets far too low: a net from one BUFx16f to three leaf buffers up to 144 um away read under 50 ps there and 91.7 ps once routed, in the first run with the 60.48 um fence. The clock-tree stage therefore splits a net by length as well as by estimated slew: a net of two sinks or more whose farthest sink is over 90 um from its buffer gets a copy of that buffer, at the same depth of the tree, for the farther half of its sinks, and the copy stands on the line from its driver to the centre of those sinks where the longer of its input wire and its farthest output wire is least. In that run, copies 98 and 100 um from their two sinks stayed under 60 ps and one 102 um from its farthest sink read 61.5 ps. The routed ECO stage then splits and upsizes what extraction still shows over 55 ps, in both of its rounds, since its route after a round moves slews by several ps. Its last repair resizes the driver of each net still over a limit, and gives a signal net whose driver is already the largest of its kind, such as a scan_en branch along a column of clock gates in the solver fence, a buffer for its farther group of sinks.
+Clock pin slew is judged at SS on extracted wires, and the clock-tree stage's placement estimates read long clock nets far too low: a net from one BUFx16f to three leaf buffers up to 144 um away read under 50 ps there and 91.7 ps once routed, in the first run with the 60.48 um fence. The clock-tree stage therefore splits a net by length as well as by estimated slew: a net of two sinks or more whose farthest sink is over 90 um from its buffer gets a copy of that buffer, at the same depth of the tree, for the farther half of its sinks, and the copy stands on the line from its driver to the centre of those sinks where the longer of its input wire and its farthest output wire is least. In that run, copies 98 and 100 um from their two sinks stayed under 60 ps and one 102 um from its farthest sink read 61.5 ps. The routed ECO stage then splits and upsizes what extraction still shows over 55 ps, in both of its rounds, since its route after a round moves slews by several ps. The last repair stage after it resizes the driver of each net still over a limit, and gives a signal net whose driver is already the largest of its kind, such as a scan_en branch along a column of clock gates in the solver fence, a buffer for its farther group of sinks.
 
 The chip may deliver hclk up to 50 ps before or after clk at the pins (integration notes). The constraints add this pin phase to the uncertainty of the paths between the two clocks (80 ps for setup, 58 ps for hold). Release 1.2 set it as a source latency of -50 and +50 ps on hclk, which counted the phase between the AHB ports and the hclk registers too, since OpenSTA gives no common-path credit to a launch at a reference pin. The AHB inputs and outputs then needed about 100 ps of hold padding (864 hold buffers) for a phase that they do not have.
 
