@@ -1,41 +1,75 @@
 # LAST REPAIR
 # Sourced by the last repair stage (flow/route_last.tcl), which runs it in a
 # session of its own on the routed ECO's database. The block's route after the
-# routed ECO's second round moves slews that nothing repairs afterwards: in
-# the first release run of 1.3 it left 3 register-file select pins at 323.8 to
-# 328.8 ps against the 320 ps slew limit and three tree pins of lane 0's round
-# clock at 62.2 to 68.4 ps against 60 ps. The driver of each net with a pin
-# over the slew limit, or with a clock pin over 55 ps at SS, becomes the next
-# larger cell of the same function and threshold voltage. A signal net whose
-# driver has no larger cell gets a buffer for its far sinks instead (SLEW
-# BUFFER below). Every other cell stays where it is and every other wire is
-# kept; the new and resized cells are legalized with the rest locked, and only
-# their nets are routed again, between the kept wires. The caller keeps the
-# database from before the repair when that route does not end clean.
+# routed ECO's second round moves slews that nothing else repairs afterwards.
+# The stage repairs in passes, each judged on parasitics extracted from its
+# routed wires, until no pin is over its slew or capacitance limit and no
+# clock pin over 60 ps at SS, and stops the flow with an error when its last
+# pass leaves any, or when a pass cannot be routed clean.
+#
+# In each pass the driver of each net with a pin over its limit, or with a
+# clock pin over 55 ps at SS, is changed once:
+# - a signal net whose wire, not its driver, sets the slew (the rise from the
+#   driver's output to the worst pin is larger than the driver's own slew, or
+#   leaves no room for a larger driver), or whose driver has no larger cell,
+#   gets a buffer for its farther group of sinks (SLEW BUFFER below);
+# - any other net's driver becomes the smallest larger cell of the same
+#   function and threshold voltage whose drive is enough for the slew at its
+#   output (DRIVE below); a clock net's driver goes one size up.
+# Every other cell stays where it is and every other wire is kept; the new
+# and resized cells are legalized with the rest locked, and only their nets
+# are routed again, between the kept wires (DETAILED ROUTE OF A PASS).
 
-# The nets with a pin over its slew limit at any corner, from OpenSTA's report.
-proc slew_violator_nets {} {
-  with_output_to_variable report { report_check_types -max_slew -violators }
+# The nets with a pin over its limit at any corner, from OpenSTA's report of
+# CHECK (max_slew or max_capacitance), as {net {pin limit value driver_slew}}
+# with the pin of the largest excess over its limit, by ratio, and the slew at
+# the net's driving pin.
+proc electrical_violator_nets {check} {
+  # with_output_to_variable evaluates its body in a scope of its own.
+  with_output_to_variable report "report_check_types -$check -violators"
   set nets {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      set pin [get_pins -quiet $pin_name]
-      if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net]} {
-          dict set nets [get_full_name $net] 1
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit value]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || $limit <= 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || $value / $limit > [lindex [dict get $nets $name] 2] / [lindex [dict get $nets $name] 1]} {
+      set driver_slew 0.0
+      foreach net_pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $net_pin direction] eq "output"} {
+          set driver_slew [get_property $net_pin slew_max]
         }
       }
+      dict set nets $name [list $pin_name $limit $value $driver_slew]
     }
   }
-  return [dict keys $nets]
+  return $nets
 }
 
-# The next larger cell of the same family (the name before its drive, as BUF
-# in BUFx12f or SDFH in SDFHx1) and threshold voltage, by width, or "". The
-# flow's excluded cells stay excluded, unless the cell is of an excluded
-# family already, as the scan flops and clock gates that the flow places.
-proc next_larger_cell {inst} {
+# The drive of a cell name, from the number after its family: 12 for BUFx12f,
+# 6.67 for ICGx6p67DC, 0.67 for INVxp67.
+proc cell_drive {name} {
+  if {![regexp {^[A-Za-z0-9]+?x(p?[0-9]\w*)_ASAP7_75t_\w+$} $name -> drive]
+      || ![regexp {^([0-9]*)(?:p([0-9]+))?} $drive -> whole fraction]} {
+    return 0.0
+  }
+  set drive [expr {$whole eq "" ? 0.0 : double($whole)}]
+  if {$fraction ne ""} {
+    set drive [expr {$drive + double("0.$fraction")}]
+  }
+  return $drive
+}
+
+# DRIVE
+# The smallest cell wider than INST's of the same family (the name before its
+# drive, as BUF in BUFx12f or SDFH in SDFHx1) and threshold voltage whose
+# drive is at least RATIO times that of INST's cell, or the one of the largest
+# drive where none is, or "" where no cell is wider. The flow's excluded cells
+# stay excluded, unless the cell is of an excluded family already, as the scan
+# flops and clock gates that the flow places.
+proc larger_cell {inst ratio} {
   set master [$inst getMaster]
   if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]\w*)_ASAP7_75t_(\w+)$} [$master getName] -> family drive vt]} {
     return ""
@@ -46,8 +80,7 @@ proc next_larger_cell {inst} {
       set excluded_family 1
     }
   }
-  set best ""
-  set best_width inf
+  set candidates {}
   foreach lib [[ord::get_db] getLibs] {
     foreach other [$lib getMasters] {
       set name [$other getName]
@@ -60,14 +93,26 @@ proc next_larger_cell {inst} {
         }
       }
       if {$excluded && !$excluded_family} continue
-      set width [$other getWidth]
-      if {$width > [$master getWidth] && $width < $best_width} {
-        set best $name
-        set best_width $width
+      if {[$other getWidth] > [$master getWidth]} {
+        lappend candidates [list $name [$other getWidth] [cell_drive $name]]
       }
     }
   }
-  return $best
+  if {![llength $candidates]} {
+    return ""
+  }
+  set need [expr {[cell_drive [$master getName]] * $ratio}]
+  set strongest ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate name width drive
+    if {$drive >= $need} {
+      return $name
+    }
+    if {$strongest eq "" || $drive > [lindex $strongest 2]} {
+      set strongest $candidate
+    }
+  }
+  return [lindex $strongest 0]
 }
 
 # SLEW BUFFER
@@ -77,12 +122,14 @@ proc next_larger_cell {inst} {
 # trial of the routed ECO that split clock nets in both rounds, from the
 # release run of 1.3's detailed route. Such a net's sinks fall into two groups
 # by where they stand (sink_groups in clock_nets.tcl), and the group farther
-# from the driver gets a buffer of its own, driven from the net: a cell of the
-# driver's master where that is a buffer, otherwise a BUFx12f of its threshold
-# voltage. The buffer stands on the line from the driver to the group's
-# centre, where the longer of its input distance and its farthest output
-# distance is least, so that both nets span about half the wire. Returns a
-# description, or "" where the net has fewer than four sinks.
+# from the driver gets a buffer of its own, driven from the net; a net of
+# fewer than four sinks gives all of them to the buffer. The buffer is a cell
+# of the driver's master where that is a buffer of drive 4 or more, otherwise
+# a BUFx4f of the driver's threshold voltage. It stands on the line from the
+# driver to the group's centre, where the longer of its input distance and
+# its farthest output distance is least, so that both nets span about half
+# the wire. Returns a description, or "" where the net has no sink or drives
+# a port.
 set slew_buffers 0
 proc buffer_far_sinks {net} {
   set block [ord::get_db_block]
@@ -98,21 +145,27 @@ proc buffer_far_sinks {net} {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] < 4 || [llength [$net getBTerms]]} {
+  if {![llength $sinks] || [llength [$net getBTerms]]} {
     return ""
   }
-  set split [sink_groups $sinks]
-  if {$split eq ""} {
-    return ""
-  }
-  lassign $split groups centres
   set box [$inst getBBox]
   set dx [expr {([$box xMin] + [$box xMax]) / 2}]
   set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}}]
-  set k [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
-  set moved [lindex $groups $k]
-  lassign [lindex $centres $k] cx cy
+  if {[llength $sinks] < 4} {
+    set moved $sinks
+    set cx [expr {[tcl::mathfunc::mean {*}[lmap sink $sinks {lindex $sink 1}]]}]
+    set cy [expr {[tcl::mathfunc::mean {*}[lmap sink $sinks {lindex $sink 2}]]}]
+  } else {
+    set split [sink_groups $sinks]
+    if {$split eq ""} {
+      return ""
+    }
+    lassign $split groups centres
+    set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}}]
+    set k [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    set moved [lindex $groups $k]
+    lassign [lindex $centres $k] cx cy
+  }
   set best_cost inf
   for {set step 0} {$step <= 20} {incr step} {
     set px [expr {$dx + $step / 20.0 * ($cx - $dx)}]
@@ -127,9 +180,11 @@ proc buffer_far_sinks {net} {
     }
   }
   set master [$inst getMaster]
-  if {![regexp {^BUFx} [$master getName]]} {
-    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  if {![regexp {^BUFx} [$master getName]] || [cell_drive [$master getName]] < 4} {
+    if {![regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
+      return ""
+    }
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt]
     if {$master eq "NULL"} {
       return ""
     }
@@ -148,64 +203,101 @@ proc buffer_far_sinks {net} {
   set y [expr {round($py - [$master getHeight] / 2.0)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  return [format "%s (%s) on %s: %s for %d of %d sinks at (%.1f, %.1f), longest wire distance %.1f um" \
-    [$inst getName] [[$inst getMaster] getName] [$net getName] $name [llength $moved] [llength $sinks] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best_cost / 1000.0}]]
+  return [format "%s (%s) on %s: %s (%s) for %d of %d sinks at (%.1f, %.1f), longest wire distance %.1f um" \
+    [$inst getName] [[$inst getMaster] getName] [$net getName] $name [$master getName] [llength $moved] \
+    [llength $sinks] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best_cost / 1000.0}]]
 }
 
-# Resizes the drivers, or buffers a signal net's far sinks where its driver
-# has no larger cell; returns the names of the resized and new cells.
-proc last_repair_resize {clock_limit} {
+# The database net of an STA net name, whose brackets the report may escape.
+proc find_db_net {name} {
   set block [ord::get_db_block]
-  set nets [slew_violator_nets]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# The changes of one pass; returns the names of the resized and new cells.
+# A slew is aimed at 80% of its limit: a driver whose output slew is D, on a
+# net whose wire adds W up to its worst pin, needs D / (0.8 * limit - W) times
+# its drive. A capacitance miss needs 1.25 times the ratio of load to limit.
+proc last_repair_changes {clock_limit} {
+  set block [ord::get_db_block]
+  set slews [electrical_violator_nets max_slew]
+  set caps [electrical_violator_nets max_capacitance]
+  set clock_nets {}
   foreach entry [slow_clock_pins $clock_limit] {
-    lappend nets [[[lindex $entry 0] getNet] getName]
+    dict set clock_nets [[[lindex $entry 0] getNet] getName] [lindex $entry 1]
   }
   set changed {}
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
+  foreach name [lsort -unique [concat [dict keys $slews] [dict keys $caps] [dict keys $clock_nets]]] {
+    set net [find_db_net $name]
     if {$net eq "NULL"} {
       puts "LAST REPAIR net $name not found in the database"
       continue
     }
     set driver [net_driver $net]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[dict exists $changed [$inst getName]]} continue
-    set bigger [next_larger_cell $inst]
-    if {$bigger eq ""} {
-      set change ""
-      if {[$net getSigType] ne "CLOCK"} {
-        set change [buffer_far_sinks $net]
-      }
-      if {$change eq ""} {
-        puts "LAST REPAIR [$inst getName] ([[$inst getMaster] getName]) on [$net getName]: no larger cell"
-      } else {
-        puts "LAST REPAIR $change"
-        dict set changed last_slew_buffer_$::slew_buffers 1
-      }
+    if {$driver eq "NULL"} {
+      puts "LAST REPAIR net $name has no driving cell"
       continue
     }
-    puts "LAST REPAIR [$inst getName] on [$net getName]: [[$inst getMaster] getName] -> $bigger"
+    set inst [$driver getInst]
+    if {[dict exists $changed [$inst getName]]} continue
+    set cell [[$inst getMaster] getName]
+    set ratio 1.0
+    set buffer 0
+    set why ""
+    if {[$net getSigType] ne "CLOCK" && [dict exists $slews $name]} {
+      lassign [dict get $slews $name] pin limit slew driver_slew
+      set wire [expr {max(0.0, $slew - $driver_slew)}]
+      set room [expr {0.8 * $limit - $wire}]
+      set why [format "%s at %.1f ps against %.1f, %.1f ps at the driver" $pin $slew $limit $driver_slew]
+      if {$wire > $driver_slew || $room <= 0} {
+        set buffer 1
+      } else {
+        set ratio [expr {max($ratio, $driver_slew / $room)}]
+      }
+    }
+    if {[dict exists $caps $name]} {
+      lassign [dict get $caps $name] pin limit load
+      set ratio [expr {max($ratio, 1.25 * $load / $limit)}]
+      set why [string trimleft [format "%s; %s at %.1f fF against %.1f" $why $pin $load $limit] "; "]
+    }
+    if {[dict exists $clock_nets $name]} {
+      set why [format "clock pin slew %.1f ps" [dict get $clock_nets $name]]
+    }
+    set bigger [expr {$buffer ? "" : [larger_cell $inst $ratio]}]
+    if {$bigger eq "" && [$net getSigType] ne "CLOCK"} {
+      set change [buffer_far_sinks $net]
+      if {$change ne ""} {
+        puts "LAST REPAIR $change ($why)"
+        dict set changed last_slew_buffer_$::slew_buffers 1
+        continue
+      }
+      set bigger [larger_cell $inst $ratio]
+    }
+    if {$bigger eq ""} {
+      puts "LAST REPAIR [$inst getName] ($cell) on [$net getName]: no larger cell and no buffer ($why)"
+      continue
+    }
+    puts "LAST REPAIR [$inst getName] on [$net getName]: $cell -> $bigger ($why)"
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
     dict set changed [$inst getName] 1
   }
   return [dict keys $changed]
 }
 
-# DETAILED ROUTE OF THE REPAIR
+# DETAILED ROUTE OF A PASS
 # In the release run of 1.3 the route of the resized clock driver's nets
 # stopped with DRT-1231 at a neighbour's pin that it had not touched
 # (u_solver/u_regfile/gen_entry[6].value[2]$_DFF_P_/SE had no access point).
 # The router's log is read as it runs; on DRT-1231 the wire of the named pin's
-# net is removed as well and the route is tried again, up to three times.
-# Returns the number of violations, or -1 when the route stopped.
-proc route_repair {report} {
+# net is removed as well and the route is tried again, up to twice. Returns
+# the number of violations, or -1 when the route stopped.
+proc route_touched {report} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
@@ -213,7 +305,7 @@ proc route_repair {report} {
       return [drc_count $report]
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt == 4 || ![llength $pins]} {
+    if {$attempt == 3 || ![llength $pins]} {
       puts "LAST REPAIR the route stopped: $message"
       return -1
     }
@@ -237,38 +329,37 @@ proc route_repair {report} {
   }
 }
 
-# One last repair on the routed database ROUTED, whose extraction is loaded.
-# Returns the database to keep: the repaired one when its route ended clean,
-# otherwise ROUTED, and then sets ::last_repair_failed, since the database in
-# memory holds the unrouted repair. Tried on the routed ECO database of the first release run
-# of 1.3: the register-file select driver went from BUFx3 to BUFx4 and lane 0's
-# two clock root buffers from BUFx12f to BUFx16f, 6 nets were routed again
-# between the kept wires, clean in 1,195 s on 5 threads and in about 17
-# minutes on 14, and the extraction read no slew violation, setup and hold
-# unchanged (+5.4 ps at SS, +4.0 ps at FF), but lane 0's round clock pins
-# still at 65.9 and 65.5 ps, since their wires, not their driver, set the
-# slew. With those two clock nets also given a rule of double width and
-# spacing, global routing dropped the rule on one of them for congestion
-# (GRT-0273) and the detailed route stood at 153 violations after 40 minutes.
-proc last_repair_round {routed} {
+# When the route between the kept wires does not end clean, every signal and
+# clock wire is removed and the block is routed again from its guides, as the
+# routed ECO does after a round that changed a clock net (an ECO route that
+# stopped with DRT-1231 routed clean that way). A route that still does not
+# end clean stops the stage.
+proc route_block {report} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+    puts "LAST REPAIR the route of the block stopped: $message"
+    return -1
+  }
+  return [drc_count $report]
+}
+
+# One pass on the routed database in memory, whose extraction is loaded.
+# Writes and returns the repaired and routed database, or stops the stage.
+proc last_repair_pass {pass} {
   global flow_dir
   set block [ord::get_db_block]
-  set slews [sta::max_slew_violation_count]
-  set slow [slow_clock_pins 60.0]
-  if {!$slews && ![llength $slow]} {
-    puts "LAST REPAIR nothing over the slew limit or 60 ps of clock pin slew"
-    return $routed
-  }
   global_route -start_incremental
   set nets_before [dict create]
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
   }
-  set changed [last_repair_resize $::clock_slew_limit]
+  set changed [last_repair_changes $::clock_slew_limit]
   if {![llength $changed]} {
-    global_route -end_incremental -allow_congestion
-    puts "LAST REPAIR no cell could be resized or buffered"
-    return $routed
+    last_repair_stop "pass $pass found no cell to resize or buffer"
   }
   global_connect
   set locked {}
@@ -311,16 +402,25 @@ proc last_repair_round {routed} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "LAST REPAIR [llength $changed] cells resized or added, [dict size $touched] nets routed again between the kept wires"
-  global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_eco_congestion_last.rpt
-  set violations [route_repair $flow_dir/5_3_eco_drc_last.rpt]
+  puts "LAST REPAIR pass $pass: [llength $changed] cells resized or added, [dict size $touched] nets routed again between the kept wires"
+  global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_last_congestion_$pass.rpt
+  set report $flow_dir/5_3_last_drc_$pass.rpt
+  set violations [route_touched $report]
   if {$violations} {
-    puts "LAST REPAIR the route ended with [expr {$violations < 0 ? "an error" : "$violations violations"}], so the database before it is kept"
-    set ::last_repair_failed 1
-    return $routed
+    puts "LAST REPAIR pass $pass: the route between the kept wires ended with [expr {$violations < 0 ? "an error" : "$violations violations"}], so every signal net is routed again"
+    set violations [route_block $report]
+    if {$violations} {
+      last_repair_stop "pass $pass: the route of the block ended with [expr {$violations < 0 ? "an error" : "$violations violations"}]"
+    }
   }
-  write_db $flow_dir/5_3_eco_last.odb
-  extract_round last $flow_dir/5_3_eco_last.odb
-  report_round "routed ECO after the last repair, extracted"
-  return $flow_dir/5_3_eco_last.odb
+  write_db $flow_dir/5_3_last_$pass.odb
+  return $flow_dir/5_3_last_$pass.odb
+}
+
+# The stage stops with an error, and writes no database, so that the flow
+# goes no further with what the repair was meant to mend.
+proc last_repair_stop {reason} {
+  puts "LAST REPAIR FAILED: $reason"
+  report_check_types -max_slew -max_capacitance -violators
+  exit 1
 }

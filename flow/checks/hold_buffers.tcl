@@ -10,8 +10,8 @@ if {![string is integer -strict $limit] || $limit < 0} {
 # STAGES
 # Each database read here, in flow order, with the stage logs between it and
 # the one before. 5_2_route and 5_4_fill repair no timing, and the last repair
-# (5_3_last) only resizes and moves, so their databases are not read, but
-# their logs are.
+# (5_3_last) only resizes drivers and adds slew buffers, so their databases
+# are not read, but their logs are.
 set stages {
   4_cts     {4_cts}
   4_2_clock {4_2_clock}
