@@ -318,3 +318,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - Both rounds of the routed ECO split slow clock nets (flow/route_eco.tcl). The last repair gives a signal net whose driver has no larger cell a buffer for its farther group of sinks, placed where the longer of its input and output distances is least, and a route stopped by DRT-1231 is tried again without the wire of the named pin's net (flow/last_repair.tcl).
      - make clock-slew at every corner and mode and sign-off's electrical check on the layout of this flow (run record "Clock pin slew in the solver fence").
+   * - DR-50
+     - A make final at THREADS=8 of 2b4964f from an empty build folder left 27 pins of four register-file nets over the 320 ps slew limit (570.9 ps at SS, 523.3 ps at FF) after the routed ECO's second round routed the block again. Their wires set the slew, so the last repair's one-step resize could not mend it, its route between the kept wires stopped with DRT-1231 and ended with 196 violations, and the stage kept the database with the violations and ended without error, so fill, final and the GDS were built on it.
+     - serious
+     - The last repair works in passes, each extracted after its route, until nothing is over its limit: a net whose wire sets its slew gets a buffer for its farther sinks, other drivers a cell of enough drive, and a route between the kept wires that is not clean is followed by a route of the whole block from its guides. Where three passes leave a violation, or a route is not clean, the stage stops the flow with an error (flow/last_repair.tcl, flow/route_last.tcl; run record "Last repair in passes").
+     - Sign-off's electrical check on the final database of a make signoff at THREADS=8 from an empty build folder; the stage's exit on an input it cannot mend (run record "Last repair in passes", section "Test on a detailed route").

@@ -132,7 +132,7 @@ The pin order file is that of releases 1.2 and 1.3. ``make views-check`` passed:
 From an empty build folder
 --------------------------
 
-A ``make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"`` of b898f53 in another fresh clone, with an empty build folder and HOME, started at 06:28 beside this run's ``--release`` run. It had not ended when this record was written, so nothing of it is reported here.
+A ``make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"`` of b898f53 in another fresh clone, with an empty build folder and HOME, started at 06:28 beside this run's ``--release`` run. Its end was not read before the build machine was replaced, so its verdicts are not known. What its logs showed by 08:08: the stages up to detailed placement (3_3_place) came out the same bytes as those of the release run of 1.3, but the clock-tree stage did not: its final detailed placement mirrored 19,713 instances where the release run's mirrored 19,714, and every later stage differed. Its routed ECO, after the second round's extraction, read 8 clock sinks over 55 ps at SS (worst 120.7 ps), setup -9.6 ps at SS and hold -10.4 ps at FF. So two runs of the same commit at the same thread count from empty build folders did not give the same layout (run record "Last repair in passes").
 
 What this run leaves open
 -------------------------

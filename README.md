@@ -8,6 +8,8 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 **Status: not signed off. Main's layout, from the layout run of b898f53 (run record "Clock pin slew in the solver fence"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** That run has release 1.3's RTL, constraints and stages through detailed route, and main's routed ECO and last repair stages, which bring every clock pin within 60 ps. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
+Main's last repair stage changed after that run (3b6286a, DR-50). A `make final THREADS=8` of 2b4964f in another fresh clone left 27 pins of four register-file nets over the 320 ps slew limit (570.9 ps at SS), which the routed ECO's second route had made and the last repair could not mend, and let them through to the GDS. The stage now repairs in passes, each on extracted parasitics, until nothing is over its limit, and otherwise stops the flow with an error (run record "Last repair in passes"). A `make signoff THREADS=8` of main from an empty build folder, its stages through the routed ECO made at 2b4964f and the rest at 3b6286a, had reached its last repair stage when this was written; its routed ECO database is the same bytes as the layout run of b898f53's, so it did not meet the register-file miss. Its end is not reported here, and the figures below are still those of the layout run of b898f53.
+
 The layout run: in a fresh clone whose build folder held the release run of 1.3's databases, logs and input stamps up to the detailed route (stages whose inputs are the same bytes at b898f53), `make build/flow/5_3_eco.odb THREADS=14` at 1028f42, then `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` at b898f53 (05:14 to 06:20 on 2026-12-29) and `signoff run --release` in the same clone. Between the two commits only the last repair script and the plan changed, neither an input of the routed ECO. It is not a release run, since its first stages were not run again. runs/signoff.csv holds its figures, and the record check compares later runs with them.
 
 | Target of the release | Limit | Release 1.2 | Release 1.3 | Main (b898f53) | Status |
@@ -147,10 +149,10 @@ Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend, DR-49 for the clock pin slew in the solver fence).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend, DR-49 for the clock pin slew in the solver fence, DR-50 for the last repair in passes).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/).
 - The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with eleven runs.
-- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that splits the clock nets over 55 ps at SS, raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that resizes the drivers still over a limit, gives a signal net whose driver has no larger cell a buffer for its farther sinks, routes their nets between the kept wires and tries the route again without a pin's wire when it stops at that pin (DRT-1231), and a final stage that rewrites the short wire ends that the GDS reader would drop.
+- Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that splits the clock nets over 55 ps at SS, raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that works in passes on extracted parasitics until no pin is over its limit, gives a net whose wire sets its slew a buffer for its farther sinks and other drivers a cell of enough drive, routes their nets between the kept wires (again without a pin's wire when the route stops at that pin, DRT-1231) or else the whole block from its guides, and stops the flow with an error where it cannot mend a violation, and a final stage that rewrites the short wire ends that the GDS reader would drop.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass: 2 h 51 min on 14 threads in the release run of 1.3. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
 - Pin access at the chip, from release 1.0.1: OpenROAD's router found no access point on any pin of the LEF view of 1.0 (DRT-0073), whose whole-layer obstructions read as wide metal, 0.072 um from a wire, against pin cut-outs of 0.048 to 0.064 um. The view now gives each obstruction layer DESIGNRULEWIDTH of its minimum width, the cut-outs keep the wide spacing from wide metal, and `make views-check` routes a pair of instances with every block pin wired from the die edge: 2,378 nets, no marker (run record "Pin access at the chip", and the release run of 1.0.1).
@@ -175,7 +177,8 @@ Open:
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout run of b898f53 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
-- The last repair's retry after DRT-1231 has not run on a route that stopped: the layout run's route ended clean at its first attempt.
+- The last repair's retry after DRT-1231, and its route of the whole block after a route that is not clean, have not run in a layout run or test: every route of the last repair so far ended clean at its first attempt.
+- Slew of the register-file nets at THREADS=8 (DR-50): main's last repair is made to mend such misses or stop the flow, but no layout run of main has yet met them. The layout run at THREADS=8 gave the same routed ECO database as the layout run of b898f53, not the layout of the miss. Two fresh clones of the same stage inputs at the same thread count have given different layouts, at 8 threads (the miss and this run) and at 14 (run record "Clock pin slew in the solver fence", section "From an empty build folder"), where the runs of one build folder repeat exactly; where they part was not found, so a release run's layout cannot be told in advance.
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
 - runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run), and the record check compares later runs with them.
 
