@@ -64,12 +64,21 @@ Its last repair stage, at 3b6286a, found the 12 pins on one net and made the sam
    LAST REPAIR wire8745 (BUFx24_ASAP7_75t_L) on net8729: last_slew_buffer_1 (BUFx24_ASAP7_75t_L) for 37 of 72 sinks at (211.9, 52.9), longest wire distance 24.2 um (wire8744/A at 330.4 ps against 320.0, 33.7 ps at the driver)
    LAST REPAIR pass 1: 1 cells resized or added, 2 nets routed again between the kept wires
 
-The run had not ended when this record was written; its route, extraction, fill, final, views and sign-off are not reported here.
+.. code-block:: text
+
+   TIMING last repair pass 1, extracted, slow: setup WNS 5.3 ps TNS 0.0 ps, hold WNS 18.2 ps TNS 0.0 ps
+   TIMING last repair pass 1, extracted, fast: setup WNS 311.0 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+   CLOCK last repair pass 1, extracted, 0 clock sinks over 55 ps at SS, worst 0.0 ps
+   ELECTRICAL last repair pass 1, extracted, 0 max slew and 0 max capacitance violations
+   LAST REPAIR 1 passes, nothing over the slew or capacitance limit or 60 ps of clock pin slew
+   STAGE 5_3_last 1752 s
+
+The route of the two nets between the kept wires ended clean (165 violations after its first iteration). The run had reached fill when this record was written; its final database, views and sign-off are not reported here.
 
 What is open
 ------------
 
-- Sign-off's electrical check on a final database of main's flow at THREADS=8 from an empty build folder: not yet read, as the run above had not ended.
+- Sign-off's electrical check on a final database of main's flow at THREADS=8 from an empty build folder: not yet read, as the run above had not ended. The last repair's own extraction read no violation at SS or FF; TT was not read.
 - The register-file miss itself has not been met by the new stage in a layout run: this run's layout is not the miss's.
 - Two fresh clones of the same stage inputs at the same thread count gave different layouts; where they part was not found.
 - The route of the whole block after a route that is not clean, and the retry after DRT-1231, have not run: every route so far ended clean.

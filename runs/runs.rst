@@ -487,10 +487,10 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 7,145.8 (sign-off)
      - Clock pin slew in the solver fence
    * - Layout run of main at 8 threads from an empty build folder (2b4964f through the routed ECO, 3b6286a after it)
-     - routed ECO (same bytes as the layout run of b898f53's), last repair running when recorded
-     - +5.2 / +311.0 (routed ECO after round 2)
+     - routed ECO (same bytes as the layout run of b898f53's), last repair in one pass (a buffer on the scan_en branch); fill and sign-off not read
+     - +5.3 / +311.0 (last repair, extracted)
      - 0
-     - +18.2 / +5.2 (routed ECO after round 2; 0 clock sinks over 55 ps, 12 pins of the scan_en branch over 320 ps)
+     - +18.2 / +5.2 (last repair, extracted; no pin over a slew or capacitance limit, no clock sink over 55 ps)
      - 0
      - not read
      -

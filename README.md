@@ -8,7 +8,7 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 **Status: not signed off. Main's layout, from the layout run of b898f53 (run record "Clock pin slew in the solver fence"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** That run has release 1.3's RTL, constraints and stages through detailed route, and main's routed ECO and last repair stages, which bring every clock pin within 60 ps. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
-Main's last repair stage changed after that run (3b6286a, DR-50). A `make final THREADS=8` of 2b4964f in another fresh clone left 27 pins of four register-file nets over the 320 ps slew limit (570.9 ps at SS), which the routed ECO's second route had made and the last repair could not mend, and let them through to the GDS. The stage now repairs in passes, each on extracted parasitics, until nothing is over its limit, and otherwise stops the flow with an error (run record "Last repair in passes"). A `make signoff THREADS=8` of main from an empty build folder, its stages through the routed ECO made at 2b4964f and the rest at 3b6286a, had reached its last repair stage when this was written; its routed ECO database is the same bytes as the layout run of b898f53's, so it did not meet the register-file miss. Its end is not reported here, and the figures below are still those of the layout run of b898f53.
+Main's last repair stage changed after that run (3b6286a, DR-50). A `make final THREADS=8` of 2b4964f in another fresh clone left 27 pins of four register-file nets over the 320 ps slew limit (570.9 ps at SS), which the routed ECO's second route had made and the last repair could not mend, and let them through to the GDS. The stage now repairs in passes, each on extracted parasitics, until nothing is over its limit, and otherwise stops the flow with an error (run record "Last repair in passes"). A `make signoff THREADS=8` of main from an empty build folder, its stages through the routed ECO made at 2b4964f and the rest at 3b6286a, gave a routed ECO database of the same bytes as the layout run of b898f53's, so it did not meet the register-file miss; its last repair stage buffered the scan_en branch in one pass and left no pin over a limit (setup +5.3 ps at SS, hold +5.2 ps at FF, 1,752 s). It had reached fill when this was written, so its sign-off is not reported, and the figures below are still those of the layout run of b898f53. CI PASS in 990 s on a fresh clone of addc07e, THREADS=4 and an empty HOME, beside that run.
 
 The layout run: in a fresh clone whose build folder held the release run of 1.3's databases, logs and input stamps up to the detailed route (stages whose inputs are the same bytes at b898f53), `make build/flow/5_3_eco.odb THREADS=14` at 1028f42, then `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` at b898f53 (05:14 to 06:20 on 2026-12-29) and `signoff run --release` in the same clone. Between the two commits only the last repair script and the plan changed, neither an input of the routed ECO. It is not a release run, since its first stages were not run again. runs/signoff.csv holds its figures, and the record check compares later runs with them.
 
