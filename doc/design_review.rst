@@ -323,3 +323,8 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - serious
      - The last repair works in passes, each extracted after its route, until nothing is over its limit: a net whose wire sets its slew gets a buffer for its farther sinks, other drivers a cell of enough drive, and a route between the kept wires that is not clean is followed by a route of the whole block from its guides. Where three passes leave a violation, or a route is not clean, the stage stops the flow with an error (flow/last_repair.tcl, flow/route_last.tcl; run record "Last repair in passes").
      - Sign-off's electrical check on the final database of a make signoff at THREADS=8 from an empty build folder; the stage's exit on an input it cannot mend (run record "Last repair in passes", section "Test on a detailed route").
+   * - DR-51
+     - A make final at THREADS=8 of c3890d2 from an empty build folder left setup at -7.2 ps at SS and hold at -13.5 ps at SS and -29.5 ps at FF after the routed ECO's second round routed the block again, which the last repair neither repaired nor stopped on. Its two slew buffers, legalized between register-file flops and the scan_en column, made its route between the kept wires stop with DRT-1231 at a neighbouring flop's SE pin and end with 143 violations on the new nets, as did its route of the whole block from the incremental guides, so the stage stopped the flow and no layout came of the build.
+     - serious
+     - The last repair also repairs setup and hold at SS and FF, to the routed ECO's 5 ps, where its input misses them, and gives a clock net whose wire sets its slew a copy of its driver for its farther sinks; it stops the flow unless setup and hold are met as well. Its new and resized cells are legalized with a free site on each side, and its route of the whole block follows a new global route (flow/last_repair.tcl, flow/route_last.tcl; run record "Last repair of timing").
+     - Sign-off's slack, electrical and clocks checks and make clock-slew on a make signoff at THREADS=8 from an empty build folder; the stage on a database with misses of each kind (run record "Last repair of timing", section "Test on a detailed route").

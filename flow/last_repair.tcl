@@ -1,24 +1,39 @@
 # LAST REPAIR
 # Sourced by the last repair stage (flow/route_last.tcl), which runs it in a
-# session of its own on the routed ECO's database. The block's route after the
-# routed ECO's second round moves slews that nothing else repairs afterwards.
-# The stage repairs in passes, each judged on parasitics extracted from its
-# routed wires, until no pin is over its slew or capacitance limit and no
-# clock pin over 60 ps at SS, and stops the flow with an error when its last
-# pass leaves any, or when a pass cannot be routed clean.
+# session of its own on the routed ECO's database. The routed ECO's second
+# round routes every net of the block again when it changed a clock net, and
+# that route moves setup, hold, signal slew and clock pin slew, which nothing
+# else repairs afterwards: in a clean build of c3890d2 at THREADS=8 it left
+# setup at -7.2 ps at SS, hold at -13.5 ps at SS and -29.5 ps at FF, 16 pins
+# over their slew limit and a clock pin at 124.8 ps. The stage repairs in
+# passes, each judged on parasitics extracted from its routed wires, until
+# setup and hold are met at SS and FF, no pin is over its slew or capacitance
+# limit and no clock pin over 60 ps at SS, and stops the flow with an error
+# when its last pass leaves any of these, or when a pass cannot be routed
+# clean.
 #
-# In each pass the driver of each net with a pin over its limit, or with a
-# clock pin over 55 ps at SS, is changed once:
-# - a signal net whose wire, not its driver, sets the slew (the rise from the
-#   driver's output to the worst pin is larger than the driver's own slew, or
-#   leaves no room for a larger driver), or whose driver has no larger cell,
-#   gets a buffer for its farther group of sinks (SLEW BUFFER below);
-# - any other net's driver becomes the smallest larger cell of the same
-#   function and threshold voltage whose drive is enough for the slew at its
-#   output (DRIVE below); a clock net's driver goes one size up.
+# In each pass:
+# - the driver of each net with a pin over its slew or capacitance limit, or
+#   with a clock pin over 55 ps at SS, is changed once:
+#   - a signal net whose wire, not its driver, sets the slew (the rise from
+#     the driver's output to the worst pin is larger than the driver's own
+#     slew, or leaves no room for a larger driver), or whose driver has no
+#     larger cell, gets a buffer for its farther group of sinks (SLEW BUFFER
+#     below);
+#   - a clock net of four sinks or more whose wire sets the slew in the same
+#     sense gets a copy of its driver for its farther group of sinks, as in
+#     the routed ECO (split_clock_net in clock_nets.tcl); any other clock
+#     net's driver goes one size up;
+#   - any other net's driver becomes the smallest larger cell of the same
+#     function and threshold voltage whose drive is enough for the slew at
+#     its output (DRIVE below);
+# - then setup is repaired to a margin of 5 ps and hold to a margin of 5 ps
+#   at SS and FF, as in the routed ECO's rounds, with the scan links padded
+#   first and the kit's delay cells free for hold (TIMING below).
 # Every other cell stays where it is and every other wire is kept; the new
-# and resized cells are legalized with the rest locked, and only their nets
-# are routed again, between the kept wires (DETAILED ROUTE OF A PASS).
+# and resized cells are legalized with a free site on each side and the rest
+# locked, and only their nets are routed again, between the kept wires
+# (DETAILED ROUTE OF A PASS).
 
 # The nets with a pin over its limit at any corner, from OpenSTA's report of
 # CHECK (max_slew or max_capacitance), as {net {pin limit value driver_slew}}
@@ -227,8 +242,12 @@ proc last_repair_changes {clock_limit} {
   set slews [electrical_violator_nets max_slew]
   set caps [electrical_violator_nets max_capacitance]
   set clock_nets {}
+  # The pins come worst first, and each net keeps its worst.
   foreach entry [slow_clock_pins $clock_limit] {
-    dict set clock_nets [[[lindex $entry 0] getNet] getName] [lindex $entry 1]
+    set name [[[lindex $entry 0] getNet] getName]
+    if {![dict exists $clock_nets $name]} {
+      dict set clock_nets $name [lindex $entry 1]
+    }
   }
   set changed {}
   foreach name [lsort -unique [concat [dict keys $slews] [dict keys $caps] [dict keys $clock_nets]]] {
@@ -265,7 +284,18 @@ proc last_repair_changes {clock_limit} {
       set why [string trimleft [format "%s; %s at %.1f fF against %.1f" $why $pin $load $limit] "; "]
     }
     if {[dict exists $clock_nets $name]} {
-      set why [format "clock pin slew %.1f ps" [dict get $clock_nets $name]]
+      set pin_slew [dict get $clock_nets $name]
+      set driver_slew [get_property [get_pins [$driver getName]] slew_max]
+      set why [format "clock pin slew %.1f ps, %.1f ps at the driver" $pin_slew $driver_slew]
+      if {$pin_slew - $driver_slew > $driver_slew} {
+        set ::new_clock_net ""
+        set change [split_clock_net $net]
+        if {$change ne ""} {
+          puts "LAST REPAIR $change ($why)"
+          dict set changed $::clock_split_prefix$::clock_splits 1
+          continue
+        }
+      }
     }
     set bigger [expr {$buffer ? "" : [larger_cell $inst $ratio]}]
     if {$bigger eq "" && [$net getSigType] ne "CLOCK"} {
@@ -286,6 +316,27 @@ proc last_repair_changes {clock_limit} {
     dict set changed [$inst getName] 1
   }
   return [dict keys $changed]
+}
+
+# TIMING
+# Setup at SS and hold at SS and FF, repaired on the pass's extracted
+# parasitics as in the routed ECO's rounds, to the same margins of 5 ps, and
+# only where the pass's input misses them, so that a pass for slew alone
+# changes no more cells than it needs. Scan links under the hold margin get
+# delay cells of their own first (pad_scan_links in setup.tcl), and the kit's
+# delay cells are free for the hold repair alone.
+proc last_repair_timing {setup hold} {
+  if {$setup < 0} {
+    puts [format "LAST REPAIR setup WNS %.1f ps: setup repair to a margin of 5 ps" $setup]
+    repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+  }
+  if {$hold < 0} {
+    puts [format "LAST REPAIR hold WNS %.1f ps: hold repair to a margin of 5 ps" $hold]
+    pad_scan_links 5
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  }
 }
 
 # DETAILED ROUTE OF A PASS
@@ -330,16 +381,21 @@ proc route_touched {report} {
 }
 
 # When the route between the kept wires does not end clean, every signal and
-# clock wire is removed and the block is routed again from its guides, as the
-# routed ECO does after a round that changed a clock net (an ECO route that
-# stopped with DRT-1231 routed clean that way). A route that still does not
-# end clean stops the stage.
-proc route_block {report} {
+# clock wire is removed, the block is routed globally again, not from the
+# incremental route's guides, which may cross full gcell edges
+# (-allow_congestion), and then in detail, as the routed ECO does after a
+# round that changed a clock net (an ECO route that stopped with DRT-1231
+# routed clean that way). In the clean build of c3890d2 the route from the
+# incremental guides stayed at 143 to 145 violations from its tenth
+# iteration to its sixty-fourth. A route that still does not end clean stops
+# the stage.
+proc route_block {report congestion} {
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -congestion_report_file $congestion
   if {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
     puts "LAST REPAIR the route of the block stopped: $message"
     return -1
@@ -347,17 +403,42 @@ proc route_block {report} {
   return [drc_count $report]
 }
 
-# One pass on the routed database in memory, whose extraction is loaded.
-# Writes and returns the repaired and routed database, or stops the stage.
-proc last_repair_pass {pass} {
+# NEW CELLS
+# In the clean build of c3890d2 the first pass's two new buffers were
+# legalized, with every other cell locked, into gaps between the register
+# file's flops and the scan_en column; the route between the kept wires
+# stopped with DRT-1231 at a neighbouring flop's SE pin, and ended, as did the
+# route of the whole block, with 143 violations on the new nets (end-of-line
+# keep-outs and shorts at their pins). A new or resized cell is therefore
+# legalized with one free site on each side, so that no pin of it stands
+# beside a pin of a neighbour that the first route's pin access did not meet.
+set last_padding 1
+
+# One pass on the routed database in memory, whose extraction is loaded, with
+# its worst setup and hold slack. Writes and returns the repaired and routed
+# database, or stops the stage.
+proc last_repair_pass {pass setup hold} {
   global flow_dir
   set block [ord::get_db_block]
   global_route -start_incremental
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  }
   set nets_before [dict create]
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
   }
-  set changed [last_repair_changes $::clock_slew_limit]
+  last_repair_changes $::clock_slew_limit
+  last_repair_timing $setup $hold
+  # The changed cells: the new ones and those of another master.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
   if {![llength $changed]} {
     last_repair_stop "pass $pass found no cell to resize or buffer"
   }
@@ -368,15 +449,23 @@ proc last_repair_pass {pass} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  foreach name $changed {
+    dpl::set_padding_inst [$block findInst $name] $::last_padding $::last_padding
+  }
   join_fence
   detailed_placement
+  foreach name $changed {
+    dpl::set_padding_inst [$block findInst $name] 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
   foreach name $changed {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    puts [format "LAST REPAIR %s legalized at (%.1f, %.1f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "LAST REPAIR %s (%s) legalized at (%.1f, %.1f)" $name [[$inst getMaster] getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
   # The touched nets: those of the new and resized cells, and those whose
   # pins changed.
@@ -407,8 +496,8 @@ proc last_repair_pass {pass} {
   set report $flow_dir/5_3_last_drc_$pass.rpt
   set violations [route_touched $report]
   if {$violations} {
-    puts "LAST REPAIR pass $pass: the route between the kept wires ended with [expr {$violations < 0 ? "an error" : "$violations violations"}], so every signal net is routed again"
-    set violations [route_block $report]
+    puts "LAST REPAIR pass $pass: the route between the kept wires ended with [expr {$violations < 0 ? "an error" : "$violations violations"}], so the block is routed again"
+    set violations [route_block $report $flow_dir/5_3_last_congestion_${pass}_block.rpt]
     if {$violations} {
       last_repair_stop "pass $pass: the route of the block ended with [expr {$violations < 0 ? "an error" : "$violations violations"}]"
     }
@@ -422,5 +511,7 @@ proc last_repair_pass {pass} {
 proc last_repair_stop {reason} {
   puts "LAST REPAIR FAILED: $reason"
   report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
   exit 1
 }
