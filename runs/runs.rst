@@ -495,6 +495,15 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - not read
      -
      - Last repair in passes
+   * - Last repair stage of 9e61562 on the detailed route of the layout run of 9e61562, taken as the routed ECO's database (4 threads)
+     - last repair, three passes, stopped with LAST REPAIR FAILED: 5 clock sinks over 55 ps (worst 93.0 ps); c3890d2's stage on the same input left setup and hold as they were
+     - +2.7 / +309.3 (last repair, extracted)
+     - 0
+     - +17.9 / +5.4 (last repair, extracted; no pin over a slew or capacitance limit)
+     - 0
+     - 0 (each pass's route)
+     -
+     - Last repair of timing
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

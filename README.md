@@ -8,7 +8,7 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 **Status: not signed off. Main's layout, from the layout run of b898f53 (run record "Clock pin slew in the solver fence"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** That run has release 1.3's RTL, constraints and stages through detailed route, and main's routed ECO and last repair stages, which bring every clock pin within 60 ps. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
-Main's last repair stage changed after that run (3b6286a, DR-50). A `make final THREADS=8` of 2b4964f in another fresh clone left 27 pins of four register-file nets over the 320 ps slew limit (570.9 ps at SS), which the routed ECO's second route had made and the last repair could not mend, and let them through to the GDS. The stage now repairs in passes, each on extracted parasitics, until nothing is over its limit, and otherwise stops the flow with an error (run record "Last repair in passes"). A `make signoff THREADS=8` of main from an empty build folder, its stages through the routed ECO made at 2b4964f and the rest at 3b6286a, gave a routed ECO database of the same bytes as the layout run of b898f53's, so it did not meet the register-file miss; its last repair stage buffered the scan_en branch in one pass and left no pin over a limit (setup +5.3 ps at SS, hold +5.2 ps at FF, 1,752 s). It had reached fill when this was written, so its sign-off is not reported, and the figures below are still those of the layout run of b898f53. CI PASS in 990 s on a fresh clone of addc07e, THREADS=4 and an empty HOME, beside that run.
+Main's last repair stage changed after that run (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. A `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` of main from an empty build folder and HOME, its stages through the routed ECO made at c3890d2 and the rest at 9e61562 (the two differ in no input of an earlier stage), gave a routed ECO database of the same bytes as the layout run of b898f53's, with setup and hold met and 12 scan_en pins over the slew limit, and its last repair buffered them in one pass. Its sign-off had not ended when this was written, so the figures below are still those of the layout run of b898f53.
 
 The layout run: in a fresh clone whose build folder held the release run of 1.3's databases, logs and input stamps up to the detailed route (stages whose inputs are the same bytes at b898f53), `make build/flow/5_3_eco.odb THREADS=14` at 1028f42, then `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` at b898f53 (05:14 to 06:20 on 2026-12-29) and `signoff run --release` in the same clone. Between the two commits only the last repair script and the plan changed, neither an input of the routed ECO. It is not a release run, since its first stages were not run again. runs/signoff.csv holds its figures, and the record check compares later runs with them.
 
@@ -177,8 +177,9 @@ Open:
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
 - Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout run of b898f53 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
-- The last repair's retry after DRT-1231, and its route of the whole block after a route that is not clean, have not run in a layout run or test: every route of the last repair so far ended clean at its first attempt.
-- Slew of the register-file nets at THREADS=8 (DR-50): main's last repair is made to mend such misses or stop the flow, but no layout run of main has yet met them. The layout run at THREADS=8 gave the same routed ECO database as the layout run of b898f53, not the layout of the miss. Two fresh clones of the same stage inputs at the same thread count have given different layouts, at 8 threads (the miss and this run) and at 14 (run record "Clock pin slew in the solver fence", section "From an empty build folder"), where the runs of one build folder repeat exactly; where they part was not found, so a release run's layout cannot be told in advance.
+- The last repair's retry after DRT-1231, and its route of the whole block after a route that is not clean, have not run in a layout run or test of main's flow: every route of the stage so far ended clean at its first attempt, in the test of the run record "Last repair of timing" too. In a clean build of c3890d2 elsewhere both ran and did not end clean (143 violations on two new buffers' nets); 9e61562 legalizes new cells with a free site on each side and routes the whole block from a new global route, which has not yet met such a case.
+- Clock pin slew on a layout whose routed ECO leaves clock pins over 60 ps (DR-51): the last repair splits or upsizes their nets and routes them between the kept wires, where their wires through the solver fence set the slew again. On the detailed route taken as its input (run record "Last repair of timing", section "Test on a detailed route") it met setup, hold, slew and capacitance in three passes and left 5 clock sinks over 55 ps (worst 93.0 ps), and stopped the flow with an error. The routed ECO routes the whole block after a clock change and met those pins; the last repair does not, since that route is what moves setup and hold.
+- Clean builds of the same commit at the same thread count part at the clock-tree stage: its last legalization mirrors one clock buffer (delaybuf_76_clk) in some runs and not in others, and every later stage differs (run record "Last repair of timing", section "Where the clean builds part"). Why was not found. Main's flow has taken only the unmirrored layout through sign-off. A clean build of c3890d2 elsewhere gave another layout, with setup and hold misses after the routed ECO that the last repair now repairs; which orientation that cell had there was not read, and no layout other than the unmirrored one has been through 9e61562's stage.
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
 - runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run), and the record check compares later runs with them.
 
