@@ -78,3 +78,23 @@ After the mend (9e61562, 8,495 s at 4 threads):
    LAST REPAIR FAILED: after 3 passes, setup WNS 2.7 ps, hold WNS 5.4 ps, 0 max slew and 0 max capacitance violations, worst clock pin 93.0 ps
 
 Pass 1 split the four slow clock nets (each from one BUFx12 copy of the clock-tree stage in the solver fence), buffered the scan_en branch, resized two cells for setup and put in 24 HB4xp67 for hold, after three delay cells on scan links. Every route between the kept wires ended clean at its first attempt (no DRT-1231, no route of the whole block). Setup, hold, slew and capacitance were met from pass 3 on; clock pin slew was not. The split nets were routed between the kept wires, and their new wires through the fence set the slew again: the worst clock pin went from 142.7 to 131.5, 102.0 and 93.0 ps, and the lane 0 round and add clock gates (ICGx5p33DC after pass 2, ICGx8DC) had no larger cell. The stage stopped the flow with an error, as it is made to where it cannot mend a miss. On this input, which has not had the routed ECO's two rounds, the routed ECO itself met every clock pin: its rounds route the block again in full after a clock change (section "The layout run").
+
+The layout run
+--------------
+
+A fresh clone of c3890d2, with an empty build folder and HOME: ``make build/flow/5_3_eco.odb THREADS=8`` (14:58 to 19:32 on 2026-12-30), then, in the same clone at 9e61562, ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"``. Between the two commits only the last repair stage's scripts, the plan and the design review changed, none an input of a stage before the last repair, and make ran none of those stages again. Stage times at 8 threads: floorplan stages 124 s, global placement 409 s, stitching 9 s, detailed placement 84 s, clock trees 836 s, clock ECO 295 s, global route 1,677 s, detailed route 3,455 s, routed ECO 8,766 s, last repair 1,634 s, fill 48 s, final 222 s. The tests above and the second clone's first stages ran beside it.
+
+Its clock-tree stage left delaybuf_76_clk unmirrored, and its routed ECO's rounds read as those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), figure for figure; its routed ECO database is the same bytes (md5 ddcd88ef2aabecc5db38ec4185a9731f), with setup +5.2 ps at SS, hold +5.2 ps at FF, no clock sink over 55 ps and 12 scan_en pins over the slew limit. The last repair needed one pass:
+
+.. code-block:: text
+
+   LAST REPAIR wire8745 (BUFx24_ASAP7_75t_L) on net8729: last_slew_buffer_1 (BUFx24_ASAP7_75t_L) for 37 of 72 sinks at (211.9, 52.9), longest wire distance 24.2 um (wire8744/A at 330.4 ps against 320.0, 33.7 ps at the driver)
+   LAST REPAIR last_slew_buffer_1 (BUFx24_ASAP7_75t_L) legalized at (209.8, 52.9)
+   LAST REPAIR pass 1: 1 cells resized or added, 2 nets routed again between the kept wires
+   TIMING last repair pass 1, extracted, slow: setup WNS 5.3 ps TNS 0.0 ps, hold WNS 18.2 ps TNS 0.0 ps
+   TIMING last repair pass 1, extracted, fast: setup WNS 311.0 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+   CLOCK last repair pass 1, extracted, 0 clock sinks over 55 ps at SS, worst 0.0 ps
+   ELECTRICAL last repair pass 1, extracted, 0 max slew and 0 max capacitance violations
+   LAST REPAIR 1 passes, setup WNS 5.3 ps and hold WNS 5.2 ps, nothing over the slew or capacitance limit or 60 ps of clock pin slew
+
+The route of the two nets between the kept wires ended clean (165 violations after its first iteration, 15 after its second). ``make integration-figures`` on its final database printed the same figures as on the layout run of b898f53's (clk insertion at SS 345.8 ps mean, 292.3 to 402.4 ps; clock pin slew of registers and SRAMs at most 34.5 ps; 58,995 placed cells, 20.0% SLVT).

@@ -8,7 +8,7 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 **Status: not signed off. Main's layout, from the layout run of b898f53 (run record "Clock pin slew in the solver fence"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** That run has release 1.3's RTL, constraints and stages through detailed route, and main's routed ECO and last repair stages, which bring every clock pin within 60 ps. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
-Main's last repair stage changed after that run (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. A `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` of main from an empty build folder and HOME, its stages through the routed ECO made at c3890d2 and the rest at 9e61562 (the two differ in no input of an earlier stage), gave a routed ECO database of the same bytes as the layout run of b898f53's, with setup and hold met and 12 scan_en pins over the slew limit, and its last repair buffered them in one pass. Its sign-off had not ended when this was written, so the figures below are still those of the layout run of b898f53.
+Main's last repair stage changed after that run (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. A `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` of main from an empty build folder and HOME, its stages through the routed ECO made at c3890d2 and the rest at 9e61562 (the two differ in no input of an earlier stage), gave a routed ECO database of the same bytes as the layout run of b898f53's, with setup and hold met and 12 scan_en pins over the slew limit; its last repair buffered them in one pass and left nothing over a limit (setup +5.3 ps at SS, hold +5.2 ps at FF; run record "Last repair of timing", section "The layout run"). Its sign-off command had passed slack, electrical, clocks, corners, DRC and every own script but assertion-faults, and not yet ended, when this was written, so the figures below are still those of the layout run of b898f53.
 
 The layout run: in a fresh clone whose build folder held the release run of 1.3's databases, logs and input stamps up to the detailed route (stages whose inputs are the same bytes at b898f53), `make build/flow/5_3_eco.odb THREADS=14` at 1028f42, then `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` at b898f53 (05:14 to 06:20 on 2026-12-29) and `signoff run --release` in the same clone. Between the two commits only the last repair script and the plan changed, neither an input of the routed ECO. It is not a release run, since its first stages were not run again. runs/signoff.csv holds its figures, and the record check compares later runs with them.
 
