@@ -6,7 +6,7 @@ Fogbow-IQC integration notes
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of release 1.2's function, with the power and area that closure had spent taken back: 45.5 mW at the sustained workload against 55.2 mW, and 7,145 um2 of cells against 7,931 um2. The figures below come from the layout run of commit b898f53 (run record "Clock pin slew in the solver fence"), printed by ``make integration-figures`` and the sign-off command. That run has release 1.3's RTL and constraints, and the same stages up to detailed routing, and lays out the last stages again so that every pin of the clock trees meets its transition limit. The outline, the pins and the pin order file are those of 1.2. Every other view is written from that layout, so the chip must take the whole set again; those of release 1.3's own release run (run record "Release run of 1.3") differ from them.
+Release 1.3 is a new layout of release 1.2's function, with the power and area that closure had spent taken back: 45.5 mW at the sustained workload against 55.2 mW, and 7,145 um2 of cells against 7,931 um2. The figures below come from the layout run of commit 9e61562 at 8 threads from an empty build folder (run record "Last repair of timing"), printed by ``make integration-figures`` and the sign-off command; each is the same in the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated. Both have release 1.3's RTL and constraints, and lay out the last stages again so that every pin of the clock trees meets its transition limit. The outline, the pins and the pin order file are those of 1.2. Every other view is written from that layout, so the chip must take the whole set again; those of release 1.3's own release run (run record "Release run of 1.3") differ from them.
 
 Two changes reach the chip. An AHB write whose data phase meets ``hresetn`` is no longer made with the data that the master drives in reset: from the first ``hclk`` edge that sees ``hresetn`` low the block takes no transfer, loads no write data and raises no request (plan, Clocks, resets and modes). The pin phase budget between ``clk`` and ``hclk`` is carried as inter-clock uncertainty, no longer as a source latency of ``hclk`` (see Clocks), so the SDC views carry no source latency on ``hclk``.
 
@@ -88,7 +88,7 @@ Clocks
 
 ``hclk`` is ``clk`` divided by two outside the block, and each rising edge of ``hclk`` must fall on a rising edge of ``clk``. Paths between the two clocks are timed as ordinary one-cycle paths, so the chip must deliver the two clocks in phase at the pins. We allow a pin phase budget of 50 ps: ``hclk`` may reach its pin up to 50 ps before or after ``clk``. The constraints carry this budget as inter-clock uncertainty on the paths between the two clocks, 80 ps for setup and 58 ps for hold (the 30 ps and 8 ps of each clock plus the 50 ps). Release 1.2's constraints carried it as a source latency of -50 ps early and +50 ps late on ``hclk``, which also set the AHB ports 100 ps apart from the ``hclk`` registers that they are timed against.
 
-The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), printed by ``make integration-figures``. "The layout run" below means that run.
+The chip balances its own registers against the block's mean insertion delay, the figure the port budgets count from. The views give each clock's minimum and maximum insertion delay as clock tree path arcs. The figures are those of the layout run of 9e61562 (run record "Last repair of timing"), printed by ``make integration-figures``, and the same in the layout run of b898f53. "The layout run" below means the run of 9e61562.
 
 .. list-table::
    :header-rows: 1

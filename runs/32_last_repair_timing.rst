@@ -98,3 +98,22 @@ Its clock-tree stage left delaybuf_76_clk unmirrored, and its routed ECO's round
    LAST REPAIR 1 passes, setup WNS 5.3 ps and hold WNS 5.2 ps, nothing over the slew or capacitance limit or 60 ps of clock pin slew
 
 The route of the two nets between the kept wires ended clean (165 violations after its first iteration, 15 after its second). ``make integration-figures`` on its final database printed the same figures as on the layout run of b898f53's (clk insertion at SS 345.8 ps mean, 292.3 to 402.4 ps; clock pin slew of registers and SRAMs at most 34.5 ps; 58,995 placed cells, 20.0% SLVT).
+
+Its sign-off (19:32 to 21:00, 6,156 s for the whole make signoff from the last repair on):
+
+- ``signoff run`` within make: SIGNOFF OPEN (27 passed; open: mutants), with slack 42 of 42 (setup +5.3 ps at SS, hold +18.6 ps at SS, +10.0 ps at TT, +5.2 ps at FF), electrical 13 of 13 (worst slew 295.7 ps, against 320), clocks 16 of 16 (port registers 44.3 ps off the clk mean at SS; register clock pins at most 29.6 ps at TT), IR drop 0.82%, power 45.46 mW, cell area 7,145.8 um2, and routing, DRC, LVS, equivalence, bench and gate simulation passing. The ``--record`` run wrote its 16 figures to runs/signoff.csv, the same as the layout run of b898f53's, so the file did not change.
+- Own scripts: all pass but assertion-faults (134 of 137, the three listed); ``make clock-slew`` passes at every corner and mode, worst 53.6 ps at SS over 13,223 pins of the tree; ``make hold-buffers`` 1,080.
+
+The layout picture is runs/route_last_repair_timing.png (``make route-image`` on its final database).
+
+.. image:: route_last_repair_timing.png
+   :alt: Routed fogbow_iqc of the layout run of 9e61562, supply nets hidden
+
+What is open
+------------
+
+- Clock pin slew where the routed ECO leaves clock pins over 60 ps: the last repair routes the nets that it splits or upsizes between the kept wires, and on the detailed route above their wires through the solver fence kept 5 clock sinks over 55 ps (93.0 ps) after three passes, so the stage stopped the flow. The routed ECO routes the whole block after a clock change, which met those pins there; the last repair does not, since that route is what moves setup and hold after it.
+- The layout run did not have the misses that the stage was changed for: its routed ECO database is the layout run of b898f53's. The clean build of c3890d2 that had them was made elsewhere and its layout was not made again here.
+- Clean builds of one commit part at the clock-tree stage's mirror step (section "Where the clean builds part"); why is not found.
+- The route of the whole block after a route that is not clean, and the retry after DRT-1231, have not run in main's flow on this machine: every route of the stage ended clean at its first attempt, here and in the test.
+- Mutants 80% of 30 and assertion-faults 134 of 137, unchanged (signoff/pending).

@@ -504,6 +504,15 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 (each pass's route)
      -
      - Last repair of timing
+   * - Layout run of main at 8 threads from an empty build folder (c3890d2 through the routed ECO, 9e61562 after it)
+     - routed ECO (same bytes as the layout run of b898f53's), last repair in one pass, fill, final, views, signoff run (OPEN: mutants; electrical 13 of 13) and own scripts (clock-slew passes at 53.6 ps)
+     - +5.3 / +311.0 (sign-off)
+     - 0
+     - +18.6 / +5.2 (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 7,145.8 (sign-off)
+     - Last repair of timing
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

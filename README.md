@@ -6,19 +6,19 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Main's layout, from the layout run of b898f53 (run record "Clock pin slew in the solver fence"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** That run has release 1.3's RTL, constraints and stages through detailed route, and main's routed ECO and last repair stages, which bring every clock pin within 60 ps. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
+**Status: not signed off. Main's layout, from the layout run of 9e61562 at THREADS=8 from an empty build folder (run record "Last repair of timing"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** Its figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated byte for byte. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
-Main's last repair stage changed after that run (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. A `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` of main from an empty build folder and HOME, its stages through the routed ECO made at c3890d2 and the rest at 9e61562 (the two differ in no input of an earlier stage), gave a routed ECO database of the same bytes as the layout run of b898f53's, with setup and hold met and 12 scan_en pins over the slew limit; its last repair buffered them in one pass and left nothing over a limit (setup +5.3 ps at SS, hold +5.2 ps at FF; run record "Last repair of timing", section "The layout run"). Its sign-off command had passed slack, electrical, clocks, corners, DRC and every own script but assertion-faults, and not yet ended, when this was written, so the figures below are still those of the layout run of b898f53.
+Main's last repair stage changed after the layout run of b898f53 (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. Clean builds of one commit do not all give one layout (see Open), so the sign-off of this one does not show that of the next.
 
-The layout run: in a fresh clone whose build folder held the release run of 1.3's databases, logs and input stamps up to the detailed route (stages whose inputs are the same bytes at b898f53), `make build/flow/5_3_eco.odb THREADS=14` at 1028f42, then `make signoff THREADS=14 SIGNOFF_ARGS="--record -j 8"` at b898f53 (05:14 to 06:20 on 2026-12-29) and `signoff run --release` in the same clone. Between the two commits only the last repair script and the plan changed, neither an input of the routed ECO. It is not a release run, since its first stages were not run again. runs/signoff.csv holds its figures, and the record check compares later runs with them.
+The layout run: in a fresh clone of c3890d2 with an empty build folder and HOME, `make build/flow/5_3_eco.odb THREADS=8` (14:58 to 19:32 on 2026-12-30), then, in the same clone at 9e61562, `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` (19:32 to 21:00) and `signoff run --release` with its own output folder. Between the two commits only the last repair stage's scripts, the plan and the design review changed, none an input of an earlier stage. Its routed ECO database is the same bytes as the layout run of b898f53's; its last repair buffered the 12 scan_en pins over the slew limit in one pass and left nothing over a limit (setup +5.3 ps at SS, hold +5.2 ps at FF). The `--record` run wrote the same 16 figures to runs/signoff.csv as the layout run of b898f53, so the file did not change; the record check compares later runs with them. It is not a release run.
 
-| Target of the release | Limit | Release 1.2 | Release 1.3 | Main (b898f53) | Status |
+| Target of the release | Limit | Release 1.2 | Release 1.3 | Main (9e61562) | Status |
 |---|---|---|---|---|---|
 | Power at the sustained workload (TT) | at most 52.4 mW | 55.19 mW | 45.46 mW | 45.46 mW: clock network 8.01, sequential 3.74, combinational 3.34, macros 30.38 (with the 16.0 assumed for the SRAMs), leakage 1.04 | met |
 | Cell area | at most 7,530 um2 | 7,930.8 um2 | 7,145.2 um2 | 7,145.8 um2, 58,995 placed cells | met |
 | Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,080 | 1,080 (clock ECO stage 286, global route 764, routed ECO 30) | met |
 
-Verdicts of the layout run: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open; its record check passed 18 of 18. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
+Verdicts of the layout run of 9e61562: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open; its record check passed 18 of 18. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
 
 - Mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%), the six survivors of releases 1.1 to 1.3, unchanged (see Earlier releases).
 - assertion-faults: 134 of 137 fault patches fire their assertion; the three that copy surviving mutants reach no bench run.
@@ -37,7 +37,7 @@ Two release runs of 1.3 before the hresetn mend, of bf409a9 and df00c74, met the
 
 ## Targets
 
-Figures come from the layout run of b898f53 (run record "Clock pin slew in the solver fence"). Release 1.3's are in its run record ("Release run of 1.3"); the two differ by under 3 ps in slack and under 1% elsewhere but for clock pin slew (runs/30_compare_1_3.rst).
+Figures come from the layout run of 9e61562 (run record "Last repair of timing"); each figure below is the same in the layout run of b898f53 (run record "Clock pin slew in the solver fence"). Release 1.3's are in its run record ("Release run of 1.3"); the two differ by under 3 ps in slack and under 1% elsewhere but for clock pin slew (runs/30_compare_1_3.rst).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -166,22 +166,22 @@ Closed:
 - Release 1.2's functional ECO, a SATURATED event: the change in the interface document, the model and its vectors, the RTL with two design assertions and three fault patches (`make eco-assertion-faults`, 3 of 3 fire), and the bench, as patches under eco/patches on a copy of the frozen sources; the review of the change (doc/design_review.rst, DR-24 to DR-27); eco/netlist_patch.py, which proves every released net that it reuses; the ECO stage eco/eco.tcl and its views (`make eco`, `make eco-views`); and the ECO's configuration, signoff/fogbow_iqc_eco.toml, with its [frozen] table and targets, all met (run record "Functional ECO: the SATURATED event").
 - At tag v1.2, CI ran the patched model's unit tests and checked its vectors (`make eco-model-test`), and `make signoff` built release 1.1 and the ECO on it and ran the sign-off command and the own scripts on both. In main the design is folded, the ECO's fault patches are with the design's (`make assertion-faults` has 137 with the hresetn mend's), and `make signoff` builds one layout.
 - The plan's solve cycle count is the measured 1,550, counted from the edge that samples solve_start, the bank swap, to the edge that raises tap_load, with the tap output's one-cycle register in its parts.
-- The integration notes give the figures of the layout run of b898f53: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains (`make integration-figures` and the sign-off command's report).
+- The integration notes give the figures of the layout run of 9e61562, the same as those of the layout run of b898f53: insertion delays, pin transitions, the IR drop shares, power, Vt mix and scan chains (`make integration-figures` and the sign-off command's report).
 
 Open:
 - A `make signoff` of release 1.2 (730c7c6) in which both runs of the command end within the one invocation: in the release run, make's run on the ECO configuration was stopped by the out-of-memory killer, with four runs of the command on the machine, and was run again by hand in the same clone (run record "Release run of 1.2"). Run alone, `make signoff` runs two at once.
 - Mutants: 80% of 30 caught against 85%. The six survivors are argued in signoff/pending to change no port behaviour. Each has had three attempts from the ports, the last a port test from the specification (run record "Surviving mutants: one more attempt each"), and none was caught; a proof with 512 s of CPU, beyond signoff's 20 s, shows survivor 2 equivalent, and for survivor 12 the plan's fixed solver schedule admits no stimulus that reaches it. The fourth attempt, in 1.1, is the design assertions: the changes of 2, 15, 17 and 29 fire one in the RTL bench, but the command reads the RTL for its mutants with `--ignore-assertions` and `chformal -remove`, so no mutant run carries an assertion (run record "Design assertions").
-- `make assertion-faults` fails on three of its 137 patches (134 fire in the release run of 1.3 and in the layout run of b898f53), the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
+- `make assertion-faults` fails on three of its 137 patches (134 fire in the release run of 1.3 and in the layout runs of b898f53 and 9e61562), the changes of mutants 10, 12 and 103, which no bench run reaches (WAIT_ACK_LOW is never entered, lane 0's port is never busy in the last quotient cycle, and tap index 38 never comes up without a write). It stands in signoff/pending under the key assertion-faults.
 - The ECO's worst hold is +0.7 ps at FF, on a new scan link that its repair, which reads estimated parasitics for the touched nets, did not see. A repair round on extracted parasitics was not written.
 - Some design assertions of the datapath and solver units fire from a random start (`+verilator+rand+reset`) in the first clk cycles, before their unit's reset has risen. The bench starts from zeros and gate simulation carries no assertion, so no check is affected; a guard would need a new signal.
 - The V1.S.2 marker of the ed04eb6 run (a clock net's access via diagonal to the V1 inside an ICGx8DC clock gate, 23 nm rule that the router's rules lack) did not recur in the release runs, where that net was routed again. The cause stays in the flow: no blockage keeps the router's V1 away from the cells' own V1, and the deck ran on 58 of 288 windows.
 - The flow-only multicycle on scan_en (constraints/flow.sdc) is asserted by `make scan-shift`, which applies the test protocol and fails on a scan_en change less than 9.8 ns before a clock edge (run record "Scan shift check on bad databases", section Scan enable window). Sign-off holds scan_en constant in both modes and does not time it. For hclk registers the multicycle allows 19 ns, more than the 10 ns test period.
-- Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout run of b898f53 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
+- Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout runs of b898f53 and 9e61562 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
 - The last repair's retry after DRT-1231, and its route of the whole block after a route that is not clean, have not run in a layout run or test of main's flow: every route of the stage so far ended clean at its first attempt, in the test of the run record "Last repair of timing" too. In a clean build of c3890d2 elsewhere both ran and did not end clean (143 violations on two new buffers' nets); 9e61562 legalizes new cells with a free site on each side and routes the whole block from a new global route, which has not yet met such a case.
 - Clock pin slew on a layout whose routed ECO leaves clock pins over 60 ps (DR-51): the last repair splits or upsizes their nets and routes them between the kept wires, where their wires through the solver fence set the slew again. On the detailed route taken as its input (run record "Last repair of timing", section "Test on a detailed route") it met setup, hold, slew and capacitance in three passes and left 5 clock sinks over 55 ps (worst 93.0 ps), and stopped the flow with an error. The routed ECO routes the whole block after a clock change and met those pins; the last repair does not, since that route is what moves setup and hold.
 - Clean builds of the same commit at the same thread count part at the clock-tree stage: its last legalization mirrors one clock buffer (delaybuf_76_clk) in some runs and not in others, and every later stage differs (run record "Last repair of timing", section "Where the clean builds part"). Why was not found. Main's flow has taken only the unmirrored layout through sign-off. A clean build of c3890d2 elsewhere gave another layout, with setup and hold misses after the routed ECO that the last repair now repairs; which orientation that cell had there was not read, and no layout other than the unmirrored one has been through 9e61562's stage.
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
-- runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run), and the record check compares later runs with them.
+- runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run, and written again, the same, by that of 9e61562), and the record check compares later runs with them.
 
 ## Use
 
