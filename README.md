@@ -18,7 +18,7 @@ The layout run: in a fresh clone of c3890d2 with an empty build folder and HOME,
 | Cell area | at most 7,530 um2 | 7,930.8 um2 | 7,145.2 um2 | 7,145.8 um2, 58,995 placed cells | met |
 | Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,080 | 1,080 (clock ECO stage 286, global route 764, routed ECO 30) | met |
 
-Verdicts of the layout run of 9e61562: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open; its record check passed 18 of 18. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
+Verdicts of the layout run of 9e61562: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` on the layout run of b898f53 said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open, and its record check passed 18 of 18; on the layout run of 9e61562 it had not ended when this was written. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
 
 - Mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%), the six survivors of releases 1.1 to 1.3, unchanged (see Earlier releases).
 - assertion-faults: 134 of 137 fault patches fire their assertion; the three that copy surviving mutants reach no bench run.
