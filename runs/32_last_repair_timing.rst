@@ -102,6 +102,7 @@ The route of the two nets between the kept wires ended clean (165 violations aft
 Its sign-off (19:32 to 21:00, 6,156 s for the whole make signoff from the last repair on):
 
 - ``signoff run`` within make: SIGNOFF OPEN (27 passed; open: mutants), with slack 42 of 42 (setup +5.3 ps at SS, hold +18.6 ps at SS, +10.0 ps at TT, +5.2 ps at FF), electrical 13 of 13 (worst slew 295.7 ps, against 320), clocks 16 of 16 (port registers 44.3 ps off the clk mean at SS; register clock pins at most 29.6 ps at TT), IR drop 0.82%, power 45.46 mW, cell area 7,145.8 um2, and routing, DRC, LVS, equivalence, bench and gate simulation passing. The ``--record`` run wrote its 16 figures to runs/signoff.csv, the same as the layout run of b898f53's, so the file did not change.
+- ``signoff run signoff/fogbow_iqc.toml --release`` in the same clone, with its own output folder (21:05 to 22:11): SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open; its record check passed 18 of 18 against runs/signoff.csv.
 - Own scripts: all pass but assertion-faults (134 of 137, the three listed); ``make clock-slew`` passes at every corner and mode, worst 53.6 ps at SS over 13,223 pins of the tree; ``make hold-buffers`` 1,080.
 
 The layout picture is runs/route_last_repair_timing.png (``make route-image`` on its final database).

@@ -8,7 +8,7 @@ The picture is the final layout of the release run of 1.0.1, drawn by `make over
 
 **Status: not signed off. Main's layout, from the layout run of 9e61562 at THREADS=8 from an empty build folder (run record "Last repair of timing"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** Its figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated byte for byte. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
-Main's last repair stage changed after the layout run of b898f53 (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. Clean builds of one commit do not all give one layout (see Open), so the sign-off of this one does not show that of the next.
+Main's last repair stage changed after the layout run of b898f53 (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. Clean builds of one commit do not all give one layout (see Open), so the sign-off of this one does not show that of the next. CI PASS in 979 s on a fresh clone of 0827404, THREADS=4 and an empty HOME, beside the layout run's release-bar run.
 
 The layout run: in a fresh clone of c3890d2 with an empty build folder and HOME, `make build/flow/5_3_eco.odb THREADS=8` (14:58 to 19:32 on 2026-12-30), then, in the same clone at 9e61562, `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` (19:32 to 21:00) and `signoff run --release` with its own output folder. Between the two commits only the last repair stage's scripts, the plan and the design review changed, none an input of an earlier stage. Its routed ECO database is the same bytes as the layout run of b898f53's; its last repair buffered the 12 scan_en pins over the slew limit in one pass and left nothing over a limit (setup +5.3 ps at SS, hold +5.2 ps at FF). The `--record` run wrote the same 16 figures to runs/signoff.csv as the layout run of b898f53, so the file did not change; the record check compares later runs with them. It is not a release run.
 
@@ -18,7 +18,7 @@ The layout run: in a fresh clone of c3890d2 with an empty build folder and HOME,
 | Cell area | at most 7,530 um2 | 7,930.8 um2 | 7,145.2 um2 | 7,145.8 um2, 58,995 placed cells | met |
 | Hold buffers in the final layout (`make hold-buffers`) | at most 1,200 | 4,094 | 1,080 | 1,080 (clock ECO stage 286, global route 764, routed ECO 30) | met |
 
-Verdicts of the layout run of 9e61562: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` on the layout run of b898f53 said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open, and its record check passed 18 of 18; on the layout run of 9e61562 it had not ended when this was written. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
+Verdicts of the layout run of 9e61562: `signoff run` within make said SIGNOFF OPEN (27 passed; open: mutants), with setup and hold met in both modes at every corner (+5.3 ps at SS, +5.2 ps of hold at FF), electrical 13 of 13, clocks 16 of 16, IR drop 0.82%, goals 5 of 5, and routing, DRC, LVS, equivalence, bench and gate simulation passing. `signoff run --release` said SIGNOFF FAIL (28 passed; failed: mutants), since the release bars allow nothing open; its record check passed 18 of 18 against runs/signoff.csv (3,950 s, 21:05 to 22:11), as on the layout run of b898f53. Of the own scripts, all pass but assertion-faults; clock-slew passes at every corner and mode, worst 53.6 ps at SS over 13,223 tree pins. The items listed in signoff/pending:
 
 - Mutants: 80% of 30 caught against 85% (control 85% of 20 against 70%), the six survivors of releases 1.1 to 1.3, unchanged (see Earlier releases).
 - assertion-faults: 134 of 137 fault patches fire their assertion; the three that copy surviving mutants reach no bench run.
