@@ -208,9 +208,10 @@ cases:
 
 # The committed vectors must be what the model writes.
 check-cases:
-	rm -rf $(FLOW_DIR)/../cases
-	$(PYTHON) model/gen_cases.py --output $(FLOW_DIR)/../cases
+	rm -rf $(FLOW_DIR)/../cases $(FLOW_DIR)/../load_ties
+	$(PYTHON) model/gen_cases.py --output $(FLOW_DIR)/../cases --tie-output $(FLOW_DIR)/../load_ties
 	diff -r -x README.rst tests/cases $(FLOW_DIR)/../cases
+	diff -r -x README.rst tests/load_ties $(FLOW_DIR)/../load_ties
 
 # FUNCTION
 # Each partial run has its own folder, since a run empties its folder first and

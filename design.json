@@ -53,7 +53,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/load_ties"
     ],
     "seconds": 40,
     "plusargs": [
@@ -67,6 +68,7 @@
       "+test=spacing",
       "+test=extreme",
       "+test=extreme_load",
+      "+test=extreme_load +cases=tests/load_ties",
       "+test=saturate"
     ]
   },

@@ -9,6 +9,7 @@ import fogbow_model as model
 GUARD = 4
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUTPUT = os.path.join(os.path.dirname(HERE), "tests", "cases")
+DEFAULT_TIE_OUTPUT = os.path.join(os.path.dirname(HERE), "tests", "load_ties")
 
 
 # CHANNEL
@@ -115,6 +116,18 @@ def half_up(value, shift):
     return (value + (1 << (shift - 1))) >> shift if shift > 0 else value << -shift
 
 
+def scale_parity_bit_one(value, exponent, load=0):
+    """Loader that breaks a tie by bit 1 of the shifted entry instead of bit 0."""
+    shift = max(-exponent, 0)
+    numerator = value << max(exponent, 0)
+    integer = numerator >> shift
+    remainder = numerator - (integer << shift)
+    half = 1 << shift >> 1
+    odd = ((integer >> 1) ^ load) & 1
+    round_up = shift > 0 and (remainder > half or (remainder == half and odd))
+    return model.saturate(integer + load + int(round_up), model.SOLVER_BITS)
+
+
 # Each rule is swapped for one that breaks ties the other way. A case that
 # lists a rule must give other taps or another outcome under the swap, so the
 # testbench catches an implementation with the wrong tie rule.
@@ -122,6 +135,7 @@ WRONG_RULES = {
     "data product ties": ("round_data", lambda value: (value + (1 << 15) - 1) >> 16),
     "reciprocal product ties": ("round_reciprocal", lambda value: (value + (1 << 11) - 1) >> 12),
     "half-even ties": ("round_half_even", half_up),
+    "loader tie parity": ("scale", scale_parity_bit_one),
 }
 
 
@@ -263,6 +277,42 @@ def saturate_case(seed, diag_load):
     return Case("saturate", 33, 33, diag_load, window, [[xi, xq, yi, yq]])
 
 
+def quiet_case(seed, diag_load, name):
+    """Rails of about 5 LSBs, so the largest diagonal sum lies in [2^16, 2^17).
+
+    The loader then scales by 2^-1 and every odd matrix sum is a tie. The
+    rail signs are drawn apart from the preamble, which keeps the taps small.
+    XQ and YQ repeat XI and YI one sample late with a one-LSB change at about
+    5% of samples, so the matrix is close to singular and a one-LSB change in
+    a loaded entry moves many taps.
+    """
+    rng = random.Random(seed)
+    window = window_bits(preamble(rng))
+    rails = []
+    for rail in range(model.RAILS):
+        samples = []
+        for n in range(model.WINDOW_SAMPLES):
+            level = rng.choice((-5, 5))
+            if rng.random() < 0.3:
+                level += rng.choice((-1, 1))
+            samples.append(level)
+        rails.append(samples)
+
+    for source, copy in ((0, 1), (2, 3)):
+        late = [rails[source][0]] + rails[source][:-1]
+        rails[copy] = [level + rng.choice((-1, 1)) if rng.random() < 0.05 else level for level in late]
+    return Case(name, 1, 1, diag_load, window, [rails])
+
+
+def build_tie_cases():
+    # Held in a root of its own because the testbench names a case folder
+    # after its test, and extreme_load is taken in tests/cases.
+    quiet = quiet_case(7709, 245, "extreme_load")
+    quiet.rules = ["loader tie parity", "half-even ties"]
+    quiet.events = ["load_tie"]
+    return [quiet]
+
+
 def build_cases():
     # The diagonal loads were picked by sweeping each case for one under which
     # the listed tie rules reach the taps. check_coverage() holds them to it.
@@ -339,15 +389,17 @@ def summary(case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases.")
+    parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases and tests/load_ties.")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--tie-output", default=DEFAULT_TIE_OUTPUT)
     arguments = parser.parse_args()
 
-    for case in build_cases():
-        case.run()
-        check_coverage(case)
-        write_case(case, arguments.output)
-        print(summary(case))
+    for output, cases in ((arguments.output, build_cases()), (arguments.tie_output, build_tie_cases())):
+        for case in cases:
+            case.run()
+            check_coverage(case)
+            write_case(case, output)
+            print(summary(case))
     return 0
 
 

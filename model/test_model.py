@@ -14,6 +14,9 @@ BOTTOM = -(1 << 17)
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["workload", "single", "zero", "zero_load", "extreme", "saturate"]
+TIE_CASES = os.path.join(ROOT, "tests", "load_ties")
+TIE_CASE_NAMES = ["extreme_load"]
+CASE_FOLDERS = [(CASES, name) for name in CASE_NAMES] + [(TIE_CASES, name) for name in TIE_CASE_NAMES]
 CASE_FILES = ["params.hex", "preamble.hex", "beats.hex", "bank.hex", "taps.hex", "corr.hex", "saturated.hex"]
 
 
@@ -77,6 +80,22 @@ class RoundingTest(unittest.TestCase):
         self.assertEqual(model.scale(2, -2, 1), 2)
         self.assertEqual(model.scale(-2, -2, 1), 0)
         self.assertEqual(model.scale(3, 4, 5), 53)
+
+    def test_loader_tie_parity_of_sum(self):
+        # bits 0 and 1 unequal
+        self.assertEqual(model.scale(3, -1), 2)
+        self.assertEqual(model.scale(5, -1, 1), 4)
+        self.assertEqual(model.scale(3, -1, 1), 2)
+        self.assertEqual(model.scale(-3, -1), -2)
+        self.assertEqual(model.scale(-5, -1, 1), -2)
+        self.assertEqual(model.scale(88, -4), 6)
+        self.assertEqual(model.scale(88, -4, 1), 6)
+
+    def test_parity_fault_moves_only_ties(self):
+        for value, exponent, load in [(3, -1, 0), (5, -1, 1), (-3, -1, 0), (-5, -1, 1), (88, -4, 1)]:
+            self.assertNotEqual(gen_cases.scale_parity_bit_one(value, exponent, load), model.scale(value, exponent, load))
+        for value, exponent, load in [(1, -1, 0), (7, -1, 1), (6, -1, 3), (89, -4, 1), (-9, 2, 5), (1 << 20, 0, 0)]:
+            self.assertEqual(gen_cases.scale_parity_bit_one(value, exponent, load), model.scale(value, exponent, load))
 
     def test_tap_rounds_half_even(self):
         self.assertEqual(model.tap(32), 0)
@@ -354,9 +373,9 @@ class ChannelTest(unittest.TestCase):
 class CaseFileTest(unittest.TestCase):
 
     def test_cases_match_model(self):
-        for name in CASE_NAMES:
-            with self.subTest(case=name):
-                folder = os.path.join(CASES, name)
+        for root, name in CASE_FOLDERS:
+            with self.subTest(case=os.path.join(os.path.basename(root), name)):
+                folder = os.path.join(root, name)
                 params = read_hex(os.path.join(folder, "params.hex"))
                 self.assertEqual(len(params), 8)
                 windows, bursts, diag_load, outcome, column, exponent, solves, stored = params
@@ -392,14 +411,24 @@ class CaseFileTest(unittest.TestCase):
 
     def test_generator_reproduces_cases(self):
         with tempfile.TemporaryDirectory() as scratch:
-            for case in gen_cases.build_cases():
-                case.run()
-                gen_cases.check_coverage(case)
-                gen_cases.write_case(case, scratch)
-            for name in CASE_NAMES:
+            for subfolder, cases in (("cases", gen_cases.build_cases()), ("load_ties", gen_cases.build_tie_cases())):
+                for case in cases:
+                    case.run()
+                    gen_cases.check_coverage(case)
+                    gen_cases.write_case(case, os.path.join(scratch, subfolder))
+            for root, name in CASE_FOLDERS:
+                subfolder = os.path.basename(root)
                 for file in CASE_FILES:
-                    with self.subTest(case=name, file=file):
-                        self.assertTrue(filecmp.cmp(os.path.join(scratch, name, file), os.path.join(CASES, name, file), shallow=False))
+                    with self.subTest(case=os.path.join(subfolder, name), file=file):
+                        written = os.path.join(scratch, subfolder, name, file)
+                        self.assertTrue(filecmp.cmp(written, os.path.join(root, name, file), shallow=False))
+
+    def test_tie_case_scales_by_half(self):
+        case = gen_cases.build_tie_cases()[0]
+        case.run()
+        self.assertEqual(case.result.solves[0].exponent, -1)
+        self.assertTrue(case.result.solves[0].loaded)
+        self.assertGreaterEqual(case.counts["load_tie"], 30)
 
 
 if __name__ == "__main__":
