@@ -272,6 +272,7 @@ OWN_CHECKS = frozen-netlist reset-x scan-shift msub-dependency netlist-cycles sl
 signoff: | $(FLOW_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
 	-@$(MAKE) --no-print-directory -j 2 -k signoff-command own-checks
+	@[ -s $(SIGNOFF_SUMMARY) ] || echo "flow FAIL: no views were built, so neither the sign-off command nor the own scripts ran ($$(grep -h "FAILED:" $(FLOW_DIR)/*.log 2>/dev/null | tail -1))" > $(SIGNOFF_SUMMARY)
 	@echo "SUMMARY of make signoff"; cat $(SIGNOFF_SUMMARY)
 	@! grep -qv "^[a-z-]* PASS:" $(SIGNOFF_SUMMARY)
 
