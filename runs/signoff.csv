@@ -15,19 +15,3 @@ fogbow_iqc,setup_slack_ns,0.005307
 fogbow_iqc,synth_cells,51849
 fogbow_iqc,timed_endpoints,30068
 fogbow_iqc,wire_length_um,530694
-fogbow_iqc-eco,bench_lanes,12
-fogbow_iqc-eco,bench_solve_cycles,1550
-fogbow_iqc-eco,bench_window_cycles,43073
-fogbow_iqc-eco,cell_area_um2,7929.64
-fogbow_iqc-eco,core_area_um2,25841.7
-fogbow_iqc-eco,die_area_um2,27333.6
-fogbow_iqc-eco,excepted_endpoints,8
-fogbow_iqc-eco,exceptions,4
-fogbow_iqc-eco,hold_slack_ns,0.000693
-fogbow_iqc-eco,max_delays_ns,1
-fogbow_iqc-eco,period_ns,1
-fogbow_iqc-eco,power_mw,55.1941
-fogbow_iqc-eco,setup_slack_ns,0.041465
-fogbow_iqc-eco,synth_cells,53838
-fogbow_iqc-eco,timed_endpoints,29336
-fogbow_iqc-eco,wire_length_um,510123
