@@ -82,7 +82,8 @@ $(FLOW_DIR)/3_place_report.txt: $(FLOW_DIR)/3_place_report.inputs
 place: $(FLOW_DIR)/3_place_report.txt
 
 # CLOCK TREE AND ROUTING
-$(eval $(call stage,4_cts,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
+$(eval $(call stage,4_1_tree,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
+$(eval $(call stage,4_cts,mirror,constraints/flow.sdc $(FLOW_DIR)/4_1_tree.odb))
 $(eval $(call stage,4_2_clock,clock_eco,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_2_clock.odb))
 $(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))

@@ -913,21 +913,7 @@ estimate_parasitics -placement
 global_connect
 join_fence
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
 
-# REPORTS
-report_corner_timing "clock tree"
-report_clock_arrivals {clk hclk} [port_register_clock_pins]
-
-set worst_slew 0.0
-foreach pin [sta::all_registers -clock_pins] {
-  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-}
-puts [format "CLOCK worst clock pin slew %.1f ps" $worst_slew]
-report_checks -path_delay max -group_path_count 3 -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-save_stage 4_cts.odb
+# The legalizer's mirror step and the stage's reports follow in the mirror
+# stage (flow/mirror.tcl), in a session of its own.
+save_stage 4_1_tree.odb
