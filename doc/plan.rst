@@ -308,6 +308,8 @@ The hclk tree is much shallower than the clk tree, so buffers at its root, put i
 
 Clock pin slew is judged at SS on extracted wires, and the clock-tree stage's placement estimates read long clock nets far too low: a net from one BUFx16f to three leaf buffers up to 144 um away read under 50 ps there and 91.7 ps once routed, in the first run with the 60.48 um fence. The clock-tree stage therefore splits a net by length as well as by estimated slew: a net of two sinks or more whose farthest sink is over 90 um from its buffer gets a copy of that buffer, at the same depth of the tree, for the farther half of its sinks, and the copy stands on the line from its driver to the centre of those sinks where the longer of its input wire and its farthest output wire is least. In that run, copies 98 and 100 um from their two sinks stayed under 60 ps and one 102 um from its farthest sink read 61.5 ps. The routed ECO stage then splits and upsizes what extraction still shows over 55 ps, in both of its rounds, since its route after a round moves slews by several ps. The last repair stage after it resizes the driver of each clock net still over 55 ps, or gives it a copy of its driver for its farther sinks where its wire, not its driver, sets the slew, and gives a signal net whose wire sets its slew, or whose driver is already the largest of its kind, such as a scan_en branch along a column of clock gates in the solver fence, a buffer for its farther group of sinks.
 
+The clock-tree stage ends with a legalization, and the legalizer's mirror step, which only mirrors cells in their sites, runs in a stage of its own on that database read from its file, before anything else is loaded. In the tree stage's own session it mirrored one clock buffer in some clean builds of a commit and not in others, and each choice gave a layout of its own (DR-52).
+
 The chip may deliver hclk up to 50 ps before or after clk at the pins (integration notes). The constraints add this pin phase to the uncertainty of the paths between the two clocks (80 ps for setup, 58 ps for hold). Release 1.2 set it as a source latency of -50 and +50 ps on hclk, which counted the phase between the AHB ports and the hclk registers too, since OpenSTA gives no common-path credit to a launch at a reference pin. The AHB inputs and outputs then needed about 100 ps of hold padding (864 hold buffers) for a phase that they do not have.
 
 Hold is repaired three times, each on better parasitics, and a fourth time where the routed ECO's last route leaves a miss. The clock-tree stage repairs to the 8 ps of the constraints alone, on placement estimates, once the tree is final, because global routing repairs again. Global routing repairs with a margin of 10 ps: on release 1.2's layout, of the 8,358 endpoints within 40 ps of a hold miss, 1% lost more than 8.5 ps at FF from the global-route estimate to extraction and 0.1% more than 12.7 ps (run record "Power and area recovery: analysis"), and on the fourth layout with the kit's low-drive cells, of 8,018 such endpoints, 1% lost more than 9.0 ps and 0.1% more than 15.6 ps (run record "The routed ECO on the low-drive layout"). The routed ECO stage repairs on extracted parasitics with a margin of 5 ps, and the slew limit with a margin of 10%: with 10 ps and 25% its first round on the fourth low-drive run put 263 buffers into the solver fence for one endpoint under 0 ps and 15 nets over the limit, and the block's route after it did not end in a usable time, while with 5 ps and 10% it put in 48 and the route ended clean in 22 iterations (run record "The routed ECO on the low-drive layout"). What the route after a round moves is repaired by the second round. What the second round's route moves (setup, hold, signal slew and clock pin slew) is repaired by a last repair in passes, each judged on extracted parasitics: a net whose wire sets its slew gets a buffer for its farther group of sinks, a clock net whose wire sets its slew a copy of its driver for its farther sinks, any other driver over a limit a cell of enough drive, and then setup and hold are repaired to 5 ps at SS and FF as in the routed ECO, where the pass's input misses them. The new and resized cells are legalized with a free site on each side, and only their nets are routed again between the kept wires, or the whole block from a new global route where that route does not end clean. Once setup and hold are met and nothing is over its limit the stage writes its database; where three passes leave a miss, or a route does not end clean, it stops the flow with an error, so that no later stage builds on it. The last repair is a stage of its own, which reads the routed ECO's database from its file: run in the routed ECO's session, where the detailed router kept its state from the second round's route, the same repair of the same database left 9 slew violations up to 398.1 ps, where a session of its own left none (run record "Second release run of 1.3"). Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which give up to 31 ps at FF in 0.10 um2 against 13 ps in 0.07 um2 from a BUFx2. Before each hold repair at global routing and in the routed ECO, scan links (QN to the next SI) under the margin get delay cells of their own in front of the SI pin, an HB1xp67 sized up as far as HB4xp67 and then another in series, since hold repair once stalled on such a link for 280 iterations and left the incremental global route unusable; an incremental global route that fails is replaced by a full one. Setup is repaired at global routing to a margin of 5 ps. On release 1.2's layout every endpoint within 60 ps of a setup miss at SS under the global-route estimate (38 of them, the solver's loader) gained 26.7 ps or more once extracted. Endpoints of the solver's pending flags and of the tap registers lost up to 41 ps, from 60 ps or more, so they kept at least 19 ps. With the low-drive cells, every endpoint within 20 ps of a setup miss gained 8.8 ps or more, while the pending flags lost up to 44.5 ps from 20 to 40 ps and a register-file entry 102.8 ps from 140 to 160 ps, on the register file's detours through the solver fence; a margin to cover those would repair hundreds of paths on estimates that are that far off, so the margin stays at 5 ps. Should such a path come within 5 ps at global routing, or miss once extracted, the routed ECO stage repairs it on extracted parasitics.

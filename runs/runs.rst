@@ -513,6 +513,33 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 (drc 3 of 3)
      - 7,145.8 (sign-off)
      - Last repair of timing
+   * - Clean build of bd70138 at 8 threads, two clones the same through the clock-tree stage (delaybuf_76_clk R0)
+     - routed ECO round 2 (extraction after round 1's route); the run went on
+     - -7.2 / +351.2 (routed ECO round 2, extracted)
+     - -7.2
+     - +18.0 / +4.0 (15 clock sinks over 55 ps, worst 82.1 ps)
+     -
+     -
+     -
+     - Clean builds and the mirror step
+   * - Same, from the clock-tree database with delaybuf_76_clk set to MY
+     - routed ECO round 2, as the layout run of 9e61562 line for line; the run went on
+     - +3.7 / +308.2 (routed ECO round 2, extracted)
+     - 0
+     - +18.5 / +4.1 (4 clock sinks over 55 ps, worst 86.0 ps)
+     -
+     -
+     -
+     - Clean builds and the mirror step
+   * - Last repair with a whole-block route after a clock change, on the R0 clone's detailed route (6 threads)
+     - last repair pass 1, stopped there
+     - -19.1 / +316.0 (extracted)
+     - -78.9
+     - -14.9 / -34.5 (29 clock sinks over 55 ps, worst 144.1 ps)
+     -
+     - 0 (route of the block)
+     -
+     - Clean builds and the mirror step
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east

@@ -6,7 +6,7 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Main's layout, from the layout run of 9e61562 at THREADS=8 from an empty build folder (run record "Last repair of timing"), meets every target of the release and every limit of the specification but the mutants bar, with two items listed.** Its figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated byte for byte. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
+**Status: not signed off. Clean builds at THREADS=8 of one commit gave two layouts, and the one that clean builds of bd70138 took here and on two other machines stops the flow in the last repair stage. Main runs the clock-tree stage's mirror step in a stage of its own (9ad3f80, DR-52), which gives the clock-tree database of the other layout, the one that the layout run of 9e61562 took through sign-off, where it met every target of the release and every limit of the specification but the mutants bar, with two items listed (run records "Clean builds and the mirror step" and "Last repair of timing"). No clean build of main has yet been run past the clock-tree stage.** Its figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated byte for byte. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
 Main's last repair stage changed after the layout run of b898f53 (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. Clean builds of one commit do not all give one layout (see Open), so the sign-off of this one does not show that of the next. CI PASS in 979 s on a fresh clone of 0827404, THREADS=4 and an empty HOME, beside the layout run's release-bar run.
 
@@ -149,7 +149,7 @@ Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend, DR-49 for the clock pin slew in the solver fence, DR-50 for the last repair in passes).
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend, DR-49 for the clock pin slew in the solver fence, DR-50 for the last repair in passes, DR-51 for the last repair of timing, DR-52 for the mirror stage).
 - The bit-exact model (model/) and the bench vectors it writes (tests/cases/ and tests/load_ties/).
 - The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with twelve runs. The run `+test=extreme_load +cases=tests/load_ties` sends a small window that the loader scales by 2^-1, so 39 loaded matrix entries are ties broken to even, and 28 of its taps move if 24 of those ties take their parity from the wrong bit.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that splits the clock nets over 55 ps at SS, raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that works in passes on extracted parasitics until no pin is over its limit, gives a net whose wire sets its slew a buffer for its farther sinks and other drivers a cell of enough drive, routes their nets between the kept wires (again without a pin's wire when the route stops at that pin, DRT-1231) or else the whole block from its guides, and stops the flow with an error where it cannot mend a violation, and a final stage that rewrites the short wire ends that the GDS reader would drop.
@@ -179,7 +179,7 @@ Open:
 - Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout runs of b898f53 and 9e61562 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
 - The last repair's retry after DRT-1231, and its route of the whole block after a route that is not clean, have not run in a layout run or test of main's flow: every route of the stage so far ended clean at its first attempt, in the test of the run record "Last repair of timing" too. In a clean build of c3890d2 elsewhere both ran and did not end clean (143 violations on two new buffers' nets); 9e61562 legalizes new cells with a free site on each side and routes the whole block from a new global route, which has not yet met such a case.
 - Clock pin slew on a layout whose routed ECO leaves clock pins over 60 ps (DR-51): the last repair splits or upsizes their nets and routes them between the kept wires, where their wires through the solver fence set the slew again. On the detailed route taken as its input (run record "Last repair of timing", section "Test on a detailed route") it met setup, hold, slew and capacitance in three passes and left 5 clock sinks over 55 ps (worst 93.0 ps), and stopped the flow with an error. The routed ECO routes the whole block after a clock change and met those pins; the last repair does not, since that route is what moves setup and hold.
-- Clean builds of the same commit at the same thread count part at the clock-tree stage: its last legalization mirrors one clock buffer (delaybuf_76_clk) in some runs and not in others, and every later stage differs (run record "Last repair of timing", section "Where the clean builds part"). Why was not found. Main's flow has taken only the unmirrored layout through sign-off. A clean build of c3890d2 elsewhere gave another layout, with setup and hold misses after the routed ECO that the last repair now repairs; which orientation that cell had there was not read, and no layout other than the unmirrored one has been through 9e61562's stage.
+- Clean builds of one commit at one thread count part at the clock-tree stage's mirror step, which in the stage's own session mirrors delaybuf_76_clk in some runs and not in others. Two clean builds of bd70138 here left it unmirrored; that layout's routed ECO left setup at -7.2 ps at SS and 15 clock sinks up to 82.1 ps, and its last repair was not run to its end here. Main's mirror stage, on the database read from its file, mirrors it as the layout runs of b898f53 and 9e61562 did, in every session tried; why the stage's own session decides otherwise was not found (run record "Clean builds and the mirror step").
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
 - runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run, and written again, the same, by that of 9e61562), and the record check compares later runs with them.
 
@@ -187,7 +187,7 @@ Open:
 
 The test command, which CI runs, is `make ci`. It runs the model tests, checks that the committed vectors are what the model writes, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through detailed placement with its place report, checks the floorplan and scan targets and runs `signoff run --early` on the placed database. The signoff checks of the function run beside the flow, and the place report, the floorplan check and the early run go side by side on the placed database. The flow stages take THREADS (8, as in sign-off) and signoff the other cores of the machine. Every part runs even when another fails, and the last line gives the verdict and the time.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run` on signoff/fogbow_iqc.toml, and the own scripts (frozen-netlist on the synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on the final netlist; slvt-share, outline, port-skew, clock-slew and views-check on the final database, SPEF and views; assertion-faults on the RTL). Release 1.2's make signoff, which also built the ECO, runs from its tag. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end, and 4 h 16 min for 1.1 and the ECO in the release run of 1.2, on a machine whose detailed router took 31% longer, with two more runs of the command beside it. One run of the command was seen to hold 7.3 GB, and four at once with the own scripts ran out of the machine's 48 GB. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the flow to GDS and the views, `signoff run` on signoff/fogbow_iqc.toml, and the own scripts (frozen-netlist on the synthesized netlist; reset-x, scan-shift, msub-dependency and netlist-cycles on the final netlist; slvt-share, outline, port-skew, clock-slew and views-check on the final database, SPEF and views; assertion-faults on the RTL). Release 1.2's make signoff, which also built the ECO, runs from its tag. It prints a summary and fails unless the command says SIGNOFF PASS and every own script passes; where the flow stops before the views, the summary has one line, flow FAIL, with the stopped stage's FAILED line. It took 2 h 15 min on 8 threads in the ed04eb6 run, alone on the machine, 2 h 25 min and 2 h 27 min in the release runs of 1.0 and 1.0.1, which ran side by side, 2 h 53 min in the release run of 1.1, with CI beside it for its first 13 minutes and the 133 bench builds of assertion-faults beside the sign-off command at its end, and 4 h 16 min for 1.1 and the ECO in the release run of 1.2, on a machine whose detailed router took 31% longer, with two more runs of the command beside it. One run of the command was seen to hold 7.3 GB, and four at once with the own scripts ran out of the machine's 48 GB. `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and the record check is then not applicable, so the passed count of `signoff run` is one lower than without it: the release runs of 1.0 and 1.0.1 used `SIGNOFF_ARGS="--record -j 8"` and gave 27 passed, while a plain `make signoff` and `signoff run --release` run the record check (18 figures against runs/signoff.csv) and give 28.
 
 Reports for the run records, from a final database and a run of the sign-off command: `make power-analysis`, `make sizing-analysis`, `make enable-analysis`, `make hold-analysis`, and `make slack-change-hold` and `make slack-change-setup` (global-route estimates against extraction, which set the repair margins). `make hold-buffers` counts the hold buffers of the final layout by the stage that put them in and fails above 1,200; `make signoff` runs it with the other own scripts.
 
