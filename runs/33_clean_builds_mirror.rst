@@ -55,6 +55,8 @@ The change
 
 The clock-tree stage is split in two (flow/cts.tcl, flow/mirror.tcl, Makefile). The tree stage ends with its last legalization and writes 4_1_tree.odb. The mirror stage reads that file before anything else is loaded, runs the mirror step and the placement check, then loads the libraries and constraints as the stages after the tree do, prints the stage's reports and writes 4_cts.odb. On the pre-mirror database above it wrote 4_cts.odb ba7e9bc5..., the same bytes as the clock-tree database of the MY copy, and its reports read as the old stage's (setup -401.9 ps at SS, worst clock pin slew 42.9 ps).
 
+A fresh clone of 9ad3f80 at THREADS=8, with an empty build folder and HOME, ran make build/flow/4_cts.odb (tree stage 1,295 s, mirror stage 137 s, beside the two clones' routed ECOs): 4_1_tree.odb f2073eb2... and 4_cts.odb ba7e9bc5..., with 19,714 cells mirrored, the same bytes as above.
+
 A whole-block route in the last repair
 --------------------------------------
 
@@ -89,7 +91,7 @@ A loader that took a tie's parity from bit 1 of the shifted entry instead of bit
 What is open
 ------------
 
-- No clean build of main with the mirror stage has yet been run past the clock-tree stage, so its sign-off is not shown.
+- No clean build of main with the mirror stage has yet been run past the clock-tree stage, so its sign-off is not shown; that the later stages repeat the layout run of 9e61562 rests on the MY copy's routed ECO rounds, read line for line, whose database was not compared before the runs ended.
 - The R0 layout through the last repair stage of bd70138 was not run to its end here, so the -33.7 ps of the other machines was not seen.
 - Clock pin slew where the last repair must split clock nets (run record "Last repair of timing", section "What is open") is unchanged. A version of the stage that routes the whole block from a new global route after a pass that changes a clock net (section below) made it worse, and is not in main.
 - Why the mirror step decides differently in the stage's own session.

@@ -6,7 +6,7 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Clean builds at THREADS=8 of one commit gave two layouts, and the one that clean builds of bd70138 took here and on two other machines stops the flow in the last repair stage. Main runs the clock-tree stage's mirror step in a stage of its own (9ad3f80, DR-52), which gives the clock-tree database of the other layout, the one that the layout run of 9e61562 took through sign-off, where it met every target of the release and every limit of the specification but the mutants bar, with two items listed (run records "Clean builds and the mirror step" and "Last repair of timing"). No clean build of main has yet been run past the clock-tree stage.** Its figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated byte for byte. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
+**Status: not signed off. Clean builds at THREADS=8 of one commit gave two layouts, and the one that clean builds of bd70138 took here and on two other machines stops the flow in the last repair stage. Main runs the clock-tree stage's mirror step in a stage of its own (9ad3f80, DR-52), which gives the clock-tree database of the other layout, the one that the layout run of 9e61562 took through sign-off, where it met every target of the release and every limit of the specification but the mutants bar, with two items listed (run records "Clean builds and the mirror step" and "Last repair of timing"). A fresh clone of 9ad3f80 at THREADS=8 gave that clock-tree database, byte for byte; no clean build of main has yet been run past it.** Its figures are those of the layout run of b898f53 (run record "Clock pin slew in the solver fence"), whose routed ECO database it repeated byte for byte. Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
 Main's last repair stage changed after the layout run of b898f53 (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. Clean builds of one commit do not all give one layout (see Open), so the sign-off of this one does not show that of the next. CI PASS in 979 s on a fresh clone of 0827404, THREADS=4 and an empty HOME, beside the layout run's release-bar run.
 
