@@ -18,7 +18,7 @@ RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
 # DFFHQx4 has no scan twin, and RVT cells are only read for the port driver.
 DONT_USE = $(shell cat flow/dont_use.txt)
 
-.PHONY: all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views integration-figures
+.PHONY: repeat-stages all synth floorplan place check-floorplan early image ci clean-flow FORCE model-test cases check-cases bench function views integration-figures
 all: place
 
 $(FLOW_DIR):
@@ -70,7 +70,8 @@ floorplan: $(FLOW_DIR)/2_8_ports.odb
 # PLACEMENT
 $(eval $(call stage,3_1_global,global_place,constraints/flow.sdc $(FLOW_DIR)/2_8_ports.odb))
 $(eval $(call stage,3_2_stitch,scan_stitch,$(FLOW_DIR)/3_1_global.odb))
-$(eval $(call stage,3_3_place,detail_place,constraints/flow.sdc $(FLOW_DIR)/3_2_stitch.odb))
+$(eval $(call stage,3_3_legal,detail_place,constraints/flow.sdc $(FLOW_DIR)/3_2_stitch.odb))
+$(eval $(call stage,3_3_place,place_mirror,$(FLOW_DIR)/3_3_legal.odb))
 
 # The report stage also fails the build on an unconstrained endpoint, an illegal
 # macro, a supply pin off its net or an illegal placement.
@@ -84,13 +85,27 @@ place: $(FLOW_DIR)/3_place_report.txt
 # CLOCK TREE AND ROUTING
 $(eval $(call stage,4_1_tree,cts,constraints/flow.sdc $(FLOW_DIR)/3_3_place.odb))
 $(eval $(call stage,4_cts,mirror,constraints/flow.sdc $(FLOW_DIR)/4_1_tree.odb))
-$(eval $(call stage,4_2_clock,clock_eco,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage,4_2_legal,clock_eco,constraints/flow.sdc $(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage,4_2_clock,clock_mirror,constraints/flow.sdc $(FLOW_DIR)/4_2_legal.odb))
 $(eval $(call stage,5_1_grt,global_route,constraints/flow.sdc $(FLOW_DIR)/4_2_clock.odb))
 $(eval $(call stage,5_2_route,detail_route,constraints/flow.sdc $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call stage,5_3_eco,route_eco,flow/extract.tcl flow/clock_nets.tcl flow/eco_common.tcl constraints/flow.sdc $(FLOW_DIR)/5_2_route.odb))
 $(eval $(call stage,5_3_last,route_last,flow/extract.tcl flow/clock_nets.tcl flow/eco_common.tcl flow/last_repair.tcl constraints/flow.sdc $(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call stage,5_4_fill,fill,constraints/flow.sdc $(FLOW_DIR)/5_3_last.odb))
 $(eval $(call stage,final,final,constraints/flow.sdc flow/wire_ends.tcl $(FLOW_DIR)/5_4_fill.odb))
+
+# REPEATED STAGES
+# Each stage that legalizes and mirrors cells, run REPEAT_RUNS times on one
+# input database, in fresh folders: every run must write the same bytes.
+REPEAT_RUNS ?= 4
+REPEAT_DIR ?= $(FLOW_DIR)/../repeat
+repeat-stages: $(FLOW_DIR)/3_2_stitch.odb $(FLOW_DIR)/4_1_tree.odb $(FLOW_DIR)/4_cts.odb
+	$(PYTHON) flow/repeat_stage.py --runs $(REPEAT_RUNS) --threads $(THREADS) --work $(REPEAT_DIR)/place \
+	  --input $(FLOW_DIR)/3_2_stitch.odb detail_place:3_3_legal.odb place_mirror:3_3_place.odb
+	$(PYTHON) flow/repeat_stage.py --runs $(REPEAT_RUNS) --threads $(THREADS) --work $(REPEAT_DIR)/tree \
+	  --input $(FLOW_DIR)/4_1_tree.odb mirror:4_cts.odb
+	$(PYTHON) flow/repeat_stage.py --runs $(REPEAT_RUNS) --threads $(THREADS) --work $(REPEAT_DIR)/clock \
+	  --input $(FLOW_DIR)/4_cts.odb clock_eco:4_2_legal.odb clock_mirror:4_2_clock.odb
 
 cts: $(FLOW_DIR)/4_2_clock.odb
 route: $(FLOW_DIR)/5_3_last.odb
@@ -209,10 +224,9 @@ cases:
 
 # The committed vectors must be what the model writes.
 check-cases:
-	rm -rf $(FLOW_DIR)/../cases $(FLOW_DIR)/../load_ties
-	$(PYTHON) model/gen_cases.py --output $(FLOW_DIR)/../cases --tie-output $(FLOW_DIR)/../load_ties
+	rm -rf $(FLOW_DIR)/../cases
+	$(PYTHON) model/gen_cases.py --output $(FLOW_DIR)/../cases
 	diff -r -x README.rst tests/cases $(FLOW_DIR)/../cases
-	diff -r -x README.rst tests/load_ties $(FLOW_DIR)/../load_ties
 
 # FUNCTION
 # Each partial run has its own folder, since a run empties its folder first and

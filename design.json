@@ -53,8 +53,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/load_ties"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -68,7 +67,7 @@
       "+test=spacing",
       "+test=extreme",
       "+test=extreme_load",
-      "+test=extreme_load +cases=tests/load_ties",
+      "+test=extreme_load +cases=tests/cases/load_ties",
       "+test=saturate"
     ]
   },

@@ -9,7 +9,6 @@ import fogbow_model as model
 GUARD = 4
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUTPUT = os.path.join(os.path.dirname(HERE), "tests", "cases")
-DEFAULT_TIE_OUTPUT = os.path.join(os.path.dirname(HERE), "tests", "load_ties")
 
 
 # CHANNEL
@@ -389,10 +388,12 @@ def summary(case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases and tests/load_ties.")
+    parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases, the loader tie cases under tests/cases/load_ties.")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
-    parser.add_argument("--tie-output", default=DEFAULT_TIE_OUTPUT)
+    parser.add_argument("--tie-output", default=None, help="folder of the loader tie cases (default OUTPUT/load_ties)")
     arguments = parser.parse_args()
+    if arguments.tie_output is None:
+        arguments.tie_output = os.path.join(arguments.output, "load_ties")
 
     for output, cases in ((arguments.output, build_cases()), (arguments.tie_output, build_tie_cases())):
         for case in cases:

@@ -14,7 +14,7 @@ BOTTOM = -(1 << 17)
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["workload", "single", "zero", "zero_load", "extreme", "saturate"]
-TIE_CASES = os.path.join(ROOT, "tests", "load_ties")
+TIE_CASES = os.path.join(CASES, "load_ties")
 TIE_CASE_NAMES = ["extreme_load"]
 CASE_FOLDERS = [(CASES, name) for name in CASE_NAMES] + [(TIE_CASES, name) for name in TIE_CASE_NAMES]
 CASE_FILES = ["params.hex", "preamble.hex", "beats.hex", "bank.hex", "taps.hex", "corr.hex", "saturated.hex"]
@@ -411,13 +411,13 @@ class CaseFileTest(unittest.TestCase):
 
     def test_generator_reproduces_cases(self):
         with tempfile.TemporaryDirectory() as scratch:
-            for subfolder, cases in (("cases", gen_cases.build_cases()), ("load_ties", gen_cases.build_tie_cases())):
+            for subfolder, cases in (("cases", gen_cases.build_cases()), (os.path.join("cases", "load_ties"), gen_cases.build_tie_cases())):
                 for case in cases:
                     case.run()
                     gen_cases.check_coverage(case)
                     gen_cases.write_case(case, os.path.join(scratch, subfolder))
             for root, name in CASE_FOLDERS:
-                subfolder = os.path.basename(root)
+                subfolder = os.path.relpath(root, os.path.join(ROOT, "tests"))
                 for file in CASE_FILES:
                     with self.subTest(case=os.path.join(subfolder, name), file=file):
                         written = os.path.join(scratch, subfolder, name, file)

@@ -150,8 +150,8 @@ Release 1.1 added 128 assertions to the RTL files, for the mutants check, whose 
 
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design review (doc/design_review.rst, DR-01 to DR-23, DR-24 to DR-27 for the SATURATED change, DR-28 to DR-33 for the power and area recovery, DR-34 to DR-41 for the cell area change, DR-42 to DR-47 from the runs of the layout, DR-48 for the hresetn mend, DR-49 for the clock pin slew in the solver fence, DR-50 for the last repair in passes, DR-51 for the last repair of timing, DR-52 for the mirror stage).
-- The bit-exact model (model/) and the bench vectors it writes (tests/cases/ and tests/load_ties/).
-- The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with twelve runs. The run `+test=extreme_load +cases=tests/load_ties` sends a small window that the loader scales by 2^-1, so 39 loaded matrix entries are ties broken to even, and 28 of its taps move if 24 of those ties take their parity from the wrong bit.
+- The bit-exact model (model/) and the bench vectors it writes (tests/cases/, with the loader tie case in tests/cases/load_ties/).
+- The RTL at full size with 12 lanes, with the changes since the freeze listed under RTL freeze, and the self-checking testbench with twelve runs. The run `+test=extreme_load +cases=tests/cases/load_ties` sends a small window that the loader scales by 2^-1, so 39 loaded matrix entries are ties broken to even, and 28 of its taps move if 24 of those ties take their parity from the wrong bit.
 - Constraints by mode, synthesis and the project's own stages to GDS and the hand-off views: scan stitching, clock trees with a buffer at the clk pin ahead of the hclk match, clock gates of the register file and leaves split by place so that no clock net spans an entry, SRAM clock branches and local clock gate clusters, scan chains stitched again in the tree's order, global route with repeated slew repair, a routed ECO stage of at most two rounds, each on parasitics extracted in a session of its own, that splits the clock nets over 55 ps at SS, raises a clock gate with a late port register, delays one whose port registers are early, routes the block again in full after a round that changed a clock net and only the touched nets otherwise, and keeps the first round's database when the second's route does not end clean (3,080 s for both rounds in the release run of 1.3), a last repair stage that works in passes on extracted parasitics until no pin is over its limit, gives a net whose wire sets its slew a buffer for its farther sinks and other drivers a cell of enough drive, routes their nets between the kept wires (again without a pin's wire when the route stops at that pin, DRT-1231) or else the whole block from its guides, and stops the flow with an error where it cannot mend a violation, and a final stage that rewrites the short wire ends that the GDS reader would drop.
 - `make signoff`, which runs the whole flow, `signoff run` and the own scripts, and fails unless all pass: 2 h 51 min on 14 threads in the release run of 1.3. `make port-skew` also fails when the two trees' mean arrivals are more than 30 ps apart.
 - The hand-off views and `make views-check`, which checks them against the block and was seen to fail on bad inputs (run record "Hand-off views check"); in both release runs it passed (Liberty within 0.5 ps of the block's own timing). The views of the release run of 1.0.1 are listed with their sizes and checksums in its record.
