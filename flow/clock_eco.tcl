@@ -238,19 +238,10 @@ repair_timing -hold -hold_margin 0 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_connect
 
+# The mirror step and the reports follow in a stage of its own
+# (flow/clock_mirror.tcl).
 join_fence
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
 
-# REPORTS
-report_corner_timing "clock ECO"
-report_clock_arrivals {clk hclk} $port_pins
-set worst_slew 0.0
-foreach pin [sta::all_registers -clock_pins] {
-  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-}
-puts [format "CLOCK worst clock pin slew %.1f ps" $worst_slew]
-
-save_stage 4_2_clock.odb
+save_stage 4_2_legal.odb

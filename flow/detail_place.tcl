@@ -38,16 +38,8 @@ global_connect
 join_fence
 
 # DETAILED PLACEMENT
+# The mirror step follows in a stage of its own (flow/place_mirror.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-# The port registers were held in place through placement. Later stages may
-# resize them.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [is_scan_flop $inst]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-save_stage 3_3_place.odb
+save_stage 3_3_legal.odb

@@ -1,10 +1,20 @@
 # MIRRORING
-# The legalizer's mirror step reads the tree stage's database from its file
-# before anything else is loaded. Run at the end of the tree stage's own
-# session, it mirrored 19,713 cells in some clean builds of one commit and
-# 19,714 in others, on the same database: delaybuf_76_clk stood R0 or MY, and
-# every later stage parted from there. On the database read from its file it
-# mirrored 19,714 in every session tried.
+# The legalizer's mirror step (optimize_mirroring) runs in a session of its
+# own after each stage that legalizes cells: the detailed placement, the clock
+# tree and the clock ECO. Its database is read from file as the first command
+# of that session, before anything else is loaded or allocated.
+#
+# In the OpenROAD source, the step takes the nets from a hash table keyed by
+# each net's address in memory, sorts them by bounding box with an unstable
+# sort, and mirrors each candidate cell in that order wherever the wire length
+# of its nets does not grow. Where two cells tie, the order decides. After a
+# session has repaired the design on several threads, the nets lie at
+# addresses that differ from run to run, and the step mirrored a different set
+# of cells in runs on one input. Read from file in a fresh session, the nets
+# lie at the same relative addresses in every run, and the written database
+# was the same bytes in every run of make repeat-stages.
+#
+# This stage mirrors the clock tree stage's database.
 read_db $::env(FLOW_DIR)/4_1_tree.odb
 optimize_mirroring
 check_placement -verbose

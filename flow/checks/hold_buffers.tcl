@@ -13,8 +13,8 @@ if {![string is integer -strict $limit] || $limit < 0} {
 # (5_3_last) only resizes drivers and adds slew buffers, so their databases
 # are not read, but their logs are.
 set stages {
-  4_cts     {4_cts}
-  4_2_clock {4_2_clock}
+  4_cts     {4_1_tree 4_cts}
+  4_2_clock {4_2_legal 4_2_clock}
   5_1_grt   {5_1_grt}
   5_3_eco   {5_2_route 5_3_eco}
   final     {5_3_last 5_4_fill final}
