@@ -329,7 +329,7 @@ The area change of the 1.3 work (low-drive cells in synthesis and repair, the fr
      - The last repair also repairs setup and hold at SS and FF, to the routed ECO's 5 ps, where its input misses them, and gives a clock net whose wire sets its slew a copy of its driver for its farther sinks; it stops the flow unless setup and hold are met as well. Its new and resized cells are legalized with a free site on each side, and its route of the whole block follows a new global route (flow/last_repair.tcl, flow/route_last.tcl; run record "Last repair of timing").
      - Sign-off's slack, electrical and clocks checks and make clock-slew on a make signoff at THREADS=8 from an empty build folder; the stage on a database with misses of each kind (run record "Last repair of timing", section "Test on a detailed route").
    * - DR-52
-     - Clean builds of one commit at one thread count gave two layouts. The clock-tree stage's mirror step, run in the stage's own session, mirrored delaybuf_76_clk in some runs and not in others on the same database, and the unmirrored layout's routed ECO left setup at -7.2 ps at SS and 15 clock sinks up to 82.1 ps, where the mirrored one's met every limit after the last repair. A make signoff of bd70138 stopped in the last repair on two other machines.
+     - Clean builds of one commit at one thread count gave different layouts. The legalizer's mirror step, run at the end of a session that had repaired the design, mirrored a different set of clock buffers from one input database in different runs: delaybuf_76_clk in the clock-tree stage, and delaybuf_216_clk, delaybuf_217_clk and delaybuf_76_clk in the clock ECO stage, where four runs on one database wrote three different databases. A layout with delaybuf_76_clk unmirrored left setup at -7.2 ps at SS and 15 clock sinks up to 82.1 ps after the routed ECO, and a make signoff of bd70138 stopped in the last repair on two other machines.
      - serious
-     - The mirror step runs in a stage of its own (flow/mirror.tcl) on the tree stage's database read from its file, before anything else is loaded; it mirrored that cell in each of ten sessions tried on that database, and the stage wrote the same bytes as the mirrored layout's clock-tree database (run record "Clean builds and the mirror step").
-     - The 4_cts.odb checksum of fresh clones, and a make signoff of main at THREADS=8 from an empty build folder.
+     - Detailed placement, the clock-tree stage and the clock ECO end with their last legalization and write their database, and the mirror step runs in a stage of its own on that database read from its file, before anything else is loaded (flow/place_mirror.tcl, flow/mirror.tcl, flow/clock_mirror.tcl). Four runs of each split stage on one input wrote the same bytes (run record "Repeated stages and the mirror step").
+     - make repeat-stages (four runs of each stage on one input, the written databases compared), and a make signoff of main at THREADS=8 from an empty build folder.

@@ -308,7 +308,7 @@ The hclk tree is much shallower than the clk tree, so buffers at its root, put i
 
 Clock pin slew is judged at SS on extracted wires, and the clock-tree stage's placement estimates read long clock nets far too low: a net from one BUFx16f to three leaf buffers up to 144 um away read under 50 ps there and 91.7 ps once routed, in the first run with the 60.48 um fence. The clock-tree stage therefore splits a net by length as well as by estimated slew: a net of two sinks or more whose farthest sink is over 90 um from its buffer gets a copy of that buffer, at the same depth of the tree, for the farther half of its sinks, and the copy stands on the line from its driver to the centre of those sinks where the longer of its input wire and its farthest output wire is least. In that run, copies 98 and 100 um from their two sinks stayed under 60 ps and one 102 um from its farthest sink read 61.5 ps. The routed ECO stage then splits and upsizes what extraction still shows over 55 ps, in both of its rounds, since its route after a round moves slews by several ps. The last repair stage after it resizes the driver of each clock net still over 55 ps, or gives it a copy of its driver for its farther sinks where its wire, not its driver, sets the slew, and gives a signal net whose wire sets its slew, or whose driver is already the largest of its kind, such as a scan_en branch along a column of clock gates in the solver fence, a buffer for its farther group of sinks.
 
-The clock-tree stage ends with a legalization, and the legalizer's mirror step, which only mirrors cells in their sites, runs in a stage of its own on that database read from its file, before anything else is loaded. In the tree stage's own session it mirrored one clock buffer in some clean builds of a commit and not in others, and each choice gave a layout of its own (DR-52).
+Each stage that legalizes cells, detailed placement, the clock-tree stage and the clock ECO, ends with its last legalization and writes its database, and the legalizer's mirror step, which only mirrors cells in their sites, runs in a stage of its own on that database read from its file, before anything else is loaded (flow/place_mirror.tcl, flow/mirror.tcl, flow/clock_mirror.tcl). The step breaks ties between cells in an order set by where the session put the nets in memory, and at the end of a session that had repaired the design on several threads it mirrored a different set of clock buffers from one input in different runs, so clean builds of one commit took different layouts (DR-52). make repeat-stages runs each of these stages four times on one input database and fails unless all four write the same bytes.
 
 The chip may deliver hclk up to 50 ps before or after clk at the pins (integration notes). The constraints add this pin phase to the uncertainty of the paths between the two clocks (80 ps for setup, 58 ps for hold). Release 1.2 set it as a source latency of -50 and +50 ps on hclk, which counted the phase between the AHB ports and the hclk registers too, since OpenSTA gives no common-path credit to a launch at a reference pin. The AHB inputs and outputs then needed about 100 ps of hold padding (864 hold buffers) for a phase that they do not have.
 

@@ -43,7 +43,7 @@ A copy of the second clone's clock-tree database with that one cell set to MY wa
      - 7 (and 2 port registers over 45 ps)
      - 9
 
-The MY column is, line for line, the routed ECO of the layout runs of b898f53 and 9e61562 (run record "Clock pin slew in the solver fence"). So those layout runs had delaybuf_76_clk mirrored, as had the release run of 1.3, which mirrored 19,714, while the clean builds here and the clean build of b898f53 at 14 threads mirrored 19,713. The clean build of c3890d2 elsewhere, whose orientation was not read, had misses after the routed ECO as the R0 layout has. The R0 layout leaves the last repair setup, clock pin slew and slew to mend at once. The orientation on the two other machines was not read either.
+The MY column is, line for line, the routed ECO of the layout runs of b898f53 and 9e61562 (run record "Clock pin slew in the solver fence"). So those layout runs had delaybuf_76_clk mirrored when the clock ECO stage ended. Their clock-tree stage had left it unmirrored (run record "Last repair of timing"): the clock ECO stage's own mirror step, which also decides differently from run to run on one database (run record "Repeated stages and the mirror step"), mirrored it there. The release run of 1.3 mirrored 19,714 cells in the clock-tree stage, the clean builds here and the clean build of b898f53 at 14 threads 19,713. The clean build of c3890d2 elsewhere, whose orientation was not read, had misses after the routed ECO as the R0 layout has. The R0 layout leaves the last repair setup, clock pin slew and slew to mend at once. The orientation on the two other machines was not read either.
 
 The mirror step
 ---------------
@@ -91,7 +91,7 @@ A loader that took a tie's parity from bit 1 of the shifted entry instead of bit
 What is open
 ------------
 
-- No clean build of main with the mirror stage has yet been run past the clock-tree stage, so its sign-off is not shown; that the later stages repeat the layout run of 9e61562 rests on the MY copy's routed ECO rounds, read line for line, whose database was not compared before the runs ended.
+This record's open items are taken up in the run record "Repeated stages and the mirror step": the clock ECO stage's mirror step decided differently from run to run as well, and every mirror step now runs in a session of its own.
+
 - The R0 layout through the last repair stage of bd70138 was not run to its end here, so the -33.7 ps of the other machines was not seen.
-- Clock pin slew where the last repair must split clock nets (run record "Last repair of timing", section "What is open") is unchanged. A version of the stage that routes the whole block from a new global route after a pass that changes a clock net (section below) made it worse, and is not in main.
-- Why the mirror step decides differently in the stage's own session.
+- Clock pin slew where the last repair must split clock nets (run record "Last repair of timing", section "What is open") is unchanged. A version of the stage that routes the whole block from a new global route after a pass that changes a clock net (section above) made it worse, and is not in main.

@@ -179,7 +179,7 @@ Open:
 - Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout runs of b898f53 and 9e61562 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
 - The last repair's retry after DRT-1231, and its route of the whole block after a route that is not clean, have not run in a layout run or test of main's flow: every route of the stage so far ended clean at its first attempt, in the test of the run record "Last repair of timing" too. In a clean build of c3890d2 elsewhere both ran and did not end clean (143 violations on two new buffers' nets); 9e61562 legalizes new cells with a free site on each side and routes the whole block from a new global route, which has not yet met such a case.
 - Clock pin slew on a layout whose routed ECO leaves clock pins over 60 ps (DR-51): the last repair splits or upsizes their nets and routes them between the kept wires, where their wires through the solver fence set the slew again. On the detailed route taken as its input (run record "Last repair of timing", section "Test on a detailed route") it met setup, hold, slew and capacitance in three passes and left 5 clock sinks over 55 ps (worst 93.0 ps), and stopped the flow with an error. The routed ECO routes the whole block after a clock change and met those pins; the last repair does not, since that route is what moves setup and hold.
-- Clean builds of one commit at one thread count part at the clock-tree stage's mirror step, which in the stage's own session mirrors delaybuf_76_clk in some runs and not in others. Two clean builds of bd70138 here left it unmirrored; that layout's routed ECO left setup at -7.2 ps at SS and 15 clock sinks up to 82.1 ps, and its last repair was not run to its end here. Main's mirror stage, on the database read from its file, mirrors it as the layout runs of b898f53 and 9e61562 did, in every session tried; why the stage's own session decides otherwise was not found (run record "Clean builds and the mirror step").
+- Repeatability of the stages after the clock ECO. Every stage that mirrors cells, detailed placement, the clock-tree stage and the clock ECO, now runs its mirror step in a session of its own on the database read from file, and `make repeat-stages` ran each four times on one input with the same bytes each time, where the clock ECO stage of 02a6a1f wrote three different databases in four runs (DR-52, run record "Repeated stages and the mirror step"). Global route, detailed route, the routed ECO, the last repair, fill and final have not been run four times on one input; the routed ECO has written the same bytes twice from one detailed route. That a fresh session lays the nets out the same way on another machine is seen here, not proved.
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
 - runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run, and written again, the same, by that of 9e61562), and the record check compares later runs with them.
 
@@ -191,7 +191,7 @@ The test command, which CI runs, is `make ci`. It runs the model tests, checks t
 
 Reports for the run records, from a final database and a run of the sign-off command: `make power-analysis`, `make sizing-analysis`, `make enable-analysis`, `make hold-analysis`, and `make slack-change-hold` and `make slack-change-setup` (global-route estimates against extraction, which set the repair margins). `make hold-buffers` counts the hold buffers of the final layout by the stage that put them in and fails above 1,200; `make signoff` runs it with the other own scripts.
 
-Other targets: `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed repair stage), `make final`, `make views`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
+Other targets: `make repeat-stages` (each stage that mirrors cells run REPEAT_RUNS times, default 4, on one input database, failing unless all runs write the same bytes), `make cases` (vectors), `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (to the routed repair stage), `make final`, `make views`, `make integration-figures`, `make route-image`, `make overview-image`, and each own script by its name.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3, and for the pictures xvfb-run and pngquant (Debian packages xvfb and pngquant).
 
