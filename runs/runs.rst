@@ -540,6 +540,24 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      - 0 (route of the block)
      -
      - Clean builds and the mirror step
+   * - Clock ECO stage of 02a6a1f, four runs at 8 threads on one 4_cts.odb (ba7e9bc5)
+     - clock ECO; three different databases (REPEAT FAIL)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Repeated stages and the mirror step
+   * - Layout run of 30c1786 at 8 threads from an empty build folder (every mirror step in a session of its own; 4_2_clock 7045a621)
+     - routed ECO after round 2 (27 slew violations); last repair pass 1's route stopped with DRT-1231, its retry still routing when the run was stopped
+     - +1.6 / +332.0 (routed ECO after round 2, extracted)
+     - 0
+     - +13.6 / +1.7 (0 clock sinks over 55 ps)
+     -
+     -
+     -
+     - Repeated stages and the mirror step
 
 .. image:: route.png
    :alt: Routed fogbow_iqc of the release run, supply nets hidden, with the solver fence densest in the east
