@@ -122,7 +122,7 @@ This layout, 7045a621..., is none of those routed before: not the signed-off lay
      - 0
      - 27
 
-Both rounds changed clock nets, so each routed every signal net again. The last repair's first pass resized three register-file select drivers (wire10501, wire10502, wire10504) and gave wire10503's net a buffer for 5 of its 14 sinks (worst pin u_solver/u_regfile/_22167_/B2 at 570.9 ps against 320 ps), and routed 8 nets again between the kept wires. That route stopped with DRT-1231 on the SE pins of u_solver/u_regfile/gen_entry[69].value[3] (an SDFHx1 at (198.29, 67.77) um, one row below the new buffer) and gen_entry[56].value[6] (at (211.25, 31.05) um, the pin on which the clean build of 02a6a1f stopped too). The stage removed those scan_en nets' wires as well and was routing again when this record was written (09:05); the run did not reach the views, so this layout is not signed off.
+Both rounds changed clock nets, so each routed every signal net again. The last repair's first pass resized three register-file select drivers (wire10501, wire10502, wire10504) and gave wire10503's net a buffer for 5 of its 14 sinks (worst pin u_solver/u_regfile/_22167_/B2 at 570.9 ps against 320 ps), and routed 8 nets again between the kept wires. That route stopped with DRT-1231 on the SE pins of u_solver/u_regfile/gen_entry[69].value[3] (an SDFHx1 at (198.29, 67.77) um, one row below the new buffer) and gen_entry[56].value[6] (at (211.25, 31.05) um, the pin on which the clean build of 02a6a1f stopped too). The stage removed those two scan_en nets' wires as well and routed again; that retry stood at 1,045 violations after its first iteration when the run was stopped at 09:15, 5 h 01 min after make signoff started. The run did not reach the views, so this layout is not signed off. Its routed ECO database, 00aa486d..., is the input from which the last repair would go on.
 
 The loader tie case
 -------------------
@@ -132,7 +132,7 @@ The loader tie case of the run record "Clean builds and the mirror step" is inpu
 What is open
 ------------
 
-- The layout run of 30c1786 did not reach sign-off in this session. Its last repair met DRT-1231 on two scan_en pins of the register file after its first pass; whether its retries end clean, and what the sign-off command says of the layout, is not known.
+- The layout run of 30c1786 did not reach sign-off. Its last repair met DRT-1231 on two scan_en pins of the register file after its first pass; whether its retries end clean, and what the sign-off command says of the layout, is not known.
 - DRT-1231 on register-file SE pins after a last repair's route between kept wires came up in the clean build of 02a6a1f and in this run, on one same pin. Why those pins lose their access points was not found.
 - The stages after the clock ECO (global route, detailed route, routed ECO, last repair, fill, final) were not run four times on one input: the routed ECO alone takes over two hours. The routed ECO stage wrote the same bytes in two runs on one detailed route (run record "Clock pin slew in the solver fence"), and the clean build of c3890d2 wrote those bytes again (run record "Last repair of timing"), but the other stages after the clock ECO have no such record.
 - That a session which reads its database first lays the nets out the same way on every machine is seen here, not proved; the check runs on the machine that builds.

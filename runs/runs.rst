@@ -550,7 +550,7 @@ From the clock tree on, both corners are loaded in one session: SS (0.63 V, 100 
      -
      - Repeated stages and the mirror step
    * - Layout run of 30c1786 at 8 threads from an empty build folder (every mirror step in a session of its own; 4_2_clock 7045a621)
-     - routed ECO after round 2 (27 slew violations); last repair pass 1's route stopped with DRT-1231, its retry still routing when the run was stopped
+     - routed ECO after round 2 (27 slew violations); last repair pass 1's route stopped with DRT-1231, its retry at 1,045 violations after one iteration when the run was stopped
      - +1.6 / +332.0 (routed ECO after round 2, extracted)
      - 0
      - +13.6 / +1.7 (0 clock sinks over 55 ps)
