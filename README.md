@@ -6,7 +6,7 @@ Fogbow-IQC is the receive IQ-imbalance and skew calibration engine of an 800G co
 
 The picture is the final layout of the release run of 1.0.1, drawn by `make overview-image` without wires or fill. The floorplan is the same in every run since the outline was frozen.
 
-**Status: not signed off. Clean builds of one commit took different layouts, since the legalizer's mirror step decided differently from run to run at the end of the clock-tree and clock ECO stages. Main (30c1786, DR-52) runs every mirror step in a session of its own on the database read from its file, and `make repeat-stages` wrote the same bytes in four runs of each such stage on one input, where the clock ECO stage of 02a6a1f wrote three different databases in four runs (run record "Repeated stages and the mirror step"). The layout that main now gives (4_2_clock.odb 7045a621...) has not been signed off: in its layout run, from a fresh clone at THREADS=8, the routed ECO left setup at +1.6 ps at SS, hold at +1.7 ps at FF and no clock sink over 55 ps, with 27 slew violations, and the last repair's route after its first pass stopped with DRT-1231 on two register-file scan_en pins; the retry without those two scan_en nets' wires was still routing (1,045 violations after its first iteration) when the run was stopped at 09:15.** The figures below are those of the layout run of 9e61562, another layout, which signed off on everything but the mutants bar, with two items listed (run record "Last repair of timing"), and whose routed ECO database repeated that of the layout run of b898f53 byte for byte (run record "Clock pin slew in the solver fence"). Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
+**Status: not signed off. Clean builds of one commit took different layouts, since the legalizer's mirror step decided differently from run to run at the end of the clock-tree and clock ECO stages. Main (30c1786, DR-52) runs every mirror step in a session of its own on the database read from its file, and each such stage wrote the same bytes in four runs on one input under flow/repeat_stage.py, the check of `make repeat-stages` (run directly, with the target's arguments), where the clock ECO stage of 02a6a1f wrote three different databases in four runs (run record "Repeated stages and the mirror step"). The layout that main now gives (4_2_clock.odb 7045a621...) has not been signed off: in its layout run, from a fresh clone at THREADS=8, the routed ECO left setup at +1.6 ps at SS, hold at +1.7 ps at FF and no clock sink over 55 ps, with 27 slew violations, and the last repair's route after its first pass stopped with DRT-1231 on two register-file scan_en pins; the retry without those two scan_en nets' wires was still routing (1,045 violations after its first iteration) when the run was stopped at 09:15.** The figures below are those of the layout run of 9e61562, another layout, which signed off on everything but the mutants bar, with two items listed (run record "Last repair of timing"), and whose routed ECO database repeated that of the layout run of b898f53 byte for byte (run record "Clock pin slew in the solver fence"). Release 1.3 (commit e4c01e6, tag v1.3) remains the last release; its release run (run record "Release run of 1.3") missed the clock pin slew limit, at 80.6 ps.
 
 Main's last repair stage changed after the layout run of b898f53 (3b6286a, DR-50; 9e61562, DR-51). It works in passes on parasitics extracted from each pass's route, until setup and hold are met at SS and FF, no pin is over its slew or capacitance limit and no clock pin is over 60 ps at SS, and otherwise stops the flow with an error, so that no GDS is built on a miss (run records "Last repair in passes" and "Last repair of timing"). On a database with misses of every kind but capacitance, the detailed route of the layout run below taken as its input, it met setup, hold and slew in three passes but left clock pins at up to 93.0 ps, and stopped the flow; c3890d2's stage left setup and hold unrepaired there. Before 30c1786, clean builds of one commit did not all give one layout, and main's stages now give another, so the sign-off of the layout run of 9e61562 does not show that of main. CI PASS in 1,428 s on a fresh clone of 30c1786 with an empty HOME, THREADS=8 and niced, beside the layout run of 30c1786.
 
@@ -179,7 +179,7 @@ Open:
 - Clock pin slew, closed in main: every pin of the clock trees within 60 ps at every corner and mode in the layout runs of b898f53 and 9e61562 (worst 53.6 ps at SS; run record "Clock pin slew in the solver fence", DR-49). Release 1.3's own layout misses it (80.6 ps), and no release has yet been made with main's flow.
 - Sign-off of main's layout. The layout run of 30c1786 (run record "Repeated stages and the mirror step", section "The layout run") was stopped in its last repair, after its first pass's route between the kept wires stopped with DRT-1231 on the SE pins of u_solver/u_regfile/gen_entry[69].value[3] and gen_entry[56].value[6], and the retry without those scan_en nets' wires was still routing when the run was stopped. The clean build of 02a6a1f stopped on the second pin too, and on another SE pin after that retry. Why those pins lose their access points was not found. The stage's route of the whole block from a new global route, which follows a retry that does not end clean, has run to its end in no layout run or test.
 - Clock pin slew on a layout whose routed ECO leaves clock pins over 60 ps (DR-51): the last repair splits or upsizes their nets and routes them between the kept wires, where their wires through the solver fence set the slew again. On the detailed route taken as its input (run record "Last repair of timing", section "Test on a detailed route") it met setup, hold, slew and capacitance in three passes and left 5 clock sinks over 55 ps (worst 93.0 ps), and stopped the flow with an error. The routed ECO routes the whole block after a clock change and met those pins; the last repair does not, since that route is what moves setup and hold.
-- Repeatability of the stages after the clock ECO. Every stage that mirrors cells, detailed placement, the clock-tree stage and the clock ECO, now runs its mirror step in a session of its own on the database read from file, and `make repeat-stages` ran each four times on one input with the same bytes each time, where the clock ECO stage of 02a6a1f wrote three different databases in four runs (DR-52, run record "Repeated stages and the mirror step"). Global route, detailed route, the routed ECO, the last repair, fill and final have not been run four times on one input; the routed ECO has written the same bytes twice from one detailed route. That a fresh session lays the nets out the same way on another machine is seen here, not proved.
+- Repeatability of the stages after the clock ECO. Every stage that mirrors cells, detailed placement, the clock-tree stage and the clock ECO, now runs its mirror step in a session of its own on the database read from file, and flow/repeat_stage.py (the check of `make repeat-stages`, run directly with its arguments) ran each four times on one input with the same bytes each time, where the clock ECO stage of 02a6a1f wrote three different databases in four runs (DR-52, run record "Repeated stages and the mirror step"). Global route, detailed route, the routed ECO, the last repair, fill and final have not been run four times on one input; the routed ECO has written the same bytes twice from one detailed route. That a fresh session lays the nets out the same way on another machine is seen here, not proved.
 - Release 1.3 (e4c01e6, tag v1.3): made, with its targets met and three misses listed: clock pin slew, which main now meets, mutants and assertion-faults (see the paragraph on its release run above).
 - runs/signoff.csv holds the figures of the layout run of b898f53 (written by its `--record` run, and written again, the same, by that of 9e61562), and the record check compares later runs with them.
 
